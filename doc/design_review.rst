@@ -1,0 +1,47 @@
+===========================
+Ascona-NCE design review
+===========================
+
+The architecture plan was reviewed against the requirements before design work, and the later changes of
+the lane reservation, the fence and the completion rule were reviewed the same way. Each finding below was
+shown with a concrete failing case and fixed in the plan or the specification. Severity is high where the
+engine would give a wrong result or miss a target, and medium where a stated capacity or figure would not
+hold. The counterexamples of the protocol models are listed in the specification, section 6.4.
+
+==== ============================================================= ======== ======================================================= ====================================
+No.  Failing case                                                  Severity Fix                                                     Covered by
+==== ============================================================= ======== ======================================================= ====================================
+R1   A line is re-read while its first read is outstanding. With   high     Reads return in request order, a request FIFO holds     Run replay: report in the cycle of
+     out-of-order returns and the entry index as the tag, the               the entry and epoch of each read, and a response whose  the read request and again before
+     stale response lands in the slot of the next line with that            epoch is no longer current is discarded                 the data
+     tag
+R2   Engine reset alone in mid-traffic loses the credits the       high     The slice and walker reset their engine-facing ends     Run reset: reset held 4 cycles with
+     engine held and takes late read and walk responses as                  with the engine, drop outstanding reads and walks and   20 reads, 4 writes and a walk
+     answers to new requests                                                return full credits after the release                   outstanding, then a COPY and a
+                                                                                                                                    register access in the first cycle
+R3   Folding the CRC seed into the first four data bytes fails     high     Lanes compute zero-state contributions and the          Run crc: offsets 0 to 63, lengths 1
+     when the head line holds 1 to 3 valid bytes: "ab" gives                completion unit folds from the seed with a variable-    to 200
+     0xE2A2D6C9 instead of 0xE2A22936                                       length advance
+R4   A delta word that spans a line boundary is split between two  high     Delta buffers must be 4-byte aligned with a length      Run delta: carry and borrow across
+     lanes and loses its carry (0x00FFFFFF becomes 0x01FFFFFF at            that is a multiple of 4, otherwise INVALID              bytes 63 and 64, offsets 1, 2, 3, 62
+     destination offset 17)                                                                                                         expecting INVALID
+R5   Out-of-order returns give one lane five lines in five cycles, high     In-order returns limit a lane to three halves in four   Assertion in the top's slice
+     and its last half misses the 5-cycle staging budget by 8               cycles, so a half waits one cycle at most               interface, active in every run and
+     cycles                                                                                                                         in workload
+R6   A top routing band carries about 2,040 nets at the centre's   high     No band: the inner lane carries the outer lane's buses  First global route of the top with
+     edge against 1,927 tracks, and a wide enough band makes the            on feedthroughs, slice pins sit over the centre, and    the lane abstracts, overflow at the
+     strip 4.4 to 1                                                         only clock, reset and scan use the south spine          centre's edges and the channels
+R7   Two-slot FILL and DELTA descriptors let the queue hold only   medium   Every descriptor fits one 128-bit slot (32-bit          Run queue: 128 FILL and 128 DELTA
+     64 of them against the 128 required                                    pattern or seed, in-place delta)                        descriptors behind a stalled
+                                                                                                                                    completion port
+R8   After a write-credit stall the destination backlog never      medium   No line command goes to a lane whose destination SRAM   Run stall: sustained COPY with an
+     drains at one line per cycle, and the 6-cycle result latency           holds results until it has drained                      8-cycle write-credit stall, backlog
+     no longer holds                                                                                                                and result latency logged
+A1   A long FILL with write credits withheld for 200 cycles        high     A writing line command goes to a lane only while fewer  Run stall: FILL of 64 KB with write
+     overflows the 32-line destination SRAM and loses results               than 32 of its writing lines are outstanding            credits withheld for 200 cycles
+A2   A fenced FILL overtakes an earlier COPY's write to the same   high     A fenced descriptor issues nothing until every earlier  Run order: COPY then fenced FILL on
+     line, so the COPY's data survives                                      descriptor has completed                                one destination line
+A3   A completion record is posted while the descriptor's writes   high     The record is written only after every write is         Run order with write credits
+     are still unordered, so software can read old data                     ordered (credit returned) and every read released       delayed, record checked against the
+                                                                                                                                    credit count
+==== ============================================================= ======== ======================================================= ====================================

@@ -1,0 +1,499 @@
+================================
+Ascona-NCE specification
+================================
+
+1 Design
+========
+
+Ascona-NCE is the near-cache transform engine of one last-level cache slice in a 64-core server processor,
+built in ASAP7 for 1.125 GHz. It fills, copies, compares, checksums (CRC32C) and delta-encodes or
+delta-decodes buffers of 64-byte lines held in the slice, without core involvement. Software queues
+descriptors through a register port. The engine translates their virtual addresses, reads source lines
+through the slice's 512-bit read port, transforms them in four identical lane partitions, writes results
+through the 512-bit write port with 64 byte enables, and posts one completion record per descriptor.
+
+The engine is one top (``nce_top``) with four units, a slice interface and the register file, and one lane
+partition (``nce_lane``) that is hardened once and placed four times. It contains 16 SRAM macros and about
+121,000 placed cells (26,000 per lane and 17,000 at the top). Everything visible at the ports and registers
+is given in the interface specification. This document covers how the engine is built.
+
+2 Operations
+============
+
+Operation semantics and partial-line masking follow the reference engine (Vieira, "Exploiting Processing
+Near Cache for Memory Bound Vector Operations", sections 4.1.3 and 4.1.4). Each operand is a byte range that
+may start and end anywhere in a line, and a boundary mask discards bytes of the first and last line outside
+the range. Unlike the reference engine, operands need not share their offset within the line, because the
+lane rotates every operand into the byte positions of the leading operand. The operations are listed in the
+following table.
+
+=========== ========================= ============================================ =============
+Operation   Operands                  Result                                       Class
+=========== ========================= ============================================ =============
+FILL        destination, pattern      Destination bytes set to a 32-bit pattern    single-source
+COPY        source, destination       Destination bytes equal source bytes         single-source
+CRC32C      source, seed              CRC32C in the completion record              single-source
+COMPARE     source, reference         Equal flag and first mismatching offset      two-source
+DELTA_ENC   buffer, reference         Each 32-bit word minus the reference word    two-source
+DELTA_DEC   buffer, reference         Each 32-bit word plus the reference word     two-source
+=========== ========================= ============================================ =============
+
+The leading operand is the destination for FILL and COPY, the source for CRC32C and COMPARE, and the buffer
+for the delta operations. Delta works in place so that every descriptor fits one 128-bit slot. Its buffer
+must be 4-byte aligned with a length that is a multiple of 4, so that no word spans two lines, which would
+put its carry in two lanes. The exact results, field layouts and statuses are in the interface specification.
+
+3 Units and pipeline
+====================
+
+3.1 Top
+-------
+
+The top contains the units in the following table.
+
+===================== ================ =================================================================
+Unit                  Module           Contents
+===================== ================ =================================================================
+Descriptor queue      ``nce_dq``       Register port, 128 descriptor slots, line sequencer
+Address translator    ``nce_xlat``     256-entry four-way TLB, one walk outstanding on ``ptw_``
+Ordering check        ``nce_order``    32-entry in-flight table, request FIFO, report compare, replay
+Completion unit       ``nce_cpl``      In-order retirement, CRC fold, first mismatch, 64 records
+Slice interface       ``nce_slice_if`` ``srd_`` and ``swr_`` port registers, read-data distribution,
+                                       write collection, credit counters
+===================== ================ =================================================================
+
+A descriptor flows through the top in the following steps:
+
+1. The queue takes the descriptor from the staging registers into its tail slot and checks its fields.
+2. The sequencer walks the descriptor line by line on the leading operand's grid and asks the translator
+   for each page it enters. A miss starts a walk, and the sequencer waits for it.
+3. For each leading line it sends a line command to the line's lane, then issues the slice reads whose last
+   user is that line (section 5). Each read takes a read credit and an in-flight entry.
+4. Read data is distributed to the lanes as half-line beats. The ordering check releases each entry six
+   cycles after its data, and a lane's slot is released once every entry holding its halves is released.
+5. The lane processes released slots in order and returns result beats and a per-line result.
+6. The write collector takes result lines in leading-line order across the lanes and issues them on
+   ``swr_``, one line per cycle at most.
+7. The completion unit folds CRC contributions and compare results in line order and writes the record
+   once every write of the descriptor is ordered and every read released.
+
+The TLB uses set index VPN[5:0] and tag VPN[35:6]. Way w occupies bits [64w+63:64w] of the SRAM word as
+{tag[29:0], ppn[33:0]}. Valid, writable and pseudo-LRU bits are held in flip-flops. Faults are not installed,
+and a write to a page whose entry is not writable ends the descriptor with WRITE_FAULT without a new walk.
+The TLB holds one address space, so a change of address space needs an invalidate through CONTROL.
+
+3.2 Lane
+--------
+
+The lane contains the units in the following table.
+
+============== ================ =======================================================================
+Unit           Module           Function
+============== ================ =======================================================================
+Input staging  ``lane_in``      Captures half-line beats and writes them to the source or reference SRAM
+Sequencer      ``lane_seq``     Holds line commands, arbitrates the SRAM ports, starts released slots
+Masks          ``lane_mask``    Head and tail byte masks
+Alignment      ``lane_align``   Rotation of source and reference into leading byte positions
+Fill           ``lane_fill``    Pattern replication
+Compare        ``lane_cmp``     Masked byte compare and first mismatching position
+CRC            ``lane_crc``     CRC32C contribution of the line's valid bytes
+Delta          ``lane_delta``   32-bit add or subtract per word
+Merge          ``lane_merge``   Masked merge of the rotated halves, byte enables
+Output         ``lane_out``     Result beats to the top, destination SRAM staging under back-pressure
+============== ================ =======================================================================
+
+The lane datapath is 256 bits wide (``LANE_WIDTH``), so a line crosses it in two beats. A beat is written to
+its SRAM in the cycle after the lane's input register captures it. On release the lane reads the staged
+words of the slot, forms output half h from bytes r to r+31 of {word h+1, word h}, applies the operation and
+the head and tail mask, and sends two result beats (writing operations) and one result. Results leave on
+``lout_`` when a beat credit is available and are otherwise staged in the destination SRAM and sent later in
+order. ``lout_backlog`` is 1 while the destination SRAM holds results.
+
+The lane's CRC contribution starts from a zero state and covers bytes head to tail of the line without
+inversion. The completion unit starts from ~seed and folds each line as S = A(n)·S xor c, where n is the
+line's valid-byte count, A(n) advances the CRC state by n bytes and c is the contribution. The result is ~S.
+The variable-length advance makes head and tail lines of 1 to 3 bytes exact.
+
+4 Memories
+==========
+
+The design contains 16 kit SRAM macros, each behind a wrapper in ``rtl/common``, as listed below.
+
+======================================= ===== ===== ================== ========== ====================
+Role                                    Level Count Macro              Size (um)  Wrapper
+======================================= ===== ===== ================== ========== ====================
+Descriptor words 0 and 1                top   2     fakeregfile_128x64 8.36x33.6  ``nce_rf_128x64``
+TLB                                     top   1     fakeram7_64x256    33.25x46.8 ``nce_sram_64x256``
+Completion records                      top   1     fakeregfile_64x64  8.36x28.0  ``nce_rf_64x64``
+Source, reference, destination staging  lane  3     fakeram7_64x256    33.25x46.8 ``nce_sram_64x256``
+======================================= ===== ===== ================== ========== ====================
+
+Every wrapper registers the macro output, so read data is valid two cycles after the read request. The kit
+ships no usable behavioural model for these macros, so the project keeps its own in ``rtl/macros`` for
+simulation, and synthesis treats the macros as black boxes. Their Liberty is typical-only with a fixed
+218 ps clock-to-output, so every figure that rests on them is an estimate.
+
+A staging SRAM word is addressed {slot, word}, 16 slots of 4 words (one 64-byte line window of up to three
+halves, plus one spare word). Single-source operations stage even slots in the source SRAM and odd slots in
+the reference SRAM, so that consecutive lines use both SRAM ports. Two-source operations stage operand 0 in
+the source SRAM and operand 1 in the reference SRAM.
+
+5 Line dispatch and staging
+===========================
+
+Lines of a descriptor are numbered j = 0, 1, ... on the leading operand's line grid. With a = A mod 64,
+line j covers leading bytes 64(floor(A/64) + j) to that plus 63, goes to lane j mod 4, and the descriptor has
+ceil((a + length) / 64) lines.
+
+For a read stream at S (the source, the buffer or the reference), leading line j needs the 64-byte window
+that starts at W = S - a + 64j. Window byte k is stream byte W + k, and output byte q of the leading line is
+window byte q. With r = W mod 32, the window covers halves floor(W/32) and the next one, and a third when r is
+nonzero. Halves that hold no byte of the operand are neither read nor sent, and the lane masks them.
+
+Each slice line of a stream is read once per descriptor, at the sequencing step of its last user (the
+highest j that needs it). Step j therefore issues the line command for j and then the reads whose last user
+is j, and a half that serves two leading lines is sent to both of their lanes. Single-source operations take
+one leading line per cycle and two-source operations one per two cycles, two reads per step. A misaligned
+operand needs three halves per leading line, so a lane bus is busy for at most 75% of the beats. Because
+the slice returns data in request order, a lane receives at most three halves in four cycles, and a half waits
+at most one cycle for its lane bus.
+
+The slot for each line command is assigned round robin per lane (16 slots). Under A1 the top sends a writing
+line command to lane k only while fewer than 32 writing lines of that lane are issued and not yet taken by the
+write collector, and it sends no line command to a lane whose ``lout_backlog`` is 1 until the backlog has
+drained. The write port takes no more than the engine produces, so a backlog would otherwise never drain
+(R8), and the destination SRAM cannot overflow.
+
+The cycle budgets of the data path are given in the following table, counted from the capture edge of the
+port register.
+
+======================================== ======= ====================================================
+Path                                     Cycles  Stages
+======================================== ======= ====================================================
+Slice read data to farthest staging SRAM 5       Port register, distribution register, lane input
+                                                 register (through the inner lane's feedthrough),
+                                                 SRAM write, one cycle for a half that waits
+Lane result to slice write port          6       Lane output register, top collection of both halves,
+                                                 port register, with an empty destination backlog
+Register access to acknowledge           2 to 4  Request register, access, acknowledge register
+======================================== ======= ====================================================
+
+6 Ordering and replay
+=====================
+
+6.1 In-flight table
+-------------------
+
+Every read request takes an entry of the 32-entry in-flight table. Entries are allocated in request order
+from a circular pointer and released in the same order. An entry holds the 40-bit line address, a state
+(waiting, data, re-read, aborted), a 5-bit epoch, the replay count and the cycle count since its data
+arrived. The request FIFO holds the entry and epoch of each outstanding read. Because the slice returns data
+in request order, the FIFO head always names the read that the returning data belongs to. A response whose
+epoch is not the entry's current epoch is discarded.
+
+An entry is busy from its allocation (cycle a) until its release. Its data arrives at cycle a + 21 at the
+latest and it is released six cycles later, so an entry is busy for at most 28 cycles and one read per cycle
+keeps at most 28 of the 32 entries busy.
+
+6.2 Release rule
+----------------
+
+The slice reports a coherent write no later than 4 cycles after the data of any read ordered after it
+(interface rule C2), and the check takes 2 cycles, so an entry is released 6 cycles after its data is at the
+pins. The timing of the check is given in the following table, where t is the cycle in which the read data is
+on ``srd_rsp_data``.
+
+=============== ===================================================================================
+Cycle           Action
+=============== ===================================================================================
+a               Entry written and ``srd_req`` output register loaded
+a + 1           Request at the pins; the entry takes part in every compare from this cycle on
+t               Read data at the pins
+t + 1           Response register: the FIFO head is popped, a current epoch moves the entry to data
+t + 4           Latest cycle of a report of a write that the data misses (rule C2)
+t + 5           Report register compared against the 32 entries, result into the hit register
+t + 6           Hit register read. A hit on the head entry blocks its release and starts a re-read
+                in the same cycle; without a hit the head entry is released
+=============== ===================================================================================
+
+A released line holds every coherent write that the tag pipeline ordered before the read whose data it
+holds. A coherent write ordered after that read and reported before the release also causes a re-read,
+which is conservative and costs only time.
+
+6.3 Replay
+----------
+
+A hit on an entry that is waiting for data or holds data increments its epoch and replay count and marks it
+for a re-read. A re-read has priority over a new read for the next read credit and goes into the same
+staging slots, where it rewrites the halves. The lanes accept rewrites until the slot is released. A hit on
+an entry whose re-read has not been issued yet is ignored, because that re-read is ordered after the report.
+When a hit would make the replay count exceed REPLAY_LIMIT, the entry is marked aborted and its descriptor
+ends with REPLAY_LIMIT. The aborted entry waits until its outstanding reads have returned and is then
+discarded in its turn (``lrel_discard``), so releases stay in order.
+
+6.4 Findings of the protocol models
+-----------------------------------
+
+The in-flight, release and replay rules were model-checked in Murphi before the ordering check's RTL was
+written. Two models were checked: one of the slice messages (read request, response, credits, coherent-write
+report, re-read, release, lane answer, reset), in which a message that a state does not expect is an error,
+and one of the ordering-check pipeline cycle by cycle. They check ownership (an outstanding read always owns
+a live entry, one current read per waiting entry, conserved credits), data freshness (the property in 6.2),
+order (release in allocation order, answers in release order, a record only after its writes are ordered)
+and deadlock (every batch of work completes from every reachable state).
+
+The models found the following, and each finding decided a rule of this specification or the interface.
+
+==== ========================================================= ====================================================
+No.  Counterexample                                            Rule that follows
+==== ========================================================= ====================================================
+M1   A write reported at t + 4 gives a hit in the cycle of     The hit register blocks the release of its entry
+     release, and a release that ignores the hit register      in the same cycle (6.2)
+     passes a stale line
+M2   Release at t + 5 passes a stale line                      Six cycles, counted from the data at the pins
+M3   An entry that joins the compare two cycles after its      The entry is written at the edge that loads the
+     request register misses a report in the request's cycle   request register. One cycle later still passes
+M4   An epoch of too few values takes an old response as       The epoch counts modulo 32, the largest number of
+     current                                                   outstanding reads
+M5   A read credit that overtakes its data lets the engine     The slice returns a read credit no earlier than
+     issue a read while the old tag is still in the FIFO       the data of a read it frees (interface 3.1)
+M6   Credits and responses on their way at reset arrive        The slice's engine-facing ends are reset with the
+     during or after reset                                     engine (interface 10)
+M7   A write whose report the reset drops is still missed by   Rule C3 of the interface
+     a read after the release
+==== ========================================================= ====================================================
+
+The following also had to be decided: a hit for an entry that is free at the start of the cycle in which the
+hit register is read is dropped, so an entry released in the compare cycle and allocated again never takes
+its hit. A returned credit is usable from the cycle after its arrival.
+
+6.5 Running the models
+----------------------
+
+The models are in ``model/murphi``. ``make model`` (or ``make -f model/murphi/model.mk model``) generates
+each verifier with rumur, compiles it with ``cc -std=c11 -O2 -mcx16``, runs it with two threads and a limit of
+five minutes, and fails on any error. It then checks that eight broken variants of the models are each caught
+with the expected error, which shows that the properties can fail. Fields that hold no value are undefined in
+both models, which keeps idle entries from multiplying the states. The results at the checked sizes are
+given in the following table.
+
+============== ======================================================================== ============ ======
+Model          Size                                                                     States       Time
+============== ======================================================================== ============ ======
+order_pipe.m   2 lines, 3 entries, 3 read credits, latency 2 to 4, report bound 4,      368,682      32 s
+               release at 6, replay limit 1, 4 reads and 2 writes per batch
+slice_msgs.m   2 lines, 3 entries, 2 read credits, 1 write credit, one 3-line COPY,     5,343,273    129 s
+               replay limit 1, 2 writes per batch, reset at any point
+============== ======================================================================== ============ ======
+
+The message model was cut down from two descriptors of two lines, which passed 18 million states without
+finishing. It therefore leaves out the order of records across descriptors and write credit counts above 1.
+Neither model contains the lane datapath or the page walker. The read latency is scaled down from 20 to 4
+cycles, while the report bound and the release age keep their full values.
+
+7 Clocks, reset and modes
+=========================
+
+The engine has one clock, ``clk``, at 1.125 GHz (0.889 ns). Scan shift uses the same port at 100 MHz. Every
+port, including the register and walker ports, is synchronous to ``clk``, so the design has no clock-domain
+crossing.
+
+``rst_n`` is synchronous and active low, because the kit's scan flip-flops have no asynchronous reset. The top
+registers it twice in its south spine and drives the lanes from the second register. The reset contract at
+the ports, including the reset of the engine alone in mid-traffic, is in the interface specification,
+section 10.
+
+The timing modes are in the following table. Capture at the shift frequency is covered by ``func``.
+
+====== ======= ======== ======================================
+Mode   scan_en Period   Use
+====== ======= ======== ======================================
+func   0       0.889 ns Functional operation and scan capture
+shift  1       10 ns    Scan shift
+====== ======= ======== ======================================
+
+8 Floorplan
+===========
+
+The engine sits in a strip about six times as long as it is high, between the slice's data arrays (north) and
+its tag pipeline and mesh stop (south). The centre holds the top logic and the four top SRAMs. Two lanes are
+placed on each side, the west ones in R0 and the east ones mirrored (MY), so that every lane's inner edge
+faces the centre. Plain channels of at most 12 um separate the partitions, and a south spine of about 8 um
+carries clock, reset and scan.
+
+The top routes up to M7, which runs north-south over the lanes, and M8 and M9 carry power, so no top wire
+crosses a lane east to west. A top routing band would need about 77 um of height for about 2,000 nets at the
+centre's edges and would bring the strip to 4.4 to 1. The outer lane's buses therefore cross the inner lane
+on its own feedthroughs (R6).
+
+The sizes below are derived from the plan's estimates. They are replaced by the figures of the first synthesis,
+and the outline is fixed at RTL freeze.
+
+================================ ======================================================= =====================
+Item                             Derivation                                              Measured
+================================ ======================================================= =====================
+Lane standard cells              26,000 cells, about 4,200 um2 with scan; 7,900 um2 at   first synthesis
+                                 53% utilization
+Lane SRAMs                       3 x 33.25 x 46.8 um = 4,670 um2 in a row along the      n/a
+                                 south edge, each pin edge on a channel of at least
+                                 10 um
+Lane outline                     SRAM band about 57 um high, datapath band about 60 um   first floorplan
+                                 high, 150 um wide: about 150 x 117 um
+Centre                           17,000 cells (about 2,750 um2) and 2,350 um2 of SRAMs:   first floorplan
+                                 about 100 x 117 um
+Die                              4 x 150 + 100 + 4 x 12 = about 750 um wide, 117 + 8 =    first floorplan
+                                 about 125 um high (6.0 to 1)
+================================ ======================================================= =====================
+
+The pin counts and densities at the partition edges are given in the following table. A lane's own buses
+take 333 input and 335 output pins, and its feedthroughs copy each of them once.
+
+============================== ======= ======= ================ ===============
+Edge                           Pins    Layers  Tracks           Share of tracks
+============================== ======= ======= ================ ===============
+Lane inner edge (117 um)       1,336   M4, M6  2,437 + 1,828    31%
+Lane outer edge (117 um)       668     M4, M6  2,437 + 1,828    16%
+Lane south edge (150 um)       19      M5      3,125            below 1%
+Top north edge (about 70 um)   1,173   M5, M7  1,458 + 1,093    46%
+Top south edge (centre 100 um) 414     M5, M7  2,083 + 1,562    11%
+============================== ======= ======= ================ ===============
+
+In each lane the datapath lies between the SRAM row and the inner-edge pins. The feedthrough nets (668 per
+lane) run east-west on M4 and M6 above the datapath and on M6 over the SRAMs, whose obstructions stop at
+M4. The ``fto_`` pins stand at the heights of the matching bus pins, so the connection from an inner lane to
+its outer neighbour runs straight across the channel. In the centre the slice port registers lie to the
+north, and the ordering check and the register logic near the south ports.
+
+9 Clock plan
+============
+
+The clock enters at the centre of the south edge. The top's trunk runs east and west along the south spine to
+the four lane clock pins, at the middle of each lane's south edge, and north into the centre. Each lane tree
+is balanced to one latency L from its clock pin, which all four placements meet. The top delivers the same
+arrival T to the four lane pins and balances its own flip-flops and SRAM clock pins to T + L. SRAM clock pins
+hang on the register tree and are balanced with it. The short lane-to-top paths are held by hold buffers
+placed after the trees are balanced, within 10% of cell area.
+
+============================= ========== ========= ================
+Figure                        Limit      Plan      Measured
+============================= ========== ========= ================
+Insertion delay T + L         595 ps     520 ps    clock tree run
+Lane latency L                one figure           lane clock run
+Skew, flat                    100 ps     70 ps     clock tree run
+Hold buffers                  10% area   4%        route run
+============================= ========== ========= ================
+
+10 Power plan
+=============
+
+Lanes have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top uses the same lower
+grid in its own regions and an M8 and M9 mesh over the whole die, which reaches the lanes' M6 pins through
+via stacks. The drops of the two levels add, so the 3% static IR-drop limit is shared as 1.0% inside a lane
+and 2.0% in the top. Each SRAM macro is taken at 3 mW at full rate, which is 9 mW per lane and 12 mW in the
+centre. The workload run gives the switching activity for the cells.
+
+============================= ========= ==================
+Figure                        Limit     Measured
+============================= ========= ==================
+Static IR drop, lane          1.0%      lane sign-off
+Static IR drop, top           2.0%      top sign-off
+============================= ========= ==================
+
+11 Port budgets
+===============
+
+Input and output delays count from the mean clock arrival at the port registers. The top's budgets are set
+by the environment, as the following table gives.
+
+==================================== ======== =========== ==========================================
+Ports                                Delay    Left inside Driver and load
+==================================== ======== =========== ==========================================
+``srd_``, ``swr_``                   0.360 ns 0.502 ns    BUFx4_ASAP7_75t_L, 5 fF
+``cwr_``                             0.400 ns 0.462 ns    BUFx4_ASAP7_75t_L, 5 fF
+``reg_``, ``ptw_``, ``cpl_``         0.480 ns 0.382 ns    BUFx4_ASAP7_75t_L, 10 fF
+``rst_n``, scan ports (func)         0.480 ns 0.382 ns    BUFx4_ASAP7_75t_L, 10 fF
+All ports (shift, 10 ns)             3.0 ns
+==================================== ======== =========== ==========================================
+
+The lane is one hardened block used in both positions, so its budgets are set for the outer placement, whose
+paths cross the inner lane's feedthrough inside one cycle. Of the 0.862 ns left after the 27 ps setup
+uncertainty, a path from the top to the outer lane takes 0.15 ns for the top's launch and wire, 0.30 ns in
+the inner feedthrough and 0.02 ns of channel, which leaves 0.392 ns to the outer lane's input register. A
+result path gives the lane 0.25 ns from its register to its pin, then 0.02 ns of channel, 0.30 ns of
+feedthrough and 0.29 ns for the top's wire and capture. The lane's budgets follow in the next table.
+
+========================================== =============== ========== =============================================
+Lane ports                                 Constraint      Value      Derivation
+========================================== =============== ========== =============================================
+``lcmd_ lin_ lrel_ lout_credit``           input max       0.470 ns   0.15 + 0.30 + 0.02
+``lout_``, ``lres_``                       output max      0.610 ns   0.862 - 0.25
+``fti_`` bus inputs (inner edge)           input max       0.150 ns   top launch and wire
+``fto_`` bus outputs (outer edge)          output max      0.410 ns   0.862 - 0.15 - 0.30
+``fto_lout_``, ``fto_lres_`` (outer edge)  input max       0.270 ns   0.25 + 0.02
+``fti_lout_``, ``fti_lres_`` (inner edge)  output max      0.290 ns   0.862 - 0.27 - 0.30
+All inputs                                 input min       0.020 ns
+All outputs                                output min      0.000 ns
+``rst_n``, ``scan_en`` (func)              input max       0.300 ns   reset register in the south spine
+``scan_in``, ``scan_out`` (shift)          input, output   3.0 ns     as the top
+========================================== =============== ========== =============================================
+
+12 Throughput
+=============
+
+A single-source operation moves one line per cycle and a two-source operation one line every two cycles,
+which is 1,000 and 500 lines per 1,000 cycles. The testbench's workload run measures both from streams with
+credits always available: 4 KB copies for the single-source figure and 4 KB delta encodes for the two-source
+figure. Each figure is the number of lines written to the slice per 1,000 cycles over 4,096 steady-state
+cycles, rounded to the nearest integer, and the run prints it as ``FIGURE single_lines_per_kcycle`` and
+``FIGURE dual_lines_per_kcycle``.
+
+================================ ====== ==================
+Figure                           Goal   Measured
+================================ ====== ==================
+single_lines_per_kcycle          1,000  workload run
+dual_lines_per_kcycle            500    workload run
+================================ ====== ==================
+
+13 Verification plan
+====================
+
+The specification, the interface specification and a Python reference model come first, then the Murphi
+models of section 6. The self-checking testbench is written from the specification, separately from the
+RTL. Its slice model returns reads in order with a latency of 2 to 20 cycles, withholds credits, returns a
+read credit no earlier than its data and issues coherent-write reports, including one in the cycle of a read
+request. Its walker model returns faults, and a register driver queues descriptors. Results are compared with
+the reference model. The runs are listed in the following table.
+
+========== =====================================================================================
+Run        Content
+========== =====================================================================================
+ops        Every operation at aligned and misaligned offsets, head and tail masks, invalid fields
+long       Descriptors of up to 65,536 bytes that wrap every lane slot and in-flight entry
+crc        CRC32C over start offsets 0 to 63 and lengths 1 to 200, the check values and chaining
+delta      Carry and borrow across bytes 63 and 64, misaligned buffers expecting INVALID
+replay     Reports in the cycle of a read request, before and after the data, at t + 4, repeated
+           hits up to and beyond REPLAY_LIMIT with several reads of a line outstanding
+reset      Reset alone in mid-traffic with reads, writes and a walk outstanding, a report dropped by
+           reset, then a COPY and a register access in the first cycle after reset
+queue      128 descriptors of each kind behind a stalled completion port, DESC_HI acknowledge withheld
+stall      Write credits withheld for 8 and for 200 cycles during long COPY and FILL descriptors
+order      Fenced and unfenced descriptors on overlapping buffers, record posting after write order
+tlb        Misses, faults, write faults, invalidate during a walk, set conflicts
+workload   Sustained copy and delta streams, throughput figures and activity for power
+random     Random descriptor mixes with random slice latency, credits and reports
+========== =====================================================================================
+
+Every run ends with a line 'N passed, N failed'. The testbench also holds an assertion in the top's slice
+interface on the cycles from port capture to staging write of every half (R5). A short four-state simulation
+shows that no control output is unknown after reset, and a scan shift simulation passes through every chain.
+
+14 Sign-off
+===========
+
+Sign-off runs at two levels, ``nce_lane`` and ``nce_top``, in modes ``func`` and ``shift``, with the limits in
+``signoff/nce_lane.limits.toml`` and ``signoff/nce_top.limits.toml``. It checks the testbench on RTL and netlists,
+coverage and mutants, equivalence, setup and hold at the slow and fast corners with extracted parasitics and
+5% OCV, port budgets and skew, electrical rules, the power grid and static IR drop, and DRC and LVS. The
+project's own scripts cover flat timing across both levels, the scan shift simulation, the four-state reset
+simulation, and the targets that the sign-off command does not measure (insertion delay, skew of each
+placement, hold-buffer share and Vt mix). A figure that rests on the SRAM models is marked as an estimate.
