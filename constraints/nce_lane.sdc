@@ -76,17 +76,19 @@ if {$timing_mode eq "func"} {
 
   # Own bus ports
   # The lane is budgeted in the outer position, where its inputs have crossed
-  # the inner lane's feedthrough (0.15 top, 0.30 feedthrough, 0.02 channel).
-  set_input_delay  {*}$outside -max 470 $bus_inputs
+  # the inner lane's feedthrough (0.15 top, 0.24 feedthrough, 0.02 channel),
+  # plus 0.12 ns held back for flat clock skew and OCV between the centre and
+  # the outer lane, which the block-level budgets cannot see.
+  set_input_delay  {*}$outside -max 530 $bus_inputs
   set_output_delay {*}$outside -max 610 $bus_outputs
 
-  # Feedthrough towards the outer lane
+  # Feedthrough towards the outer lane, 0.24 ns left for its buffers
   set_input_delay  {*}$outside -max 150 $through_inputs
-  set_output_delay {*}$outside -max 410 $through_outputs
+  set_output_delay {*}$outside -max 470 $through_outputs
 
-  # Feedthrough back from the outer lane
+  # Feedthrough back from the outer lane, 0.24 ns left for its buffers
   set_input_delay  {*}$outside -max 270 $return_inputs
-  set_output_delay {*}$outside -max 290 $return_outputs
+  set_output_delay {*}$outside -max 350 $return_outputs
 
   # Reset and scan from the south spine
   set_input_delay  {*}$outside -max 300 $spine_inputs

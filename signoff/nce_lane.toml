@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------------------
+# nce_lane.toml : lane partition sign-off configuration
+# ------------------------------------------------------------------------------
+
+include = "signoff/nce_lane.limits.toml"
+design  = "designs/nce_lane.json"
+
+[files]
+synth = "build/synth/nce_lane/synth.v"
+def   = "build/lane/6_final.def"
+gds   = "build/lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/nce_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nce_lane.sdc"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
+
+# ------------------------------------------------------------------------------
+# Port budgets, functional mode (derived in the specification, port budgets)
+# ------------------------------------------------------------------------------
+
+# Own bus ports, outer-lane case through the inner lane's feedthrough
+[[timing.port]]
+name      = ["lcmd_*", "lin_*", "lrel_*", "lout_*", "lres_*"]
+modes     = ["func"]
+input_ns  = [0.020, 0.530]
+output_ns = [0.000, 0.610]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# Feedthrough ports on the inner edge
+[[timing.port]]
+name      = "fti_*"
+modes     = ["func"]
+input_ns  = [0.020, 0.150]
+output_ns = [0.000, 0.350]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# Feedthrough ports on the outer edge
+[[timing.port]]
+name      = "fto_*"
+modes     = ["func"]
+input_ns  = [0.020, 0.270]
+output_ns = [0.000, 0.470]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# Reset and scan from the top's south spine
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.020, 0.300]
+output_ns = [0.000, 0.300]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.020, 3.0]
+output_ns = [0.000, 3.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
