@@ -6,7 +6,7 @@ The architecture plan was reviewed against the requirements before design work, 
 the lane reservation, the fence and the completion rule were reviewed the same way. Each finding below was
 shown with a concrete failing case and fixed in the plan or the specification. Severity is high where the
 engine would give a wrong result or miss a target, and medium where a stated capacity or figure would not
-hold. The counterexamples of the protocol models are listed in the specification, section 6.4.
+hold. The counterexamples of the protocol models are listed in the specification, section 6.5.
 
 ==== ============================================================= ======== ======================================================= ====================================
 No.  Failing case                                                  Severity Fix                                                     Covered by
@@ -25,9 +25,11 @@ R3   Folding the CRC seed into the first four data bytes fails     high     Lane
 R4   A delta word that spans a line boundary is split between two  high     Delta buffers must be 4-byte aligned with a length      Run delta: carry and borrow across
      lanes and loses its carry (0x00FFFFFF becomes 0x01FFFFFF at            that is a multiple of 4, otherwise INVALID              bytes 63 and 64, offsets 1, 2, 3, 62
      destination offset 17)                                                                                                         expecting INVALID
-R5   Out-of-order returns give one lane five lines in five cycles, high     In-order returns limit a lane to three halves in four   Assertion in the top's slice
-     and its last half misses the 5-cycle staging budget by 8               cycles, so a half waits one cycle at most               interface, active in every run and
-     cycles                                                                                                                         in workload
+R5   Out-of-order returns give one lane five lines in five cycles, high     Reads return in order. Reference reads of two-source    Assertions in the top's read
+     and its last half misses the 5-cycle staging budget by 8               operations are issued after the next source read, and   distribution, active in every run
+     cycles                                                                 the ordering check holds back a read that would bring   and in workload
+                                                                            two halves to a lane bus with one waiting. A half
+                                                                            waits one cycle at most
 R6   A top routing band carries about 2,040 nets at the centre's   high     No band: the inner lane carries the outer lane's buses  First global route of the top with
      edge against 1,927 tracks, and a wide enough band makes the            on feedthroughs, slice pins sit over the centre, and    the lane abstracts, overflow at the
      strip 4.4 to 1                                                         only clock, reset and scan use the south spine          centre's edges and the channels
@@ -41,7 +43,7 @@ A1   A long FILL with write credits withheld for 200 cycles        high     A wr
      overflows the 32-line destination SRAM and loses results               than 32 of its writing lines are outstanding            credits withheld for 200 cycles
 A2   A fenced FILL overtakes an earlier COPY's write to the same   high     A fenced descriptor issues nothing until every earlier  Run order: COPY then fenced FILL on
      line, so the COPY's data survives                                      descriptor has completed                                one destination line
-A3   A completion record is posted while the descriptor's writes   high     The record is written only after every write is         Run order with write credits
-     are still unordered, so software can read old data                     ordered (credit returned) and every read released       delayed, record checked against the
-                                                                                                                                    credit count
+A3   A completion record is posted while the descriptor's writes   high     The record is written when the last line is folded and  Run order with write credits
+     are still unordered, so software can read old data                     posted on ``cpl_`` only after every write of the        delayed, record checked against the
+                                                                            descriptor is ordered (credit returned)                 credit count
 ==== ============================================================= ======== ======================================================= ====================================

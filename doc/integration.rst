@@ -4,8 +4,9 @@ Ascona-NCE integration notes
 
 Ascona-NCE is delivered as one hard macro, ``nce_top``, that contains four placements of the hardened lane
 ``nce_lane``. It sits between the slice's data arrays (north) and its tag pipeline and mesh stop (south) in a
-strip of about 750 x 125 um, and it routes on M1 to M7 with its power mesh on M8 and M9. Port functions and
-timing are given in the interface specification. These notes list what the chip must provide.
+strip about six times as long as it is high, whose outline is fixed at RTL freeze (specification, section
+8.1). It routes on M1 to M7 with its power mesh on M8 and M9. Port functions and timing are given in the
+interface specification. These notes list what the chip must provide.
 
 1 Clock
 =======
@@ -22,8 +23,9 @@ arrival at the port registers on both sides.
 
 ``rst_n`` is synchronous and active low, and the engine registers it twice before use. Counting the first
 cycle with ``rst_n`` high as cycle 0, the engine is out of reset in cycle 2, and the slice and walker send
-nothing to it before then. While in reset the engine drives every valid, ready and
-acknowledge output to 0 and holds both credit counters at 0.
+nothing to it before then. Counting the first cycle with ``rst_n`` low as cycle 0, the valid, ready and
+acknowledge outputs may still be 1 up to cycle 2 and are 0 from cycle 3 until the engine is out of reset, and
+both credit counters are 0 from cycle 3 (interface specification, section 10).
 
 A reset of the engine alone must be applied by the slice's reset controller, which in the same cycles resets
 the engine-facing ends of ``srd_``, ``swr_`` and ``cwr_`` in the slice and of ``ptw_`` in the page walker.

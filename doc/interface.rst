@@ -67,10 +67,10 @@ cpl_record        out 64    Completion record (section 8)
 3.1 Slice read
 --------------
 
-The engine holds a read credit counter that is 0 after reset. Each cycle in which ``srd_credit`` is 1 adds
-one credit, and a returned credit can be used from the following cycle. The engine asserts ``srd_req_valid``
-for one cycle per read and only while it holds a credit, so no ready signal exists. The slice grants at most
-32 read credits in total.
+The engine holds a read credit counter that is 0 after reset. Each cycle in which ``srd_credit`` is 1 adds one
+credit. A credit returned in cycle c can carry a request that is at the pins in cycle c + 3 at the earliest.
+The engine asserts ``srd_req_valid`` for one cycle per read and only while it holds a credit, so no ready
+signal exists. The slice grants at most 32 read credits in total.
 
 The slice returns read data in request order, at least 2 and at most 20 cycles after the cycle of the
 request. A read credit is returned no earlier than the cycle in which the data of a read that it frees is on
@@ -80,12 +80,13 @@ would let a 33rd read be issued while the oldest tag is still held.
 3.2 Slice write
 ---------------
 
-The write credit counter is also 0 after reset. After the reset release the slice returns exactly 16
-credits (SWR_CREDITS), one per cycle at most. The engine asserts ``swr_valid`` for one cycle per write and
-only with a credit. Every credit beyond the initial 16 means that the oldest outstanding write has been
-ordered in the tag pipeline, and these credits return in write order. Write number k since reset (counting
-from 0) is therefore ordered once 16 + k + 1 credits have been received in total. The count holds however the
-initial credits interleave with the credits of ordered writes.
+The write credit counter is also 0 after reset. After the reset release the slice returns exactly 16 credits
+(SWR_CREDITS), one per cycle at most. The engine asserts ``swr_valid`` for one cycle per write and only with a
+credit, and a credit returned in cycle c can carry a write that is at the pins in cycle c + 3 at the earliest.
+Every credit beyond the initial 16 means that the oldest outstanding write has been ordered in the tag
+pipeline, and these credits return in write order. Write number k since reset (counting from 0) is therefore
+ordered once 16 + k + 1 credits have been received in total. The count holds however the initial credits
+interleave with the credits of ordered writes.
 
 3.3 Coherent-write reports
 --------------------------
@@ -124,6 +125,12 @@ Both directions use valid and ready. A transfer takes place in a cycle in which 
 The engine keeps at most one walk outstanding and holds ``ptw_req_vpn`` and ``ptw_req_write`` stable while
 ``ptw_req_valid`` waits for ready. A response with ``ptw_rsp_fault`` set ends the descriptor with
 XLAT_FAULT, and its translation is not installed.
+
+Pages are translated ahead of the lines that need them. The engine holds at most two translations per
+operand, counting those requested and not yet used, and requests the next descriptor's pages once every page
+of the current one has been requested. A walk can therefore be made for a page that the descriptor never
+uses because an earlier page faulted. After a fault the engine requests no further page of that descriptor,
+but a lookup that the translator had already taken completes, and its walk may follow the faulting one.
 
 3.6 Completion
 --------------
@@ -166,10 +173,11 @@ Offset Name         Access Fields
 0x20   REPLAY_LIMIT RW     [7:0] replay limit, reset value 8
 ====== ============ ====== ================================================================================
 
-STATUS bit 16 (idle) is 1 when the queue is empty, nothing is in flight and no record is held. A write of
-CONTROL bit 0 is acknowledged after every TLB valid bit has been cleared. A DESC_HI write enqueues the
-descriptor in the tail slot, and its acknowledge is withheld while the queue holds 128 descriptors. A new
-REPLAY_LIMIT value applies to hits registered after its acknowledge.
+STATUS bit 16 (idle) is 1 when the queue is empty, nothing is in flight and no record is held. The records
+held (bits [14:8]) are those written and not yet taken on ``cpl_``, including records that still wait for
+their writes to be ordered. A write of CONTROL bit 0 is acknowledged after every TLB valid bit has been
+cleared. A DESC_HI write enqueues the descriptor in the tail slot, and its acknowledge is withheld while the
+queue holds 128 descriptors. A new REPLAY_LIMIT value applies to hits registered after its acknowledge.
 
 6 Descriptor
 ============
@@ -294,13 +302,28 @@ Reset in mid-traffic                                  Section 10
 10 Reset
 ========
 
-``rst_n`` is synchronous and active low. The top registers it twice before it reaches its own logic and the
-lanes. Counting the first cycle in which ``rst_n`` is high as cycle 0, the engine leaves reset in cycle 2.
-From the first cycle in which ``rst_n`` is low until then, ``reg_ack``, ``srd_req_valid``, ``swr_valid``,
-``ptw_req_valid``, ``ptw_rsp_ready`` and ``cpl_valid`` are 0 and both credit counters are 0. The slice
-returns no credit and sends no report before cycle 2, because an input before then would meet logic that is
-still in reset. The queue, the TLB valid bits, the
-in-flight table and the record memory are empty after reset, and REPLAY_LIMIT is 8.
+``rst_n`` is synchronous and active low. The top registers it in two stages before it reaches its own logic,
+and each lane registers its copy once more. The reset timing at the ports is given in the following table,
+where cycle 0 is the first cycle in which ``rst_n`` has its new value.
+
+=========== ======= ==================================================================================
+Edge        Cycle   Behaviour
+=========== ======= ==================================================================================
+Falls       0, 1    Inputs are still captured, but their effect is lost with the engine's state
+            0 to 2  ``reg_ack``, ``srd_req_valid``, ``swr_valid``, ``ptw_req_valid``, ``ptw_rsp_ready`` and
+                    ``cpl_valid`` may still be 1 for transfers that the engine started before. A transfer
+                    that completes at the pins is complete for the other side
+            2       The engine's logic enters reset and ignores its inputs
+            3 on    The outputs above and both credit counters are 0 until the engine has left reset
+Rises       0, 1    The engine is still in reset and ignores its inputs
+            2       The engine leaves reset and takes its inputs. The credit counters take the normal
+                    reset and count from this cycle
+            3       The lanes leave reset and take their first beat credit
+=========== ======= ==================================================================================
+
+The slice returns no credit and sends no report before cycle 2 after the rise, because an input before then
+would meet logic that is still in reset. The queue, the TLB valid bits, the in-flight table and the record
+memory are empty after reset, and REPLAY_LIMIT is 8.
 
 A reset of the engine alone is always accompanied by a reset of the engine-facing ends of ``srd_``, ``swr_``
 and ``cwr_`` in the slice and of ``ptw_`` in the walker, in the same cycles. The contract at those ends is
@@ -331,7 +354,7 @@ lane.
 ================== === ===== ==============================================================================
 Port               Dir Width Function
 ================== === ===== ==============================================================================
-clk, rst_n         in  1     rst_n comes from the top's reset pipeline
+clk, rst_n         in  1     rst_n from the lane's own copy of the top's second reset stage
 scan_en            in  1     Scan shift enable
 scan_in, scan_out  i/o 8     Scan chains, scan_out stitched after synthesis
 lcmd_valid         in  1     Line command
@@ -350,10 +373,10 @@ lin_data           in  256   The slice half in slice byte order
 lrel_valid         in  1     Slot released for processing, or discarded
 lrel_slot          in  4     Slot
 lrel_discard       in  1     Free the slot without output, still answered on lres
-lout_valid         out 1     Result beat, two per writing line (half 0, then half 1)
+lout_valid         out 1     Result beat, two per writing line in consecutive cycles (half 0, then 1)
 lout_data          out 256   Result data
 lout_be            out 32    Byte enables after the head and tail mask
-lout_credit        in  1     One beat credit. The top grants 4 after its reset
+lout_credit        in  1     One beat credit. The top grants 4 (LOUT_CREDITS) in cycles 3 to 6 after reset
 lout_backlog       out 1     The destination SRAM holds results
 lres_valid         out 1     One per released or discarded slot, in release order
 lres_slot          out 4     Slot
@@ -370,6 +393,9 @@ and ``fti_lout_credit`` enter at the inner edge and leave as ``fto_lcmd_*``, ``f
 feedthrough inputs are tied to 0.
 
 A line command always arrives before the beats of its slot. A beat may rewrite a staged half (a re-read) until
-the slot is released. Slots are processed in release order. The lane sends a result beat only with a beat
-credit and otherwise stages it in the destination SRAM (32 lines), from which results leave in order. The top
+the slot is released. Slots are processed in release order, and the top releases at most four slots of a lane
+whose results have not returned on ``lres_``. The lane sends a line only with two beat credits in hand and an
+empty destination SRAM, and then sends both beats in consecutive cycles. Otherwise the line is staged in the
+destination SRAM (32 lines), from which lines leave in order, also back to back. A credit that reaches the pin
+in cycle c can be spent in cycle c + 1 on a line whose first beat is at the pins in cycle c + 2. The top
 never has more than 32 writing lines of one lane outstanding, so the destination SRAM cannot overflow.

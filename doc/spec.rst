@@ -13,9 +13,10 @@ through the slice's 512-bit read port, transforms them in four identical lane pa
 through the 512-bit write port with 64 byte enables, and posts one completion record per descriptor.
 
 The engine is one top (``nce_top``) with four units, a slice interface and the register file, and one lane
-partition (``nce_lane``) that is hardened once and placed four times. It contains 16 SRAM macros and about
-121,000 placed cells (26,000 per lane and 17,000 at the top). Everything visible at the ports and registers
-is given in the interface specification. This document covers how the engine is built.
+partition (``nce_lane``) that is hardened once and placed four times. It contains 16 SRAM macros. The plan
+estimated about 121,000 placed cells (26,000 per lane and 17,000 at the top), and the first synthesis gives
+18,938 cells per lane and 42,887 at the top (section 8.1). Everything visible at the ports and registers is
+given in the interface specification. This document covers how the engine is built.
 
 2 Operations
 ============
@@ -54,9 +55,10 @@ The top contains the units in the following table.
 ===================== ================ =================================================================
 Unit                  Module           Contents
 ===================== ================ =================================================================
-Descriptor queue      ``nce_dq``       Register port, 128 descriptor slots, line sequencer
+Descriptor queue      ``nce_dq``       Register port, 128 descriptor slots, page prefetch, line sequencer
 Address translator    ``nce_xlat``     256-entry four-way TLB, one walk outstanding on ``ptw_``
-Ordering check        ``nce_order``    32-entry in-flight table, request FIFO, report compare, replay
+Ordering check        ``nce_order``    32-entry in-flight table, request FIFO, lane-bus load, report
+                                       compare, replay, line release
 Completion unit       ``nce_cpl``      In-order retirement, CRC fold, first mismatch, 64 records
 Slice interface       ``nce_slice_if`` ``srd_`` and ``swr_`` port registers, read-data distribution,
                                        write collection, credit counters
@@ -65,17 +67,20 @@ Slice interface       ``nce_slice_if`` ``srd_`` and ``swr_`` port registers, rea
 A descriptor flows through the top in the following steps:
 
 1. The queue takes the descriptor from the staging registers into its tail slot and checks its fields.
-2. The sequencer walks the descriptor line by line on the leading operand's grid and asks the translator
-   for each page it enters. A miss starts a walk, and the sequencer waits for it.
-3. For each leading line it sends a line command to the line's lane, then issues the slice reads whose last
-   user is that line (section 5). Each read takes a read credit and an in-flight entry.
+2. The page unit asks the translator for the descriptor's pages ahead of the sequencer. It alternates
+   between the leading and the second operand and holds at most two translations per operand. A miss
+   starts a walk. The next descriptor's pages are requested once every page of the current one has been.
+3. The sequencer walks the descriptor line by line on the leading operand's grid. For each leading line it
+   sends a line command to the next lane in rotation, then offers the slice reads whose last user is that
+   line (section 5). Each read takes a read credit and an in-flight entry when it is issued.
 4. Read data is distributed to the lanes as half-line beats. The ordering check releases each entry six
    cycles after its data, and a lane's slot is released once every entry holding its halves is released.
 5. The lane processes released slots in order and returns result beats and a per-line result.
 6. The write collector takes result lines in leading-line order across the lanes and issues them on
    ``swr_``, one line per cycle at most.
-7. The completion unit folds CRC contributions and compare results in line order and writes the record
-   once every write of the descriptor is ordered and every read released.
+7. The completion unit folds CRC contributions and compare results in line order and writes the record to
+   the record memory when the descriptor's last line is folded. The record is posted on ``cpl_`` once
+   every write of the descriptor is ordered (section 3.4).
 
 The TLB uses set index VPN[5:0] and tag VPN[35:6]. Way w occupies bits [64w+63:64w] of the SRAM word as
 {tag[29:0], ppn[33:0]}. Valid, writable and pseudo-LRU bits are held in flip-flops. Faults are not installed,
@@ -105,14 +110,58 @@ Output         ``lane_out``     Result beats to the top, destination SRAM stagin
 The lane datapath is 256 bits wide (``LANE_WIDTH``), so a line crosses it in two beats. A beat is written to
 its SRAM in the cycle after the lane's input register captures it. On release the lane reads the staged
 words of the slot, forms output half h from bytes r to r+31 of {word h+1, word h}, applies the operation and
-the head and tail mask, and sends two result beats (writing operations) and one result. Results leave on
-``lout_`` when a beat credit is available and are otherwise staged in the destination SRAM and sent later in
-order. ``lout_backlog`` is 1 while the destination SRAM holds results.
+the head and tail mask, and produces two result beats (writing operations) and one result on ``lres_``.
+
+The two result beats of a line leave on ``lout_`` in consecutive cycles, half 0 first. A line goes straight
+to the port when the lane holds two beat credits and its destination SRAM is empty. Otherwise it waits in
+the output registers until the next line needs them, and is then written to the destination SRAM. Lines
+in the destination SRAM are sent in order, again two beats back to back, whenever two credits are
+available. ``lout_backlog`` is 1 while the destination SRAM holds results.
 
 The lane's CRC contribution starts from a zero state and covers bytes head to tail of the line without
 inversion. The completion unit starts from ~seed and folds each line as S = A(n)·S xor c, where n is the
 line's valid-byte count, A(n) advances the CRC state by n bytes and c is the contribution. The result is ~S.
 The variable-length advance makes head and tail lines of 1 to 3 bytes exact.
+
+3.3 Result credits
+------------------
+
+The write collector has two line buffers per lane, so the top grants each lane ``LOUT_CREDITS`` = 4 beat
+credits after reset and returns one credit per freed beat on ``lout_credit``. A lane spends two credits when
+it starts a line. The round trip is given in the following table for a line that the lane starts in cycle d
+and that the write collector can take at once.
+
+======= ==========================================================================================
+Cycle   Event
+======= ==========================================================================================
+d       The lane starts the line with two credits in hand
+d + 1   Half 0 at the lane's ``lout_`` pins
+d + 2   Half 1 at the pins
+d + 3   The write collector takes the line into the write port register
+d + 4   First credit at the lane's ``lout_credit`` pin, write at the ``swr_`` pins
+d + 5   Second credit at the pin, first credit usable
+d + 6   Second credit usable
+d + 8   The lane's next line but one starts, at one line per four cycles
+======= ==========================================================================================
+
+At one line per cycle each lane starts a line every four cycles. The line at d + 4 uses the other two
+credits, and the credits of the line at d are usable two cycles before the line at d + 8 needs them.
+
+3.4 Retirement and completion
+-----------------------------
+
+Released lines pass through a 32-entry token queue, which the write collector and the completion unit read
+with their own pointers. The completion unit holds the tag, opcode, seed and boundary offsets of up to eight
+descriptors and up to four results per lane. It folds the results in line order. When the last line of a
+descriptor, or its end marker, is folded, the record is written to the record memory.
+
+The write collector counts the writes issued since reset and queues the count reached at each descriptor's
+last line, for up to four descriptors. Write credits beyond the initial 16 count ordered writes (interface
+specification, section 3.2). The oldest waiting record becomes ready once the ordered count has reached its
+descriptor's count, and ready records are read from the record memory and posted on ``cpl_`` in descriptor
+order. The 64 records that the memory holds include those still waiting for their writes, and issue and
+retirement stop while 64 are held. A fenced descriptor starts once every earlier record has been written and
+its writes ordered.
 
 4 Memories
 ==========
@@ -141,9 +190,18 @@ the source SRAM and operand 1 in the reference SRAM.
 5 Line dispatch and staging
 ===========================
 
+5.1 Lines and lanes
+-------------------
+
 Lines of a descriptor are numbered j = 0, 1, ... on the leading operand's line grid. With a = A mod 64,
-line j covers leading bytes 64(floor(A/64) + j) to that plus 63, goes to lane j mod 4, and the descriptor has
+line j covers leading bytes 64(floor(A/64) + j) to that plus 63, and the descriptor has
 ceil((a + length) / 64) lines.
+
+Lines go to the lanes in one rotation that continues across descriptors. The first line issued after reset
+goes to lane 0, and every issued line goes to the lane after the one that took the previously issued line,
+modulo 4. Line 0 of a descriptor therefore goes to the lane after that of the previous descriptor's last
+issued line. A descriptor that ends with INVALID issues no line, and the lines that an aborted descriptor no
+longer issues take no place in the rotation.
 
 For a read stream at S (the source, the buffer or the reference), leading line j needs the 64-byte window
 that starts at W = S - a + 64j. Window byte k is stream byte W + k, and output byte q of the leading line is
@@ -151,32 +209,53 @@ window byte q. With r = W mod 32, the window covers halves floor(W/32) and the n
 nonzero. Halves that hold no byte of the operand are neither read nor sent, and the lane masks them.
 
 Each slice line of a stream is read once per descriptor, at the sequencing step of its last user (the
-highest j that needs it). Step j therefore issues the line command for j and then the reads whose last user
-is j, and a half that serves two leading lines is sent to both of their lanes. Single-source operations take
-one leading line per cycle and two-source operations one per two cycles, two reads per step. A misaligned
-operand needs three halves per leading line, so a lane bus is busy for at most 75% of the beats. Because
-the slice returns data in request order, a lane receives at most three halves in four cycles, and a half waits
-at most one cycle for its lane bus.
+highest j that needs it). Step j therefore issues the line command for j and then offers the reads whose last
+user is j, and a half that serves two leading lines is sent to both of their lanes. Single-source operations
+take one leading line per cycle. Two-source operations take one per two cycles, with a source read and a
+reference read per step.
 
-The slot for each line command is assigned round robin per lane (16 slots). Under A1 the top sends a writing
-line command to lane k only while fewer than 32 writing lines of that lane are issued and not yet taken by the
-write collector, and it sends no line command to a lane whose ``lout_backlog`` is 1 until the backlog has
-drained. The write port takes no more than the engine produces, so a backlog would otherwise never drain
-(R8), and the destination SRAM cannot overflow.
+The slot for each line command is assigned round robin per lane (16 slots), and a lane gets a new line
+command only while one of its slots is free. A slot is free again once its result has returned on ``lres_``.
+Under A1 the top sends a writing line command to lane k only while fewer than 32 writing lines of that lane
+are issued and not yet taken by the write collector, and it sends no line command to a lane whose
+``lout_backlog`` is 1 until the backlog has drained. The write port takes no more than the engine produces,
+so a backlog would otherwise never drain (R8), and the destination SRAM cannot overflow. Lines are released
+to a lane only while fewer than four of its released lines await their result.
 
-The cycle budgets of the data path are given in the following table, counted from the capture edge of the
-port register.
+5.2 Lane bus load
+-----------------
 
-======================================== ======= ====================================================
-Path                                     Cycles  Stages
-======================================== ======= ====================================================
-Slice read data to farthest staging SRAM 5       Port register, distribution register, lane input
-                                                 register (through the inner lane's feedthrough),
-                                                 SRAM write, one cycle for a half that waits
-Lane result to slice write port          6       Lane output register, top collection of both halves,
-                                                 port register, with an empty destination backlog
-Register access to acknowledge           2 to 4  Request register, access, acknowledge register
-======================================== ======= ====================================================
+Each lane bus carries one half per cycle. The read distribution has one waiting register per lane, in which
+a half that finds its bus taken waits for exactly one cycle. Two rules keep a lane bus from ever holding more
+than one waiting half, which keeps the staging budget below (R5):
+
+1. Reference reads of two-source operations are deferred. The ordering check holds the reference read of a
+   step when the sequencer offers it, and issues it in a later cycle in which no new source read is taken,
+   once another read has been issued in or after the cycle of its capture, or once every outstanding
+   response has returned. At most one source read passes a held read, and never one that closes a line. In
+   steady state the slice therefore sees the source read of step j + 1 between the source and reference
+   reads of step j, so the two reads that load the bus of line j's lane never return back to back.
+2. The ordering check counts, in request order, the halves that each lane bus would hold waiting if the
+   responses returned back to back. A read that would bring two halves to a lane bus with a half already
+   waiting is held back until every outstanding response has returned. This applies to new, deferred and
+   re-reads alike.
+
+The cycle budgets of the data path are given in the following table. The read path counts from the capture
+edge of the slice port register and the result path from the lane's output register.
+
+======================================== ====== ======= ===============================================
+Path                                     Limit  Design  Stages
+======================================== ====== ======= ===============================================
+Slice read data to farthest staging SRAM 5      5       Port register, distribution register, lane
+                                                        input register (through the inner lane's
+                                                        feedthrough), SRAM write, one cycle for a half
+                                                        that waits
+Lane result to slice write port          6      4       Lane output register (half 0), half 1, top
+                                                        collection, port register, with an empty
+                                                        destination backlog and a write credit
+Register access to acknowledge           2 to 4 2 or 3  Request register, access, acknowledge register,
+                                                        one more cycle for a TLB invalidate
+======================================== ====== ======= ===============================================
 
 6 Ordering and replay
 =====================
@@ -185,11 +264,14 @@ Register access to acknowledge           2 to 4  Request register, access, ackno
 -------------------
 
 Every read request takes an entry of the 32-entry in-flight table. Entries are allocated in request order
-from a circular pointer and released in the same order. An entry holds the 40-bit line address, a state
-(waiting, data, re-read, aborted), a 5-bit epoch, the replay count and the cycle count since its data
-arrived. The request FIFO holds the entry and epoch of each outstanding read. Because the slice returns data
-in request order, the FIFO head always names the read that the returning data belongs to. A response whose
-epoch is not the entry's current epoch is discarded.
+from a circular pointer and released in the same order. An entry holds the 40-bit line address, the route
+of its halves to the lanes, the number of leading lines that its release closes, a 5-bit epoch, the replay
+count and its state (busy, data arrived, ripe, re-read pending, failed). The request FIFO holds the entry and
+epoch of each outstanding read. Because the slice returns data in request order, the FIFO head always names
+the read that the returning data belongs to. A response whose epoch is not the entry's current epoch is
+discarded. The release age is not counted per entry. A five-stage delay line after the response register
+carries the entry and epoch of each accepted response and makes the entry ripe in the sixth cycle after its
+data was at the pins.
 
 An entry is busy from its allocation (cycle a) until its release. Its data arrives at cycle a + 21 at the
 latest and it is released six cycles later, so an entry is busy for at most 28 cycles and one read per cycle
@@ -212,8 +294,8 @@ t               Read data at the pins
 t + 1           Response register: the FIFO head is popped, a current epoch moves the entry to data
 t + 4           Latest cycle of a report of a write that the data misses (rule C2)
 t + 5           Report register compared against the 32 entries, result into the hit register
-t + 6           Hit register read. A hit on the head entry blocks its release and starts a re-read
-                in the same cycle; without a hit the head entry is released
+t + 6           Hit register read. A hit on the head entry blocks its release in the same cycle
+                and marks the entry for a re-read. Without a hit the head entry is released
 =============== ===================================================================================
 
 A released line holds every coherent write that the tag pipeline ordered before the read whose data it
@@ -227,11 +309,25 @@ A hit on an entry that is waiting for data or holds data increments its epoch an
 for a re-read. A re-read has priority over a new read for the next read credit and goes into the same
 staging slots, where it rewrites the halves. The lanes accept rewrites until the slot is released. A hit on
 an entry whose re-read has not been issued yet is ignored, because that re-read is ordered after the report.
-When a hit would make the replay count exceed REPLAY_LIMIT, the entry is marked aborted and its descriptor
-ends with REPLAY_LIMIT. The aborted entry waits until its outstanding reads have returned and is then
-discarded in its turn (``lrel_discard``), so releases stay in order.
+When a hit would make the replay count exceed REPLAY_LIMIT, the entry is marked failed and no re-read is
+made. The entry waits for its outstanding data and is released in its turn, so releases stay in order. The
+first leading line that holds its data is released to its lane with ``lrel_discard``, and so is every later
+line of the descriptor that was already issued, once its reads have returned. Those lines are read and then
+discarded. The sequencer issues no further line of the descriptor, and the descriptor ends with
+REPLAY_LIMIT.
 
-6.4 Findings of the protocol models
+6.4 Aborts
+----------
+
+A translation fault ends the descriptor at the first leading line that needs the faulting translation, and
+a write fault at the first line that writes a page that is not writable. On these aborts and after a
+replay-limit failure (6.3) the sequencer issues no further line of the descriptor. When the last issued line
+still needs a line of the second operand that the next step would have read, that read is issued first, so
+that the lines already issued can complete. After a fault the page unit drops the descriptor's remaining page
+requests. A lookup that the translator has already taken still completes, including its walk, and the
+translations that arrive for the descriptor are discarded.
+
+6.5 Findings of the protocol models
 -----------------------------------
 
 The in-flight, release and replay rules were model-checked in Murphi before the ordering check's RTL was
@@ -265,9 +361,10 @@ M7   A write whose report the reset drops is still missed by   Rule C3 of the in
 
 The following also had to be decided: a hit for an entry that is free at the start of the cycle in which the
 hit register is read is dropped, so an entry released in the compare cycle and allocated again never takes
-its hit. A returned credit is usable from the cycle after its arrival.
+its hit. The models let a returned credit be used from the cycle after its arrival, which is earlier than
+the engine uses it (interface specification, section 3.1).
 
-6.5 Running the models
+6.6 Running the models
 ----------------------
 
 The models are in ``model/murphi``. ``make model`` (or ``make -f model/murphi/model.mk model``) generates
@@ -299,9 +396,13 @@ port, including the register and walker ports, is synchronous to ``clk``, so the
 crossing.
 
 ``rst_n`` is synchronous and active low, because the kit's scan flip-flops have no asynchronous reset. The top
-registers it twice in its south spine and drives the lanes from the second register. The reset contract at
-the ports, including the reset of the engine alone in mid-traffic, is in the interface specification,
-section 10.
+registers it in two stages. The second stage has one copy for the top's own logic (``rst_top_q``) and one per
+lane (``rst_lane_q[k]``), which is placed in the south spine beside that lane's clock and reset pins, so that
+the lane's 0.300 ns reset budget (section 11) holds. Each lane registers its copy once more. The top's logic
+leaves reset in cycle 2 after ``rst_n`` rises and the lanes in cycle 3, the cycle in which their first beat
+credit arrives. The credit counters take the normal reset, because the slice returns no credit before cycle
+2. The reset contract at the ports, including the reset of the engine alone in mid-traffic, is in the
+interface specification, section 10.
 
 The timing modes are in the following table. Capture at the shift frequency is covered by ``func``.
 
@@ -326,36 +427,77 @@ crosses a lane east to west. A top routing band would need about 77 um of height
 centre's edges and would bring the strip to 4.4 to 1. The outer lane's buses therefore cross the inner lane
 on its own feedthroughs (R6).
 
-The sizes below are derived from the plan's estimates. They are replaced by the figures of the first synthesis,
-and the outline is fixed at RTL freeze.
+8.1 Sizing
+----------
 
-================================ ======================================================= =====================
-Item                             Derivation                                              Measured
-================================ ======================================================= =====================
-Lane standard cells              26,000 cells, about 4,200 um2 with scan; 7,900 um2 at   first synthesis
-                                 53% utilization
-Lane SRAMs                       3 x 33.25 x 46.8 um = 4,670 um2 in a row along the      n/a
-                                 south edge, each pin edge on a channel of at least
-                                 10 um
-Lane outline                     SRAM band about 57 um high, datapath band about 60 um   first floorplan
-                                 high, 150 um wide: about 150 x 117 um
-Centre                           17,000 cells (about 2,750 um2) and 2,350 um2 of SRAMs:   first floorplan
-                                 about 100 x 117 um
-Die                              4 x 150 + 100 + 4 x 12 = about 750 um wide, 117 + 8 =    first floorplan
-                                 about 125 um high (6.0 to 1)
-================================ ======================================================= =====================
+The sizes rest on the first synthesis of both levels (run of 2026-12-20, commit entered at integration). It
+ran at the SS corner with LVT and RVT cells, before scan insertion and layout repair, and the top was
+synthesized with the lane as a black box. The SRAM areas come from the macro models and are estimates. The
+results are given in the following table. The cell counts include the SRAM macros and, at the top, the four
+lane instances.
 
-The pin counts and densities at the partition edges are given in the following table. A lane's own buses
-take 333 input and 335 output pins, and its feedthroughs copy each of them once.
+========== ======== ========== ============ ===================== ==============
+Level      Cells    Registers  Area (um2)   SRAMs (um2)           Plan (cells)
+========== ======== ========== ============ ===================== ==============
+nce_lane   18,938   4,729      7,422.8      4,552 (3 macros)      26,000
+nce_top    42,887   15,670     9,759.0      2,297 (4 macros)      17,000
+========== ======== ========== ============ ===================== ==============
+
+``LANE_WIDTH`` stays at 256 bits. At 256 the lane has about 19,000 cells before scan and is expected at about
+22,000 to 23,000 once placed, which is the width nearest the plan's 26,000. At 512 bits the datapath would
+double and the lane would reach about 35,000 cells.
+
+The top is 2.5 times the plan's estimate. Most of the difference lies in the registers of the 512-bit ports
+and the lane buses and in the compare of 32 in-flight addresses of 40 bits against each report. The main
+contributors are listed in the following table.
+
+================================= ============
+Unit                              Cells
+================================= ============
+Ordering check                    10,700
+Write collection                  8,700
+Read distribution                 5,400
+Address translator                4,700
+Completion unit                   3,500
+Descriptor queue and the rest     about 10,000
+================================= ============
+
+The outline follows from these figures as derived in the next table. Scan flip-flops are counted at their
+own size, 0.073 um2 larger than the plain ones, and the cells of both levels are placed at the lane's 53%.
+
+=============== ======================================================================== ===================
+Item            Derivation                                                               Result
+=============== ======================================================================== ===================
+Lane cells      7,422.8 - 4,552 = 2,871 um2, 3,215 um2 with scan, 6,070 um2 at 53%       6,070 um2
+Lane SRAMs      3 x 33.25 x 46.8 um = 4,670 um2 in a row along the south edge, each      130 um wide
+                pin edge on a channel of 10 um, so 3 x (33.25 + 10) = 130 um
+Lane outline    6,070 + 4,670 = 10,740 um2 over the 130 um of the SRAM row. The 668      130 x 83 um
+                inner-edge pin pairs at two M4 tracks need 64 um of height
+Centre          9,759.0 - 2,297 = 7,462 um2, 8,604 um2 with scan, 16,230 um2 at 53%,     225 x 83 um
+                and 2,350 um2 of SRAMs: 18,600 um2
+Die             4 x 130 + 225 + 4 x 12 = about 790 um wide, 83 + 8 = 91 um high          fixed at RTL freeze
+                (8.7 to 1)
+=============== ======================================================================== ===================
+
+The lane is narrower than planned, because the SRAM row sets its width, and lower, because it has fewer cells
+than estimated. The centre must grow from the planned 100 um to about 225 um for the top's cells. At 53% in
+the lanes the strip becomes about 8.7 to 1. A strip of six to one needs a height of about 114 um, which gives
+about 730 x 122 um with a centre of about 164 um and lanes at about 32% utilization.
+
+8.2 Edges
+---------
+
+The pin counts and densities at the partition edges are given in the following table for the outline at 53%.
+A lane's own buses take 333 input and 335 output pins, and its feedthroughs copy each of them once.
 
 ============================== ======= ======= ================ ===============
 Edge                           Pins    Layers  Tracks           Share of tracks
 ============================== ======= ======= ================ ===============
-Lane inner edge (117 um)       1,336   M4, M6  2,437 + 1,828    31%
-Lane outer edge (117 um)       668     M4, M6  2,437 + 1,828    16%
-Lane south edge (150 um)       19      M5      3,125            below 1%
+Lane inner edge (83 um)        1,336   M4, M6  1,729 + 1,297    44%
+Lane outer edge (83 um)        668     M4, M6  1,729 + 1,297    22%
+Lane south edge (130 um)       19      M5      2,708            below 1%
 Top north edge (about 70 um)   1,173   M5, M7  1,458 + 1,093    46%
-Top south edge (centre 100 um) 414     M5, M7  2,083 + 1,562    11%
+Top south edge (centre 225 um) 414     M5, M7  4,687 + 3,515    5%
 ============================== ======= ======= ================ ===============
 
 In each lane the datapath lies between the SRAM row and the inner-edge pins. The feedthrough nets (668 per
@@ -433,7 +575,7 @@ Lane ports                                 Constraint      Value      Derivation
 ``fti_lout_``, ``fti_lres_`` (inner edge)  output max      0.290 ns   0.862 - 0.27 - 0.30
 All inputs                                 input min       0.020 ns
 All outputs                                output min      0.000 ns
-``rst_n``, ``scan_en`` (func)              input max       0.300 ns   reset register in the south spine
+``rst_n``, ``scan_en`` (func)              input max       0.300 ns   reset copy beside the lane's pins
 ``scan_in``, ``scan_out`` (shift)          input, output   3.0 ns     as the top
 ========================================== =============== ========== =============================================
 
@@ -483,8 +625,9 @@ workload   Sustained copy and delta streams, throughput figures and activity for
 random     Random descriptor mixes with random slice latency, credits and reports
 ========== =====================================================================================
 
-Every run ends with a line 'N passed, N failed'. The testbench also holds an assertion in the top's slice
-interface on the cycles from port capture to staging write of every half (R5). A short four-state simulation
+Every run ends with a line 'N passed, N failed'. Two assertions in the top's read distribution are active in
+every run. One checks the cycles from port capture to staging write of every half, and the other that no
+response brings two halves to a lane bus with a half waiting (R5). A short four-state simulation
 shows that no control output is unknown after reset, and a scan shift simulation passes through every chain.
 
 14 Sign-off
