@@ -7,6 +7,7 @@ module nce_cpl
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_port_n,
   input  logic              scan_en,
 
   // Lane results
@@ -43,7 +44,7 @@ module nce_cpl
   output logic [63:0]       cpl_record,
 
   output logic [6:0]        records_held,
-  output logic              records_full
+  output logic              record_room
 );
 
   typedef struct packed {
@@ -284,6 +285,8 @@ module nce_cpl
   logic        accepted_q;
   logic        status_ok;
   logic        ordered;
+  logic        records_full;
+  logic [6:0]  records_claimed;
 
   assign status_ok = fin_status == ST_OK;
 
@@ -321,25 +324,37 @@ module nce_cpl
   assign rec_read     = !cpl_valid && (rec_pipe == 2'd0) && (rec_count != 7'd0);
   assign records_full = records_held == 7'd64;
 
+  // A record slot is claimed with a descriptor's first line or marker and
+  // freed when the record leaves, so a started descriptor always finds one.
+  assign record_room = records_claimed != 7'd64;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rec_wr       <= 6'd0;
-      rec_rd       <= 6'd0;
-      rec_count    <= 7'd0;
-      unordered    <= 7'd0;
-      rec_pipe     <= 2'd0;
-      records_held <= 7'd0;
-      accepted_q   <= 1'b0;
-      cpl_valid    <= 1'b0;
+      rec_wr          <= 6'd0;
+      rec_rd          <= 6'd0;
+      rec_count       <= 7'd0;
+      unordered       <= 7'd0;
+      rec_pipe        <= 2'd0;
+      records_held    <= 7'd0;
+      records_claimed <= 7'd0;
+      accepted_q      <= 1'b0;
     end else begin
-      rec_wr       <= rec_wr + 6'(retire);
-      rec_rd       <= rec_rd + 6'(rec_read);
-      rec_count    <= rec_count + 7'(ordered) - 7'(rec_read);
-      unordered    <= unordered + 7'(retire) - 7'(ordered);
-      rec_pipe     <= {rec_pipe[0], rec_read};
-      records_held <= records_held + 7'(retire) - 7'(accepted_q);
-      accepted_q   <= cpl_valid && cpl_ready;
-      cpl_valid    <= rec_pipe[1] || (cpl_valid && !cpl_ready);
+      rec_wr          <= rec_wr + 6'(retire);
+      rec_rd          <= rec_rd + 6'(rec_read);
+      rec_count       <= rec_count + 7'(ordered) - 7'(rec_read);
+      unordered       <= unordered + 7'(retire) - 7'(ordered);
+      rec_pipe        <= {rec_pipe[0], rec_read};
+      records_held    <= records_held + 7'(retire) - 7'(accepted_q);
+      records_claimed <= records_claimed + 7'(dinfo_push) - 7'(accepted_q);
+      accepted_q      <= cpl_valid && cpl_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      cpl_valid <= 1'b0;
+    end else begin
+      cpl_valid <= rec_pipe[1] || (cpl_valid && !cpl_ready);
     end
   end
 

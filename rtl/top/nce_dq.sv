@@ -7,6 +7,7 @@ module nce_dq
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_port_n,
 
   // Register port
   input  logic              reg_req,
@@ -67,7 +68,7 @@ module nce_dq
   output dinfo_t            dinfo,
   input  logic              dinfo_room,
   input  logic              all_retired,
-  input  logic              records_full,
+  input  logic              record_room,
   input  logic              abort_valid,
   input  logic [3:0]        abort_number
 );
@@ -89,6 +90,7 @@ module nce_dq
   nce_dq_regs u_regs (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_port_n      (rst_port_n),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),
@@ -231,7 +233,7 @@ module nce_dq
     .dinfo           (dinfo),
     .dinfo_room      (dinfo_room),
     .all_retired     (all_retired),
-    .records_full    (records_full),
+    .record_room     (record_room),
     .abort_valid     (abort_valid),
     .abort_number    (abort_number),
     .idle            (sequencer_idle)

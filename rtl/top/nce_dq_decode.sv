@@ -34,16 +34,26 @@ module nce_dq_decode
   // Class and validity
   // ----------------------------------------------------------------------------
 
-  logic is_fill;
-  logic is_crc;
-  logic is_delta;
-  logic invalid;
+  logic        is_fill;
+  logic        is_crc;
+  logic        is_delta;
+  logic        invalid;
+  logic [48:0] a_minus_b;
+  logic [48:0] b_minus_a;
+  logic        overlap;
 
   assign is_fill  = op == OP_FILL;
   assign is_crc   = op == OP_CRC;
   assign is_delta = (op == OP_DELTA_ENC) || (op == OP_DELTA_DEC);
 
+  // Written and read ranges of equal length meet when |A - B| < length
+  assign a_minus_b = {1'b0, addr_a} - {1'b0, addr_b};
+  assign b_minus_a = {1'b0, addr_b} - {1'b0, addr_a};
+  assign overlap   = (!a_minus_b[48] && (a_minus_b[47:16] == 32'd0) && (a_minus_b[15:0] <= length_m1))
+                  || (!b_minus_a[48] && (b_minus_a[47:16] == 32'd0) && (b_minus_a[15:0] <= length_m1));
+
   assign invalid = (op > OP_DELTA_DEC)
+                || (((op == OP_COPY) || is_delta) && overlap)
                 || (reserved != 4'd0)
                 || ((is_fill || is_crc) && (addr_b[47:32] != 16'd0))
                 || (is_delta && ((addr_a[1:0] != 2'd0) || (length_m1[1:0] != 2'b11)));

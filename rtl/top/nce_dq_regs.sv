@@ -5,6 +5,7 @@
 module nce_dq_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_port_n,
 
   // Register port
   input  logic         reg_req,
@@ -146,11 +147,17 @@ module nce_dq_regs (
   // ----------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reg_ack   <= 1'b0;
       reg_rdata <= 64'd0;
     end else begin
-      reg_ack   <= done;
       reg_rdata <= (done && !we_q) ? read_value : 64'd0;
     end
   end

@@ -57,7 +57,7 @@ module nce_dq_seq
   output dinfo_t            dinfo,
   input  logic              dinfo_room,
   input  logic              all_retired,
-  input  logic              records_full,
+  input  logic              record_room,
   input  logic              abort_valid,
   input  logic [3:0]        abort_number,
   output logic              idle
@@ -222,9 +222,8 @@ module nce_dq_seq
                      && !lout_backlog[lane]
                      && line_room
                      && (!new_run || run_room)
-                     && (!first || dinfo_room)
-                     && fence_ok
-                     && !records_full;
+                     && (!first || (dinfo_room && record_room))
+                     && fence_ok;
 
   // ----------------------------------------------------------------------------
   // Issue decision
@@ -246,7 +245,7 @@ module nce_dq_seq
   assign abort      = act_valid && (mode == RUN) && !in_step && pages_ok && (fault || write_fault || stop);
   assign cancel     = abort;
   assign close_read = act_valid && (mode == CLOSE) && read_ready;
-  assign mark       = act_valid && (mode == MARK) && line_room && (!first || (dinfo_room && fence_ok));
+  assign mark       = act_valid && (mode == MARK) && line_room && (!first || (dinfo_room && record_room && fence_ok));
 
   // ----------------------------------------------------------------------------
   // Read request

@@ -94,6 +94,17 @@ module nce_order
 
   assign hit = hit_q & busy & ~failed & ~pend;
 
+  // A hit past the limit fails the entry, which then becomes ripe with the
+  // data it holds, so only a replaying hit blocks the ripe mark.
+  logic [N-1:0] at_limit;
+  logic [N-1:0] replay_hit;
+
+  for (genvar i = 0; i < N; i++) begin : g_limit
+    assign at_limit[i] = replays[i] >= replay_limit;
+  end
+
+  assign replay_hit = hit & ~at_limit;
+
   // ----------------------------------------------------------------------------
   // Lane bus load
   // ----------------------------------------------------------------------------
@@ -331,7 +342,7 @@ module nce_order
 
   assign ripe_entry = delay_entry[4];
   assign ripe_set   = delay_valid[4] && (epoch[ripe_entry] == delay_epoch[4]) && arrived[ripe_entry]
-                   && !hit[ripe_entry];
+                   && !replay_hit[ripe_entry];
 
   // ----------------------------------------------------------------------------
   // Release
@@ -396,15 +407,14 @@ module nce_order
 
       // A hit past the limit ends the descriptor instead of reading again.
       for (int i = 0; i < N; i++) begin
-        if (hit[i]) begin
-          if (replays[i] == replay_limit) begin
-            failed[i] <= 1'b1;
-          end else begin
-            epoch[i]   <= epoch[i] + 5'd1;
-            arrived[i] <= 1'b0;
-            ripe[i]    <= 1'b0;
-            pend[i]    <= 1'b1;
-          end
+        if (hit[i] && at_limit[i]) begin
+          failed[i] <= 1'b1;
+        end
+        if (replay_hit[i]) begin
+          epoch[i]   <= epoch[i] + 5'd1;
+          arrived[i] <= 1'b0;
+          ripe[i]    <= 1'b0;
+          pend[i]    <= 1'b1;
         end
       end
     end
@@ -414,7 +424,7 @@ module nce_order
     for (int i = 0; i < N; i++) begin
       if (alloc_go && (alloc_ptr == 5'(i))) begin
         replays[i] <= 8'd0;
-      end else if (hit[i] && (replays[i] != replay_limit)) begin
+      end else if (replay_hit[i]) begin
         replays[i] <= replays[i] + 8'd1;
       end
     end

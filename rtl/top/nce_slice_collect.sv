@@ -7,6 +7,7 @@ module nce_slice_collect
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_port_n,
   input  logic              scan_en,
 
   // Lane result beats
@@ -166,7 +167,7 @@ module nce_slice_collect
   // ----------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_port_n) begin
       write_issue <= 1'b0;
     end else begin
       write_issue <= go;

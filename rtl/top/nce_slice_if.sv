@@ -7,6 +7,7 @@ module nce_slice_if
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               rst_port_n,
   input  logic               scan_en,
 
   // Slice read port
@@ -73,15 +74,21 @@ module nce_slice_if
   // credit registers take the normal reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid     <= 1'b0;
-      srd_req_valid <= 1'b0;
-      srd_credit_q  <= 1'b0;
-      swr_credit_q  <= 1'b0;
+      rsp_valid    <= 1'b0;
+      srd_credit_q <= 1'b0;
+      swr_credit_q <= 1'b0;
     end else begin
-      rsp_valid     <= srd_rsp_valid;
+      rsp_valid    <= srd_rsp_valid;
+      srd_credit_q <= srd_credit;
+      swr_credit_q <= swr_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      srd_req_valid <= 1'b0;
+    end else begin
       srd_req_valid <= read_issue;
-      srd_credit_q  <= srd_credit;
-      swr_credit_q  <= swr_credit;
     end
   end
 
@@ -187,6 +194,7 @@ module nce_slice_if
   nce_slice_collect u_collect (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_port_n      (rst_port_n),
     .scan_en         (scan_en),
     .lout_valid      (lout_valid),
     .lout_data       (lout_data),

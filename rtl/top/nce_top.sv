@@ -63,12 +63,18 @@ module nce_top
   logic       rst_meta_n;
   logic       rst_top_q;
   logic [3:0] rst_lane_q;
+  logic       rst_port_n;
 
   always_ff @(posedge clk) begin
     rst_meta_n <= rst_n;
     rst_top_q  <= rst_meta_n;
     rst_lane_q <= {4{rst_meta_n}};
   end
+
+  // Port handshake registers clear from the first stage, so none is set in
+  // the cycle in which the logic behind it enters reset, and stay clear until
+  // that logic has left reset.
+  assign rst_port_n = rst_meta_n && rst_top_q;
 
   // Scan chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
@@ -167,7 +173,7 @@ module nce_top
   dinfo_t      dinfo;
   logic        dinfo_room;
   logic        all_retired;
-  logic        records_full;
+  logic        record_room;
   logic [6:0]  records_held;
 
   logic        wtoken_valid;
@@ -199,6 +205,7 @@ module nce_top
   nce_dq u_dq (
     .clk             (clk),
     .rst_n           (rst_top_q),
+    .rst_port_n      (rst_port_n),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),
@@ -245,7 +252,7 @@ module nce_top
     .dinfo           (dinfo),
     .dinfo_room      (dinfo_room),
     .all_retired     (all_retired),
-    .records_full    (records_full),
+    .record_room     (record_room),
     .abort_valid     (abort_valid),
     .abort_number    (abort_number)
   );
@@ -257,6 +264,7 @@ module nce_top
   nce_xlat u_xlat (
     .clk              (clk),
     .rst_n            (rst_top_q),
+    .rst_port_n       (rst_port_n),
     .req_valid        (xlat_req_valid),
     .req_vpn          (xlat_req_vpn),
     .req_write        (xlat_req_write),
@@ -346,6 +354,7 @@ module nce_top
   nce_slice_if u_slice (
     .clk            (clk),
     .rst_n          (rst_top_q),
+    .rst_port_n     (rst_port_n),
     .scan_en        (scan_en),
     .srd_req_valid  (srd_req_valid),
     .srd_req_addr   (srd_req_addr),
@@ -393,6 +402,7 @@ module nce_top
   nce_cpl u_cpl (
     .clk           (clk),
     .rst_n         (rst_top_q),
+    .rst_port_n    (rst_port_n),
     .scan_en       (scan_en),
     .lres_valid    (lres_valid),
     .lres_discard  (lres_discard),
@@ -416,7 +426,7 @@ module nce_top
     .cpl_ready     (cpl_ready),
     .cpl_record    (cpl_record),
     .records_held  (records_held),
-    .records_full  (records_full)
+    .record_room   (record_room)
   );
 
   // ----------------------------------------------------------------------------

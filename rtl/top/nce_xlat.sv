@@ -7,6 +7,7 @@ module nce_xlat
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_port_n,
 
   // Lookups
   input  logic         req_valid,
@@ -124,14 +125,9 @@ module nce_xlat
     end
   end
 
-  function automatic logic [2:0] touch(input logic [2:0] bits, input logic [1:0] way);
-    touch = bits;
-    touch[0] = ~way[1];
-    if (way[1]) begin
-      touch[2] = ~way[0];
-    end else begin
-      touch[1] = ~way[0];
-    end
+  // Way w clears the pointer bits on its own path
+  function automatic logic [2:0] touch(input logic [2:1] bits, input logic [1:0] way);
+    return way[1] ? {~way[0], bits[1], 1'b0} : {bits[2], ~way[0], 1'b1};
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -144,20 +140,30 @@ module nce_xlat
   assign sram_enable = (state == READ) || install;
   assign sram_write  = install;
 
+  // Ways are selected under constant offsets, because the synthesis front
+  // end misread the variable-offset part selects of this word.
   always_comb begin
-    sram_wdata = ways;
-    sram_wdata[64*victim +: 64] = {vpn[35:6], rsp_ppn_q};
+    for (int w = 0; w < 4; w++) begin
+      sram_wdata[64*w +: 64] = (victim == 2'(w)) ? {vpn[35:6], rsp_ppn_q} : ways[64*w +: 64];
+    end
+  end
+
+  logic [33:0] hit_ppn;
+
+  always_comb begin
+    hit_ppn = ways[33:0];
+    for (int w = 1; w < 4; w++) begin
+      if (hit_index == 2'(w)) begin
+        hit_ppn = ways[64*w +: 34];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state         <= IDLE;
-      rsp_valid     <= 1'b0;
-      ptw_req_valid <= 1'b0;
-      ptw_rsp_ready <= 1'b0;
-      valid         <= '0;
-      lru           <= '0;
-      stale         <= 1'b0;
+      state     <= IDLE;
+      rsp_valid <= 1'b0;
+      stale     <= 1'b0;
     end else begin
       rsp_valid <= 1'b0;
       case (state)
@@ -176,37 +182,82 @@ module nce_xlat
           if (hit_way != 4'd0) begin
             state     <= IDLE;
             rsp_valid <= 1'b1;
-            lru[set]  <= touch(lru[set], hit_index);
           end else begin
-            state         <= WALK;
-            ptw_req_valid <= 1'b1;
-            ptw_rsp_ready <= 1'b1;
-            stale         <= 1'b0;
+            state <= WALK;
+            stale <= 1'b0;
           end
         end
         WALK: begin
-          if (ptw_req_valid && ptw_req_ready) begin
-            ptw_req_valid <= 1'b0;
-          end
           if (rsp_valid_q) begin
-            state         <= ANSWER;
-            ptw_rsp_ready <= 1'b0;
-            rsp_valid     <= 1'b1;
+            state     <= ANSWER;
+            rsp_valid <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
-      if (install) begin
-        valid[set][victim]    <= 1'b1;
-        writable[set][victim] <= rsp_writable_q;
-        lru[set]              <= touch(lru[set], victim);
+      if (invalidate && (state == WALK)) begin
+        stale <= 1'b1;
       end
-      if (invalidate) begin
-        valid <= '0;
-        if (state == WALK) begin
-          stale <= 1'b1;
+    end
+  end
+
+  // Walker handshakes
+  logic walk_start;
+
+  assign walk_start = (state == MATCH) && (hit_way == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      ptw_req_valid <= 1'b0;
+      ptw_rsp_ready <= 1'b0;
+    end else begin
+      if (walk_start) begin
+        ptw_req_valid <= 1'b1;
+      end else if (ptw_req_ready) begin
+        ptw_req_valid <= 1'b0;
+      end
+      if (walk_start) begin
+        ptw_rsp_ready <= 1'b1;
+      end else if ((state == WALK) && rsp_valid_q) begin
+        ptw_rsp_ready <= 1'b0;
+      end
+    end
+  end
+
+  // Set state, one write per cycle
+  logic       touch_go;
+  logic [2:0] touch_bits;
+
+  assign touch_go   = ((state == MATCH) && (hit_way != 4'd0)) || install;
+  assign touch_bits = touch(lru[set][2:1], install ? victim : hit_index);
+
+  // Every set is written under a constant index. Variable-index writes of
+  // these packed arrays were read differently by the synthesis front end.
+  for (genvar s = 0; s < 64; s++) begin : g_set
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[s] <= 4'd0;
+        lru[s]   <= 3'd0;
+      end else begin
+        for (int w = 0; w < 4; w++) begin
+          if (invalidate) begin
+            valid[s][w] <= 1'b0;
+          end else if (install && (set == 6'(s)) && (victim == 2'(w))) begin
+            valid[s][w] <= 1'b1;
+          end
+        end
+        if (touch_go && (set == 6'(s))) begin
+          lru[s] <= touch_bits;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int w = 0; w < 4; w++) begin
+        if (install && (set == 6'(s)) && (victim == 2'(w))) begin
+          writable[s][w] <= rsp_writable_q;
         end
       end
     end
@@ -243,7 +294,7 @@ module nce_xlat
 
   always_ff @(posedge clk) begin
     if (state == MATCH) begin
-      rsp.ppn      <= ways[64*hit_index +: 34];
+      rsp.ppn      <= hit_ppn;
       rsp.writable <= writable[set][hit_index];
       rsp.fault    <= 1'b0;
     end else if (state == WALK && rsp_valid_q) begin
