@@ -22,6 +22,15 @@ sdc  = ["constraints/nce_lane.sdc"]
 name  = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
+# Top macros, which the top's testbench around the lane needs
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

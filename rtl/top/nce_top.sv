@@ -76,13 +76,15 @@ module nce_top
   // that logic has left reset.
   assign rst_port_n = rst_meta_n && rst_top_q;
 
-  // Scan chains are stitched after synthesis
+  // Scan chains
+  // The top's own eight chains are stitched after synthesis, so their outputs
+  // are tied low here; the lanes' chains pass straight to the ports.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0][7:0] lane_scan_out;
   logic [7:0]      top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0][7:0] lane_scan_out;
 
-  assign scan_out    = 40'd0;
+  assign scan_out    = {lane_scan_out, 8'd0};
   assign top_scan_in = scan_in[7:0];
 
   // ----------------------------------------------------------------------------
