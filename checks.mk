@@ -1,0 +1,173 @@
+# ------------------------------------------------------------------------------
+# checks.mk : scan, four-state, cell mix, clock and flat timing checks
+# ------------------------------------------------------------------------------
+
+ifndef pnr_run
+include tools/pnr.mk
+endif
+include tools/sim.mk
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= python3
+STA          ?= sta
+
+CHECKS       := build/checks
+CHECK_LANE   := build/lane
+CHECK_TOP    := build/top
+KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := $(wildcard rtl/macros/*.sv)
+KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
+CHECK_LEFS   := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(KIT_LEF_DIR)/$(macro).lef)
+
+# ------------------------------------------------------------------------------
+# Layouts under check
+# ------------------------------------------------------------------------------
+
+# Each level is checked on its routed layout once that exists, else on its
+# placed one. Placed layouts carry parasitics estimated from placement, routed
+# ones the extracted SPEF beside the DEF.
+LANE_STAGE ?= $(if $(wildcard $(CHECK_LANE)/6_final.def),6_final,4_place)
+TOP_STAGE  ?= $(if $(wildcard $(CHECK_TOP)/6_final.def),6_final,4_place)
+
+check_spef = $(if $(filter 4_place,$(2)),$(CHECKS)/layout/$(1)_4_place.estimate.spef,build/$(1)/$(2).spef)
+
+CHECK_LANE_DEF     := $(CHECK_LANE)/$(LANE_STAGE).def
+CHECK_TOP_DEF      := $(CHECK_TOP)/$(TOP_STAGE).def
+CHECK_LANE_NETLIST := $(CHECKS)/layout/lane_$(LANE_STAGE).v
+CHECK_TOP_NETLIST  := $(CHECKS)/layout/top_$(TOP_STAGE).v
+CHECK_LANE_SPEF    ?= $(call check_spef,lane,$(LANE_STAGE))
+CHECK_TOP_SPEF     ?= $(call check_spef,top,$(TOP_STAGE))
+
+# $(call layout_netlist,LEVEL,STAGE): netlist and estimated parasitics of a DEF
+define layout_netlist
+	@mkdir -p $(@D)
+	@echo "netlist: $(1) $(2)"
+	@FLOW_DIR=flow LEVEL=$(1) LANE_BUILD=$(CHECK_LANE) PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/$(1)/$(2).def \
+	  VERILOG=$(CHECKS)/layout/$(1)_$(2).v SPEF=$(CHECKS)/layout/$(1)_$(2).estimate.spef \
+	  $(call pnr_run,scripts/layout_netlist.tcl,$(CHECKS)/layout/$(1)_$(2).log)
+endef
+
+$(CHECKS)/layout/lane_%.v $(CHECKS)/layout/lane_%.estimate.spef: $(CHECK_LANE)/%.def scripts/layout_netlist.tcl
+	$(call layout_netlist,lane,$*)
+
+# The top reads the lane's LEF as it stands, so that a check never starts the flow
+$(CHECKS)/layout/top_%.v $(CHECKS)/layout/top_%.estimate.spef: $(CHECK_TOP)/%.def scripts/layout_netlist.tcl
+	$(call layout_netlist,top,$*)
+
+# ------------------------------------------------------------------------------
+# Runs and expected failures
+# ------------------------------------------------------------------------------
+
+# $(call run_check,NAME,COMMAND): keeps the figures and the command's status
+define run_check
+	@mkdir -p $(CHECKS)
+	@status=0; $(2) > $(CHECKS)/$(1).txt 2>&1 || status=$$?; cat $(CHECKS)/$(1).txt; exit $$status
+endef
+
+# $(call expect_failure,NAME,COMMAND,PATTERN): passes only when the command
+# fails and its output names the fault
+define expect_failure
+	@mkdir -p $(CHECKS)/bad
+	@if $(2) > $(CHECKS)/bad/$(1).txt 2>&1; then \
+	  cat $(CHECKS)/bad/$(1).txt; echo "$(1): the check passed a bad input"; exit 1; fi
+	@grep -E '$(strip $(3))' $(CHECKS)/bad/$(1).txt || { cat $(CHECKS)/bad/$(1).txt; echo "$(1): failed for another reason"; exit 1; }
+	@echo "$(1): bad input caught"
+endef
+
+.PHONY: checks checks-bad check-scan check-xprop check-mix check-clock check-flat \
+        check-scan-bad check-xprop-bad check-mix-bad check-clock-bad check-flat-bad
+
+checks: check-scan check-xprop check-mix check-clock check-flat
+checks-bad: check-scan-bad check-xprop-bad check-mix-bad check-clock-bad check-flat-bad
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# The lane alone has its 8 chains, the flat top all 40
+check-scan: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(call run_check,scan_lane,$(PYTHON) scripts/scan_shift.py --name scan_lane --top nce_lane --chains 8 \
+	  --netlist $(CHECK_LANE_NETLIST) $(addprefix --model ,$(MACRO_MODELS)) --cells $(KIT_MODELS) \
+	  --simulator '$(SIM_GATE)' --work $(CHECKS)/scan_lane)
+	$(call run_check,scan_top,$(PYTHON) scripts/scan_shift.py --name scan_top --top nce_top --chains 40 \
+	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_LANE_NETLIST) $(addprefix --model ,$(MACRO_MODELS)) \
+	  --cells $(KIT_MODELS) --simulator '$(SIM_GATE)' --work $(CHECKS)/scan_top)
+
+check-scan-bad:
+	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py --name scan_case --top scan_case --chains 2 \
+	  --netlist tests/cases/scan_broken.v --cells $(KIT_MODELS) --simulator '$(SIM_GATE)' \
+	  --work $(CHECKS)/bad/scan_shift,FAIL chain 1:)
+
+# ------------------------------------------------------------------------------
+# Four-state simulation
+# ------------------------------------------------------------------------------
+
+check-xprop: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(call run_check,xprop_rtl,$(PYTHON) scripts/four_state.py --name xprop_rtl --design designs/nce_top.json \
+	  --cells $(KIT_MODELS) --simulator '$(SIM_RTL)' --work $(CHECKS)/xprop_rtl)
+	$(call run_check,xprop_netlist,$(PYTHON) scripts/four_state.py --name xprop_netlist --design designs/nce_top.json \
+	  --source $(CHECK_TOP_NETLIST) --source $(CHECK_LANE_NETLIST) --cells $(KIT_MODELS) \
+	  --simulator '$(SIM_GATE)' --work $(CHECKS)/xprop_netlist)
+
+check-xprop-bad:
+	$(call expect_failure,four_state,$(PYTHON) scripts/four_state.py --name xprop_case --design designs/nce_top.json \
+	  --source tests/cases/four_state_unreset.sv --source tests/cases/four_state_lane.sv --cells $(KIT_MODELS) \
+	  --simulator '$(SIM_RTL)' --work $(CHECKS)/bad/four_state,FAIL unknown cpl_valid)
+
+# ------------------------------------------------------------------------------
+# Cell mix, utilization and channels
+# ------------------------------------------------------------------------------
+
+check-mix: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
+	$(call run_check,cell_mix,$(PYTHON) scripts/cell_mix.py --lane-def $(CHECK_LANE_DEF) --top-def $(CHECK_TOP_DEF) \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_LANE)/nce_lane.lef))
+
+check-mix-bad:
+	$(call expect_failure,cell_mix,$(PYTHON) scripts/cell_mix.py --lane-def tests/cases/cell_mix_lane.def \
+	  --top-def tests/cases/cell_mix_top.def $(addprefix --lef ,$(CHECK_LEFS) tests/cases/cell_mix_lane.lef), \
+	  FAIL lane: hold cells take)
+
+# ------------------------------------------------------------------------------
+# Clock and flat timing
+# ------------------------------------------------------------------------------
+
+# $(call flat_session,SCRIPT,CORNER,MODE,LAYOUT,SDC,REPORTS): one corner a
+# session and one thread each. LAYOUT lists the top and lane netlists and then
+# their SPEFs.
+flat_session = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LANE_BUILD=$(CHECK_LANE) CORNER=$(2) MODE=$(3) \
+	TOP_NETLIST=$(word 1,$(4)) LANE_NETLIST=$(word 2,$(4)) TOP_SPEF=$(word 3,$(4)) LANE_SPEF=$(word 4,$(4)) \
+	SDC=$(strip $(5)) REPORTS=$(6) $(STA) -threads 1 -no_init -no_splash -exit scripts/$(1).tcl
+
+CHECK_LAYOUT := $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_SPEF)
+CASE_LAYOUT  := tests/cases/clock_case_top.v tests/cases/clock_case_lane.v tests/cases/clock_case.spef tests/cases/clock_case.spef
+
+# Insertion and skew limits hold at the slow corner
+check-clock: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS)/clock
+	@status=0; \
+	  $(call flat_session,clock_report,slow,func,$(CHECK_LAYOUT),constraints/nce_top.sdc,$(CHECKS)/clock) \
+	    > $(CHECKS)/clock/session.log 2>&1 || status=$$?; \
+	  grep -v '^Warning' $(CHECKS)/clock/session.log | tee $(CHECKS)/clock.txt; exit $$status
+
+# The four sessions run side by side, one thread each
+check-flat: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS)/flat
+	@status=0; \
+	  for mode in func shift; do for corner in slow fast; do \
+	    ( $(call flat_session,flat_timing,$$corner,$$mode,$(CHECK_LAYOUT),constraints/nce_top.sdc,$(CHECKS)/flat) \
+	      > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 ) & \
+	  done; done; \
+	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  grep -h -v '^Warning' $(CHECKS)/flat/*_*.log | tee $(CHECKS)/flat.txt; \
+	  exit $$status
+
+check-clock-bad:
+	$(call expect_failure,clock_report,$(call flat_session,clock_report,slow,func,$(CASE_LAYOUT), \
+	  tests/cases/clock_case.sdc,$(CHECKS)/bad/clock_report),FAIL skew)
+
+check-flat-bad:
+	$(call expect_failure,flat_timing,$(call flat_session,flat_timing,slow,func,$(CASE_LAYOUT), \
+	  tests/cases/clock_case.sdc,$(CHECKS)/bad/flat_timing),flat_func_slow_setup_wns_ps -)

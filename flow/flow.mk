@@ -1,0 +1,179 @@
+# ------------------------------------------------------------------------------
+# flow.mk : layout stages of the lane and the top
+# ------------------------------------------------------------------------------
+
+ifndef pnr_run
+include tools/pnr.mk
+endif
+
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+PYTHON         ?= python3
+KLAYOUT        ?= klayout
+
+LANE_BUILD     := build/lane
+TOP_BUILD      := build/top
+LANE_NETLIST   ?= build/synth/nce_lane/synth.v
+LANE_SDC       ?= constraints/nce_lane.sdc
+TOP_NETLIST    ?= build/synth/nce_top/synth.v
+TOP_SDC        ?= constraints/nce_top.sdc
+VIEW_CORNERS   ?= ss tt ff
+REPAIR_CORNERS ?= ss ff
+
+COMMON_TCL     := flow/common/kit.tcl flow/common/setup.tcl
+
+LANE_PLACED_DEF := $(LANE_BUILD)/4_place.def
+TOP_PLACED_DEF  := $(TOP_BUILD)/4_place.def
+
+.PHONY: floorplan-lane place-lane cts-lane route-lane final-lane abstract-lane floorplan-top place-top \
+        floorplan-check pictures FORCE
+
+# ------------------------------------------------------------------------------
+# Stage inputs by content
+# ------------------------------------------------------------------------------
+
+# $(call stage_inputs,FILES,WORDS): the hash file is rewritten only when the
+# files' contents or the words change, so a stage reruns on content alone.
+define stage_inputs
+	@mkdir -p $(dir $@)
+	@test -z "$(filter-out $(wildcard $(1)),$(1))" || { echo "missing: $(filter-out $(wildcard $(1)),$(1))"; exit 1; }
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call stage_run,LEVEL,BUILD,SCRIPT,STAGE,INPUT_DB,NETLIST,SDC,CORNER,CORNERS)
+define stage_run
+	@echo "$(1): $(4)"
+	@mkdir -p $(2)/logs
+	@FLOW_DIR=flow LEVEL=$(1) BUILD_DIR=$(2) DESIGN=nce_$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  NETLIST=$(6) SDC_FILE=$(7) $(if $(5),INPUT_DB=$(5)) $(if $(8),CORNER=$(8)) $(if $(9),CORNERS="$(9)") \
+	  LANE_BUILD=$(LANE_BUILD) $(call pnr_run,$(3),$(2)/logs/$(4).log)
+endef
+
+# ------------------------------------------------------------------------------
+# Lane
+# ------------------------------------------------------------------------------
+
+LANE_ENV := $(PLATFORM_DIR)
+
+$(LANE_BUILD)/1_floorplan.inputs: FORCE
+	$(call stage_inputs,$(LANE_NETLIST) $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/lane/floorplan.tcl,$(LANE_ENV))
+$(LANE_BUILD)/1_floorplan.odb: $(LANE_BUILD)/1_floorplan.inputs
+	$(call stage_run,lane,$(LANE_BUILD),flow/lane/floorplan.tcl,1_floorplan,,$(LANE_NETLIST),$(LANE_SDC))
+
+$(LANE_BUILD)/2_pdn.inputs: $(LANE_BUILD)/1_floorplan.odb FORCE
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/grid.tcl flow/lane/pdn.tcl,$(LANE_ENV))
+$(LANE_BUILD)/2_pdn.odb: $(LANE_BUILD)/2_pdn.inputs
+	$(call stage_run,lane,$(LANE_BUILD),flow/lane/pdn.tcl,2_pdn,$(LANE_BUILD)/1_floorplan.odb,,$(LANE_SDC))
+
+$(LANE_BUILD)/3_scan.inputs: $(LANE_BUILD)/2_pdn.odb FORCE
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/scan.tcl,$(LANE_ENV))
+$(LANE_BUILD)/3_scan.odb: $(LANE_BUILD)/3_scan.inputs
+	$(call stage_run,lane,$(LANE_BUILD),flow/common/scan.tcl,3_scan,$(LANE_BUILD)/2_pdn.odb,,$(LANE_SDC))
+
+$(LANE_BUILD)/4_place.inputs: $(LANE_BUILD)/3_scan.odb FORCE
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/place.tcl flow/common/scan_stitch.tcl,$(LANE_ENV))
+$(LANE_BUILD)/4_place.odb: $(LANE_BUILD)/4_place.inputs
+	$(call stage_run,lane,$(LANE_BUILD),flow/common/place.tcl,4_place,$(LANE_BUILD)/3_scan.odb,,$(LANE_SDC))
+
+$(LANE_BUILD)/5_cts.inputs: $(LANE_BUILD)/4_place.odb FORCE
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/report.tcl flow/common/cts.tcl,$(LANE_ENV) $(REPAIR_CORNERS))
+$(LANE_BUILD)/5_cts.odb: $(LANE_BUILD)/5_cts.inputs
+	$(call stage_run,lane,$(LANE_BUILD),flow/common/cts.tcl,5_cts,$(LANE_BUILD)/4_place.odb,,$(LANE_SDC),,$(REPAIR_CORNERS))
+
+$(LANE_BUILD)/6_route.inputs: $(LANE_BUILD)/5_cts.odb FORCE
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/report.tcl flow/common/route.tcl,$(LANE_ENV) $(REPAIR_CORNERS))
+$(LANE_BUILD)/6_route.odb: $(LANE_BUILD)/6_route.inputs
+	$(call stage_run,lane,$(LANE_BUILD),flow/common/route.tcl,6_route,$(LANE_BUILD)/5_cts.odb,,$(LANE_SDC),,$(REPAIR_CORNERS))
+
+$(LANE_BUILD)/6_final.inputs: $(LANE_BUILD)/6_route.odb FORCE
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/report.tcl flow/common/final.tcl,$(LANE_ENV) $(REPAIR_CORNERS))
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.inputs
+	$(call stage_run,lane,$(LANE_BUILD),flow/common/final.tcl,6_final,$(LANE_BUILD)/6_route.odb,,$(LANE_SDC),,$(REPAIR_CORNERS))
+
+# Cells' layout from the kit; the SRAMs keep their LEF pins, since the kit has
+# no layout for them
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/stream.py
+	$(KLAYOUT) -zz -rd layout_def=$(LANE_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(LANE_LEFS)" -rd gds="$(KIT_GDS)" -r flow/common/stream.py > $(LANE_BUILD)/logs/6_stream.log 2>&1 \
+	  || { tail -n 20 $(LANE_BUILD)/logs/6_stream.log; exit 1; }
+
+# Block views for the top, one corner a session, without the port drivers
+$(LANE_BUILD)/7_abstract.inputs: $(LANE_BUILD)/6_final.odb FORCE
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/lane/abstract.tcl,$(LANE_ENV) $(VIEW_CORNERS))
+$(LANE_BUILD)/nce_lane_%.lib: $(LANE_BUILD)/7_abstract.inputs
+	$(call stage_run,lane,$(LANE_BUILD),flow/lane/abstract.tcl,7_abstract_$*,$(LANE_BUILD)/6_final.odb,,$(LANE_SDC),$*)
+$(LANE_BUILD)/nce_lane.lef: $(LANE_BUILD)/nce_lane_ss.lib
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+
+TOP_ENV   := $(PLATFORM_DIR)
+LANE_VIEW := $(LANE_BUILD)/nce_lane.lef $(LANE_BUILD)/nce_lane_ss.lib
+
+$(TOP_BUILD)/1_floorplan.inputs: $(LANE_VIEW) FORCE
+	$(call stage_inputs,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/top/floorplan.tcl,$(TOP_ENV))
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/top/floorplan.tcl,1_floorplan,,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_BUILD)/2_pdn.inputs: $(TOP_BUILD)/1_floorplan.odb $(LANE_VIEW) FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/grid.tcl flow/top/pdn.tcl,$(TOP_ENV))
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_pdn.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/top/pdn.tcl,2_pdn,$(TOP_BUILD)/1_floorplan.odb,,$(TOP_SDC))
+
+$(TOP_BUILD)/3_scan.inputs: $(TOP_BUILD)/2_pdn.odb $(LANE_VIEW) FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/scan.tcl,$(TOP_ENV))
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_scan.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/common/scan.tcl,3_scan,$(TOP_BUILD)/2_pdn.odb,,$(TOP_SDC))
+
+$(TOP_BUILD)/4_place.inputs: $(TOP_BUILD)/3_scan.odb $(LANE_VIEW) FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/place.tcl flow/common/scan_stitch.tcl,$(TOP_ENV))
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/common/place.tcl,4_place,$(TOP_BUILD)/3_scan.odb,,$(TOP_SDC))
+
+# The lane is routed first, since the top reads its views
+$(LANE_VIEW): $(LANE_BUILD)/6_final.odb
+
+# ------------------------------------------------------------------------------
+# Checks and pictures
+# ------------------------------------------------------------------------------
+
+KIT_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_LEFS := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+KIT_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_LEFS  := $(LANE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_BUILD)/nce_lane.lef
+
+# A copy of the placed lane with one outer-edge pin moved must fail the check
+floorplan-check: $(LANE_BUILD)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/4_place.def \
+	  --settings flow/lane/settings.tcl $(addprefix --lef ,$(LANE_LEFS))
+	@sed '/^    - fto_lin_data\[0\] /,/FIXED/ s/FIXED ( \([0-9]*\) \([0-9]*\) )/FIXED ( \1 1000 )/' \
+	  $(LANE_BUILD)/4_place.def > $(LANE_BUILD)/moved_pin.def
+	@if $(PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/moved_pin.def \
+	  --settings flow/lane/settings.tcl $(addprefix --lef ,$(LANE_LEFS)) > $(LANE_BUILD)/moved_pin.log; \
+	  then echo "check passed a moved pin"; exit 1; else echo "moved pin caught"; fi
+	@if [ -f $(TOP_BUILD)/4_place.def ]; then \
+	  $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/4_place.def \
+	    --settings flow/top/settings.tcl $(addprefix --lef ,$(TOP_LEFS)); fi
+
+pictures: $(LANE_BUILD)/4_place.odb
+	$(PYTHON) scripts/layout_picture.py --def $(LANE_BUILD)/4_place.def $(addprefix --lef ,$(LANE_LEFS)) \
+	  --out $(LANE_BUILD)/lane_place.png
+	@if [ -f $(LANE_BUILD)/6_final.def ]; then \
+	  $(PYTHON) scripts/layout_picture.py --def $(LANE_BUILD)/6_final.def $(addprefix --lef ,$(LANE_LEFS)) \
+	    --out $(LANE_BUILD)/lane_route.png; fi
+	@if [ -f $(TOP_BUILD)/4_place.def ]; then \
+	  $(PYTHON) scripts/layout_picture.py --def $(TOP_BUILD)/4_place.def $(addprefix --lef ,$(TOP_LEFS)) \
+	    --out $(TOP_BUILD)/top_place.png; fi
+
+floorplan-lane: $(LANE_BUILD)/2_pdn.odb
+place-lane: $(LANE_BUILD)/4_place.odb
+cts-lane: $(LANE_BUILD)/5_cts.odb
+route-lane: $(LANE_BUILD)/6_final.odb
+final-lane: $(LANE_BUILD)/6_final.gds abstract-lane
+abstract-lane: $(LANE_BUILD)/nce_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/nce_lane_$(corner).lib)
+floorplan-top: $(TOP_BUILD)/2_pdn.odb
+place-top: $(TOP_BUILD)/4_place.odb

@@ -1,0 +1,147 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl : top strip, lanes, centre SRAMs and pins
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/setup.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Smallest value at or above start that leaves the residue modulo pitch
+proc snap_up {start pitch {residue 0.0}} {
+  set steps [expr {ceil(($start - $residue) / $pitch - 1e-9)}]
+  return [expr {round(($steps * $pitch + $residue) * 1000) / 1000.0}]
+}
+
+# ------------------------------------------------------------------------------
+# Centre size from the synthesized area
+# ------------------------------------------------------------------------------
+
+set cell_area  [scan_cell_area $block]
+set macro_area 0.0
+set lanes      {}
+set srams      {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $lane_master} {
+    lappend lanes $inst
+  } elseif {[$master isBlock]} {
+    lappend srams $inst
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+if {[llength $lanes] != 4 || [llength $srams] != $macro_count} {
+  error "expected 4 lanes and $macro_count SRAMs, found [llength $lanes] and [llength $srams]"
+}
+
+# Largest SRAM first, west of the smaller ones
+set srams [lsort -command {apply {{a b} {
+  set area_a [expr {[[$a getMaster] getWidth] * [[$a getMaster] getHeight]}]
+  set area_b [expr {[[$b getMaster] getWidth] * [[$b getMaster] getHeight]}]
+  if {$area_a != $area_b} { return [expr {$area_a > $area_b ? -1 : 1}] }
+  return [string compare [$a getName] [$b getName]]
+}}} $srams]
+
+set lane        [$db findMaster $lane_master]
+set lane_width  [microns [$lane getWidth]]
+set lane_height [microns [$lane getHeight]]
+
+set row_width 0.0
+foreach inst $srams {
+  set row_width [expr {$row_width + $macro_channel + [microns [[$inst getMaster] getWidth]]}]
+}
+set row_width    [expr {$row_width + $macro_halo}]
+set centre_width [expr {max($row_width, ($cell_area / $core_utilization + $macro_area) / $lane_height)}]
+
+# ------------------------------------------------------------------------------
+# Strip outline
+# ------------------------------------------------------------------------------
+
+# Lane origins sit on the M4, M5 and M6 tracks; mirrored lanes are offset by
+# half an M5 pitch so that their south pins stay on the top's M5 tracks.
+set m5_pitch 0.048
+set lane_y   $spine_height
+set lane_x(u_lane0) 0.0
+set lane_x(u_lane1) [snap_up [expr {$lane_width + $channel_width}] $m5_pitch]
+set centre_x0       [expr {$lane_x(u_lane1) + $lane_width + $channel_width}]
+set centre_x1       [snap_up [expr {$centre_x0 + $centre_width}] 0.054]
+set mirror_residue  [expr {fmod(0.024 - $lane_width + 100 * $m5_pitch, $m5_pitch)}]
+set lane_x(u_lane2) [snap_up [expr {$centre_x1 + $channel_width}] $m5_pitch $mirror_residue]
+set lane_x(u_lane3) [snap_up [expr {$lane_x(u_lane2) + $lane_width + $channel_width}] $m5_pitch $mirror_residue]
+set die_width       [snap_up [expr {$lane_x(u_lane3) + $lane_width}] 0.054]
+set die_height      [snap_up [expr {$spine_height + $lane_height}] 0.27]
+puts [format "cells %.1f um2, centre %.2f x %.2f um, die %.2f x %.2f um (%.1f to 1)" \
+  $cell_area [expr {$centre_x1 - $centre_x0}] $lane_height $die_width $die_height [expr {$die_width / $die_height}]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Lanes and centre SRAMs
+# ------------------------------------------------------------------------------
+
+foreach inst $lanes {
+  set name [$inst getName]
+  place_macro -macro_name $name -location [list $lane_x($name) $lane_y] \
+    -orientation [dict get $lane_orientations $name] -exact
+  $inst setPlacementStatus FIRM
+}
+
+set macro_x $centre_x0
+foreach inst $srams {
+  set x [snap_up [expr {$macro_x + $macro_channel}] 0.054]
+  place_macro -macro_name [$inst getName] -location [list $x $spine_height] \
+    -orientation $macro_orientation -exact
+  $inst setPlacementStatus FIRM
+  set macro_x [expr {$x + [microns [[$inst getMaster] getWidth]]}]
+}
+
+# Plain channels beside the lanes
+foreach {west east} [list \
+    [expr {$lane_width}] $lane_x(u_lane1) \
+    [expr {$lane_x(u_lane1) + $lane_width}] $centre_x0 \
+    $centre_x1 $lane_x(u_lane2) \
+    [expr {$lane_x(u_lane2) + $lane_width}] $lane_x(u_lane3)] {
+  create_blockage -region [list [expr {$west + $macro_halo + 0.5}] $lane_y [expr {$east - 0.5}] $die_height]
+}
+
+# Row pieces left in the channels between lanes are dropped
+tapcell \
+  -row_min_width  [expr {$channel_width + 0.5}] \
+  -distance       $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master  $tap_master \
+  -halo_width_x   $macro_halo \
+  -halo_width_y   $macro_halo
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Slice ports over the centre on the north edge, the rest at the centre of
+# the south edge
+set north_names {}
+set south_names {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set north 0
+  foreach pattern $north_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      set north 1
+    }
+  }
+  if {$north} {
+    lappend north_names [$bterm getName]
+  } else {
+    lappend south_names [$bterm getName]
+  }
+}
+set_io_pin_constraint -pin_names $north_names -region top:$centre_x0-$centre_x1
+set_io_pin_constraint -pin_names $south_names -region bottom:$centre_x0-$centre_x1
+place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_tracks -min_distance_in_tracks
+
+write_db  $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def

@@ -1,0 +1,118 @@
+# ------------------------------------------------------------------------------
+# flat_timing.tcl : flat timing of the top and its lane copies
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+foreach name {FLOW_DIR PLATFORM_DIR LANE_BUILD CORNER MODE TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC REPORTS} {
+  if {![info exists ::env($name)]} {
+    puts "flat_timing: $name is not set"
+    exit 1
+  }
+}
+foreach file [list $::env(TOP_NETLIST) $::env(LANE_NETLIST) $::env(TOP_SPEF) $::env(LANE_SPEF) $::env(SDC)] {
+  if {![file readable $file]} {
+    puts "flat_timing: missing input $file"
+    exit 1
+  }
+}
+if {![dict exists {slow ss fast ff} $::env(CORNER)]} {
+  puts "flat_timing: corner $::env(CORNER) is neither slow nor fast"
+  exit 1
+}
+set corner $::env(CORNER)
+set mode   $::env(MODE)
+file mkdir $::env(REPORTS)
+
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
+
+# ------------------------------------------------------------------------------
+# Views and netlists
+# ------------------------------------------------------------------------------
+
+# Cell libraries first, since the first sets the time unit (ps)
+foreach lib [corner_libs [dict get {slow ss fast ff} $corner]] {
+  read_liberty $lib
+}
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design nce_top
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+set lane_copies [lsort [lmap cell [get_cells -filter "ref_name == nce_lane" *] {get_full_name $cell}]]
+if {[llength $lane_copies] != 4} {
+  puts "flat_timing: [llength $lane_copies] lane copies in the top netlist"
+  exit 1
+}
+
+# Every copy is the same routed block, so one lane SPEF serves all four
+read_spef $::env(TOP_SPEF)
+foreach copy $lane_copies {
+  read_spef -path $copy $::env(LANE_SPEF)
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, which would leave every gated flop untimed in shift. The constant
+# is therefore moved from scan_en to the scan flops' own SE pins.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    set_case_analysis 1 [get_pins [get_full_name $flop]/SE]
+  }
+}
+
+if {[info exists flat_design_only]} {
+  return
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set prefix $::env(REPORTS)/${mode}_$corner
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $prefix.setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $prefix.hold.rpt
+
+# Flops that no clock reaches
+set unclocked 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    incr unclocked
+  }
+}
+
+set figures [dict create \
+  setup_wns_ps    [worst_slack -max] \
+  setup_tns_ps    [total_negative_slack -max] \
+  hold_wns_ps     [worst_slack -min] \
+  hold_tns_ps     [total_negative_slack -min] \
+  unclocked_flops $unclocked]
+
+set failed [expr {$unclocked > 0}]
+dict for {name value} $figures {
+  puts [format "flat_%s_%s_%s %s" $mode $corner $name [format [expr {[string is integer $value] ? "%d" : "%.1f"}] $value]]
+  if {[string match *wns* $name] && $value < 0} {
+    set failed 1
+  }
+}
+exit $failed
