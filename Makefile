@@ -1,0 +1,57 @@
+# ------------------------------------------------------------------------------
+# Makefile : build, check and sign-off targets of the engine
+# ------------------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := test
+
+BUILD   := build
+THREADS ?= 4
+
+include tools/synth.mk
+include tools/pnr.mk
+include flow/flow.mk
+include checks.mk
+include model/murphi/model.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: test lock function-check early-check
+
+lock:
+	signoff lock
+
+# Testbench, coverage and mutants run on the top, where the lanes stand
+function-check:
+	signoff run signoff/nce_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/top-function
+	signoff run signoff/nce_lane.toml --only lock,design -j $(THREADS) --out $(BUILD)/ci/lane-function
+
+early-check: $(LANE_PLACED_DEF) $(SYNTH_TOP_NETLIST)
+	signoff run signoff/nce_lane.toml --early $(LANE_PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/lane-early
+	signoff run signoff/nce_top.toml --early $(SYNTH_TOP_NETLIST) -j $(THREADS) --out $(BUILD)/ci/top-early
+
+test: lock function-check place-lane eqcheck-lane early-check floorplan-check check-mix-bad check-scan-bad
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff signoff-lane signoff-top
+
+signoff-lane: final-lane
+	signoff run signoff/nce_lane.toml -j 8 --out $(BUILD)/signoff-lane
+
+signoff-top: signoff-lane final-top
+	signoff run signoff/nce_top.toml -j 8 --out $(BUILD)/signoff-top
+
+signoff: signoff-top checks
+
+# ------------------------------------------------------------------------------
+# Stage order across the includes
+# ------------------------------------------------------------------------------
+
+$(LANE_BUILD)/1_floorplan.inputs: $(SYNTH_LANE_NETLIST)
+$(TOP_BUILD)/1_floorplan.inputs: $(SYNTH_TOP_NETLIST)
