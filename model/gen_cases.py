@@ -38,6 +38,8 @@ ITEM_WRITE_HOLD = 0x10
 ITEM_CPL        = 0x11
 ITEM_BLOCKED    = 0x12
 ITEM_PHASE      = 0x13
+ITEM_TRIG_LATE  = 0x14
+ITEM_READS      = 0x15
 ITEM_END        = 0xFF
 
 CFG_RD_LAT_MIN     = 1
@@ -54,6 +56,7 @@ CFG_NOISE          = 11
 CFG_WATCHDOG       = 12
 CFG_MEM_SEED       = 13
 CFG_MAP_KEY        = 14
+CFG_GRANT_DELAY    = 15
 
 REG_DESC_LO      = 0x00
 REG_DESC_HI      = 0x08
@@ -140,6 +143,9 @@ class Case:
     def walks(self, vpn, low, high):
         self.emit(header(ITEM_WALKS, (high << 48) | (low << 40) | vpn))
 
+    def reads(self, line, low, high):
+        self.emit(header(ITEM_READS, (high << 48) | (low << 40) | line))
+
     def walk_delay(self, vpn, cycles):
         self.emit(header(ITEM_WALK_DELAY, (cycles << 40) | vpn))
 
@@ -174,8 +180,8 @@ class Case:
             self.pending[line] = m.line_digest(self.memory.line(line))
         self.touched.add(line)
 
-    def cwr(self, line, generation):
-        self.emit(header(ITEM_CWR, line), generation)
+    def cwr(self, line, generation, delay=0):
+        self.emit(header(ITEM_CWR, (delay << 40) | line), generation)
         self.touched.add(line)
         self.memory.set_line(line, m.pattern_line(generation, line))
 
@@ -186,6 +192,20 @@ class Case:
         self.touched.add(line)
         self.memory.set_line(line, m.pattern_line(generation + occurrences, line))
         self.engine.replays[line] = occurrences
+
+    def report_plan(self, line, plan, generation, extra=()):
+        """One coherent write per read of a line, given as (delay, after the data).
+
+        The writes in extra follow, in time order, at the last read."""
+        items = [(occurrence, delay, after) for occurrence, (delay, after) in enumerate(plan, 1)]
+        items += [(len(plan), delay, after) for delay, after in extra]
+        for number, (occurrence, delay, after_data) in enumerate(items, 1):
+            assert not after_data or delay <= 4
+            kind = ITEM_TRIG_LATE if after_data else ITEM_TRIG
+            self.emit(header(kind, (delay << 48) | (occurrence << 40) | line), generation + number)
+        self.touched.add(line)
+        self.memory.set_line(line, m.pattern_line(generation + len(items), line))
+        self.engine.replays[line] = len(plan)
 
     def double_trigger(self, line, late_delay, generation):
         """R1: a write in the cycle of the read request and one before the data."""
@@ -466,6 +486,18 @@ def gen_ops(case):
     for index in range(96):
         compare_pair(case, case.rng.randrange(256, 700), case.rng.randrange(64), case.rng.randrange(64), src, dst,
                      "mismatch")
+    case.phase(0x1FA)
+    # written range overlapping the second operand
+    for opcode in (m.COPY, m.DELTA_ENC, m.DELTA_DEC, m.COMPARE):
+        for shift in (-100, -99, -64, -37, -4, -1, 0, 1, 3, 4, 63, 64, 99, 100, 101, 4096):
+            base = dst.take(400, 0)
+            addr_a = base + 160
+            desc = m.Descriptor(opcode, addr_a, addr_a + shift, 100)
+            expect = m.INVALID if abs(shift) < 100 and opcode != m.COMPARE else m.OK
+            assert case.desc(desc).status == expect
+        length = 4 * case.rng.randrange(1, 100)
+        addr_a = dst.take(2 * length, 8)
+        case.desc(m.Descriptor(opcode, addr_a, addr_a + length - 1, length))
     case.phase(0x1FF)
     for opcode in range(6):
         for offset in range(0, 64, 7):
@@ -615,6 +647,17 @@ def gen_replay(case):
         stream = desc.streams()[-1]
         return case.physical(((stream >> 6) + index) << 6)
 
+    def replayed(opcode, limit, plan, extra, generation):
+        desc = random_desc(case, opcode, 64 * 5, rng.randrange(16) * 4, src, dst)
+        line = source_line(desc, rng.randrange(1, 4))
+        case.report_plan(line, plan, generation, extra)
+        result = case.desc(desc)
+        count = len(plan)
+        assert result.status == (m.REPLAY_LIMIT if count > limit else m.OK)
+        case.wait_idle()
+        case.reads(line, min(count, limit) + 1, min(count, limit) + 1)
+        return generation + 20
+
     case.phase(0x500)
     # R1: write in the request cycle and again before the data
     for late in (1, 2, 3):
@@ -649,6 +692,63 @@ def gen_replay(case):
                 expect = m.REPLAY_LIMIT if count > limit else m.OK
                 assert result.status == expect, (limit, count, result.status)
         case.wait_idle()
+    case.regw(REG_REPLAY_LIMIT, 8)
+    case.phase(0x504)
+    # report in the request cycle only, then at t + 4, t + 3 and t + 0 after the data
+    for plan in ([(0, False)], [(4, True)], [(3, True)], [(0, True)]):
+        for opcode in (m.COPY, m.CRC32C, m.COMPARE, m.DELTA_ENC):
+            desc = random_desc(case, opcode, 64 * 5, rng.randrange(16) * 4, src, dst)
+            line = source_line(desc, rng.randrange(1, 4))
+            case.report_plan(line, plan, generation)
+            generation += 10
+            case.desc(desc)
+            case.wait_idle()
+            case.reads(line, 2, 2)
+    lines = []
+    for opcode in (m.COPY, m.DELTA_DEC, m.COMPARE, m.CRC32C, m.COPY, m.DELTA_ENC):
+        desc = random_desc(case, opcode, 64 * 7, rng.randrange(16) * 4, src, dst)
+        line = source_line(desc, rng.randrange(1, 6))
+        case.report_plan(line, [(4, True)], generation)
+        generation += 10
+        case.desc(desc)
+        lines.append(line)
+    case.wait_idle()
+    for line in lines:
+        case.reads(line, 2, 2)
+    case.phase(0x505)
+    # the report at t + 4 takes the line past REPLAY_LIMIT, or just to it
+    for limit in (0, 1, 3):
+        case.regw(REG_REPLAY_LIMIT, limit)
+        for count in (limit + 1, limit):
+            for opcode in (m.COPY, m.CRC32C, m.COMPARE, m.DELTA_DEC):
+                if count > 0:
+                    plan = [(rng.choice([0, 1, 2]), False)] * (count - 1) + [(4, True)]
+                    generation = replayed(opcode, limit, plan, (), generation)
+    case.regw(REG_REPLAY_LIMIT, 8)
+    case.phase(0x506)
+    # several reads of one line outstanding, each hit again before its data
+    case.cfg(CFG_RD_LAT_MIN, 18)
+    case.cfg(CFG_RD_LAT_MAX, 20)
+    for limit, count in ((3, 3), (3, 4), (8, 8), (8, 9), (20, 14)):
+        case.regw(REG_REPLAY_LIMIT, limit)
+        for opcode in (m.COPY, m.COMPARE, m.CRC32C):
+            # more writes to a line that has already failed
+            extra = [(5, False), (2, True)] if count > limit else []
+            generation = replayed(opcode, limit, [(1, False)] * count, extra, generation)
+    case.regw(REG_REPLAY_LIMIT, 8)
+    case.cfg(CFG_RD_LAT_MIN, 4)
+    case.cfg(CFG_RD_LAT_MAX, 20)
+    case.phase(0x507)
+    # several failing descriptors in flight at once
+    case.regw(REG_REPLAY_LIMIT, 0)
+    for _ in range(12):
+        opcode = rng.choice([m.COPY, m.CRC32C, m.COMPARE, m.DELTA_ENC, m.DELTA_DEC])
+        lines = rng.randrange(3, 11)
+        desc = random_desc(case, opcode, 64 * lines, rng.randrange(16) * 4, src, dst)
+        case.trigger(source_line(desc, rng.randrange(1, lines - 1)), 1, rng.choice([0, 1, 2]), generation)
+        generation += 10
+        assert case.desc(desc).status == m.REPLAY_LIMIT
+    case.wait_idle()
     case.regw(REG_REPLAY_LIMIT, 8)
     case.phase(0x503)
     # random coherent traffic on lines in flight
@@ -726,6 +826,49 @@ def gen_reset(case):
     case.desc(random_desc(case, m.COMPARE, 700, 1, src, dst))
     case.desc(random_desc(case, m.COPY, 700, 2, src, dst))
     case.wait_idle()
+    # reset with a walk request and a record waiting for ready, for one to three cycles
+    case.phase(0x605)
+    for hold in (1, 2, 3):
+        case.cpl(0)
+        case.desc(random_desc(case, m.FILL, 64, 0, src, dst))
+        case.wait(100)
+        case.cfg(CFG_PTW_READY, 0)
+        dst.skip_to_page()
+        case.desc(random_desc(case, m.FILL, 64, 0, src, dst))
+        case.wait(40)
+        case.reset(hold)
+        case.cfg(CFG_PTW_READY, 200)
+        case.cpl(256)
+        case.desc(random_desc(case, m.COPY, 200, 5, src, dst))
+        case.wait_idle()
+    # a write whose report the reset drops is in every read after the reset
+    case.phase(0x606)
+    case.cfg(CFG_GRANT_DELAY, 2)
+    generation = 7000
+    for in_flight in (False, True):
+        source = src.take(64 * 8, 0)
+        line = case.physical(source + 64 * 3)
+        if in_flight:
+            case.desc(m.Descriptor(m.COPY, dst.take(64 * 8, 0), source, 64 * 8))
+            case.wait(10)
+        case.cwr(line, generation, delay=2)
+        generation += 10
+        case.reset(3, register_first=True)
+        case.desc(m.Descriptor(m.COPY, dst.take(64 * 8, 0), source, 64 * 8))
+        case.desc(m.Descriptor.crc(source, 64 * 8, 0))
+        case.wait_idle()
+    case.cfg(CFG_GRANT_DELAY, 4)
+    # resets at varied points of two-source and copy streams
+    case.phase(0x607)
+    for delay in (23, 41, 58, 77, 96, 130):
+        case.desc(random_desc(case, m.DELTA_ENC, 4 * rng.randrange(100, 300), 4 * rng.randrange(16), src, dst))
+        case.desc(random_desc(case, m.COPY, rng.randrange(500, 1500), None, src, dst))
+        case.wait(delay)
+        case.reset(rng.choice([1, 2, 4]))
+        case.desc(random_desc(case, m.DELTA_DEC, 4 * rng.randrange(20, 80), 4 * rng.randrange(16), src, dst))
+        case.desc(random_desc(case, m.COMPARE, rng.randrange(100, 600), None, src, dst))
+        case.desc(random_desc(case, m.CRC32C, rng.randrange(100, 600), None, src, dst))
+        case.wait_idle()
 
 
 def gen_queue(case):
@@ -746,6 +889,25 @@ def gen_queue(case):
         case.desc(m.Descriptor(m.DELTA_ENC, dst.take(length, 4 * rng.randrange(16)), src.take(length), length))
     case.blocked(192, 208)
     case.wait_idle()
+    case.phase(0x702)
+    # 65 one-line descriptors behind a stalled port: 64 records held, the last one waits
+    for opcode in (m.CRC32C, m.COMPARE):
+        case.cpl(0)
+        for index in range(65):
+            length = rng.randrange(1, 65)
+            offset = rng.randrange(65 - length)
+            if opcode == m.CRC32C:
+                desc = m.Descriptor.crc(src.take(length, offset), length, rng.getrandbits(32))
+            else:
+                desc = m.Descriptor(m.COMPARE, src.take(length, offset), dst.take(length, offset), length)
+            case.desc(desc)
+        last = case.physical(desc.addr_a)
+        case.wait(400)
+        case.regr(REG_STATUS, 64 << 8, 0x7F00)
+        case.reads(last, 0, 0)
+        case.cpl(256)
+        case.wait_idle()
+        case.reads(last, 1, 1)
     case.phase(0x701)
     # full queue of long work behind a slow completion port
     case.cpl(40)
@@ -833,6 +995,21 @@ def gen_order(case):
         else:
             desc = m.Descriptor(opcode, addr_a, addr_b, length)
         case.desc(desc)
+    case.wait_idle()
+    case.phase(0x903)
+    # two-source descriptors whose last reference read has no later step
+    for opcode in (m.COMPARE, m.DELTA_ENC, m.DELTA_DEC):
+        for length, offset, ref_offset in ((4, 4, 9), (8, 0, 60), (60, 4, 0), (64, 0, 0), (64, 0, 32), (100, 8, 3)):
+            desc = m.Descriptor(opcode, dst.take(length, offset), src.take(length, ref_offset), length)
+            case.desc(desc)
+            case.wait_idle()
+            desc = m.Descriptor(opcode, dst.take(length, offset), src.take(length, ref_offset), length)
+            case.desc(desc)
+            case.desc(m.Descriptor.fill(dst.take(16), 16, rng.getrandbits(32), fence=1), auto_fence=False)
+            case.wait_idle()
+            case.desc(m.Descriptor(opcode, dst.take(length, offset), src.take(length, ref_offset), length))
+            case.desc(m.Descriptor(m.COPY, dst.take(length), src.take(length), length, reserved=2))
+            case.wait_idle()
 
 
 def gen_tlb(case):
@@ -958,6 +1135,22 @@ def gen_tlb(case):
             case.wait_idle()
         for vpn in pages:
             case.walks(vpn, 1, 1)
+    case.phase(0xA08)
+    # a hit protects its entry, and the use of another set does not
+    case.regw(REG_CONTROL, 1)
+    src.skip_to_page()
+    start = src.position >> 12
+    src.position = (start + 64 * 5) << 12
+    for trial in range(16):
+        kept, spared = trial // 4, trial % 4
+        first = [start + 2 * trial + 64 * way for way in range(5)]
+        second = [start + 2 * trial + 1 + 64 * way for way in range(4)]
+        order = first[:4] + [first[kept]] + second + [vpn for way, vpn in enumerate(second) if way != spared]
+        order += [first[4], first[kept]]
+        for vpn in order:
+            case.desc(m.Descriptor.crc((vpn << 12) + 192, 32, trial))
+            case.wait_idle()
+        case.walks(first[kept], 1, 1)
     case.phase(0xA05)
     # random pages faulting or read-only
     for _ in range(40):
@@ -1030,6 +1223,11 @@ def gen_random(case):
                 desc = random_desc(case, opcode, length, offset, src, dst)
                 desc.reserved = 1
                 case.desc(desc)
+                continue
+            if opcode in (m.COPY, m.DELTA_ENC, m.DELTA_DEC) and rng.random() < 0.03:
+                desc = random_desc(case, opcode, length, offset, src, dst)
+                desc.addr_b = desc.addr_a + rng.randrange(1 - length, length)
+                assert case.desc(desc).status == m.INVALID
                 continue
             if rng.random() < 0.05:
                 src.skip_to_page()

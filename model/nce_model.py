@@ -130,7 +130,17 @@ class Descriptor:
         if self.opcode in (DELTA_ENC, DELTA_DEC):
             if self.addr_a & 3 or self.length % 4:
                 return True
+        if self.overlaps():
+            return True
         return False
+
+    def overlaps(self):
+        # written range against the second operand, compared as virtual addresses
+        if self.opcode not in (COPY, DELTA_ENC, DELTA_DEC):
+            return False
+        written = self.addr_a & ((1 << 48) - 1)
+        read = self.addr_b & ((1 << 48) - 1)
+        return written < read + self.length and read < written + self.length
 
     def streams(self):
         # read streams, leading stream first
@@ -376,6 +386,10 @@ def self_test():
     assert result.status == OK and len(result.writes) == 2
     assert Descriptor(DELTA_ENC, 0x80_0001, 0, 8).invalid()
     assert Descriptor.fill(0, 4, 0, reserved=1).invalid()
+    assert Descriptor(COPY, 0x1000, 0x1000 + 99, 100).invalid()
+    assert not Descriptor(COPY, 0x1000, 0x1000 + 100, 100).invalid()
+    assert Descriptor(DELTA_DEC, 0x2000 + 96, 0x2000, 100).invalid()
+    assert not Descriptor(COMPARE, 0x3000, 0x3000, 64).invalid()
     return True
 
 

@@ -13,8 +13,8 @@ module nce_tb;
   localparam int          CASE_WORDS    = 1 << 18;
   localparam int          RD_CREDITS    = 32;
   localparam int          SWR_CREDITS   = 16;
-  localparam int          GRANT_DELAY   = 4;
   localparam int          MAX_ERRORS    = 20;
+  localparam int          HANG_CYCLES   = 5000;
   localparam int          SAME_SLOTS    = 64;
   localparam int          WINDOW        = 4096;
   localparam logic [63:0] GOLDEN        = 64'h9E3779B97F4A7C15;
@@ -39,6 +39,8 @@ module nce_tb;
   localparam logic [7:0]  ITEM_CPL        = 8'h11;
   localparam logic [7:0]  ITEM_BLOCKED    = 8'h12;
   localparam logic [7:0]  ITEM_PHASE      = 8'h13;
+  localparam logic [7:0]  ITEM_TRIG_LATE  = 8'h14;
+  localparam logic [7:0]  ITEM_READS      = 8'h15;
   localparam logic [7:0]  ITEM_END        = 8'hFF;
 
   localparam logic [15:0] REG_DESC_LO   = 16'h0000;
@@ -162,6 +164,7 @@ module nce_tb;
   int          ptw_ready_prob  = 200;
   int          cpl_ready_prob  = 256;
   int          noise_prob      = 0;
+  int          grant_delay     = 4;
   longint      watchdog        = 200000;
   logic [63:0] mem_seed;
   logic [63:0] map_key;
@@ -349,6 +352,7 @@ module nce_tb;
     logic [63:0] generation;
     bit          changes;
     int          index;
+    bit          deadline;
   } report_t;
 
   typedef struct {
@@ -357,6 +361,7 @@ module nce_tb;
     int          delay;
     logic [63:0] generation;
     bit          fired;
+    bit          after_data;
   } trigger_t;
 
   response_t   responses [$];
@@ -372,6 +377,11 @@ module nce_tb;
   int          noise_fired;
   bit          trace;
   int          reports_sent;
+  longint      last_activity;
+  int          rd_granted;
+  int          rd_freed;
+  int          wr_granted;
+  bit          wr_armed;
 
   // same-cycle reports, compared against the request while it is driven
   logic        same_valid [SAME_SLOTS];
@@ -460,8 +470,12 @@ module nce_tb;
     end
     rd_avail       = 0;
     rd_owed        = 0;
+    rd_granted     = 0;
+    rd_freed       = 0;
     wr_avail       = 0;
     wr_owed        = 0;
+    wr_granted     = 0;
+    wr_armed       = 1'b0;
     reads_out      = 0;
     last_due       = 0;
     walk_busy      = 1'b0;
@@ -477,6 +491,31 @@ module nce_tb;
     swr_credit    <= 1'b0;
     cwr_reg_valid <= 1'b0;
     ptw_rsp_valid <= 1'b0;
+  endtask
+
+  task automatic quiet_models();
+    ptw_req_stall = 1'b0;
+    cpl_stall     = 1'b0;
+    cpl_checked   = 1'b0;
+    srd_rsp_valid <= 1'b0;
+    cwr_reg_valid <= 1'b0;
+    ptw_rsp_valid <= 1'b0;
+
+    // first credits in cycle 2 after the rise at the earliest
+    if (since_release == grant_delay) begin
+      rd_owed  = RD_CREDITS - 1;
+      rd_avail++;
+      rd_granted++;
+      wr_owed  = SWR_CREDITS - 1;
+      wr_armed = 1'b1;
+      wr_avail++;
+      wr_granted++;
+      srd_credit <= 1'b1;
+      swr_credit <= 1'b1;
+    end else begin
+      srd_credit <= 1'b0;
+      swr_credit <= 1'b0;
+    end
   endtask
 
   task automatic apply_report(input report_t item);
@@ -495,6 +534,17 @@ module nce_tb;
       position--;
     end
     reports.insert(position, item);
+  endtask
+
+  task automatic push_trigger(input int index, input longint due, input bit deadline);
+    report_t item;
+    item.due        = due;
+    item.addr       = triggers[index].line;
+    item.generation = triggers[index].generation;
+    item.changes    = 1'b1;
+    item.index      = index;
+    item.deadline   = deadline;
+    push_report(item);
   endtask
 
   task automatic arm_same(input int index);
@@ -550,6 +600,7 @@ module nce_tb;
     // response, outstanding until the end of its cycle
     if (srd_rsp_valid === 1'b1) begin
       reads_out--;
+      last_activity = cycle;
     end
     if (responses.size() > 0 && responses[0].due <= cycle) begin
       if (trace) begin
@@ -559,6 +610,7 @@ module nce_tb;
       srd_rsp_data  <= responses[0].data;
       void'(responses.pop_front());
       rd_owed++;
+      rd_freed++;
     end else begin
       srd_rsp_valid <= 1'b0;
       srd_rsp_data  <= {8{next_random()}};
@@ -572,6 +624,7 @@ module nce_tb;
       end
       rd_avail--;
       reads_seen++;
+      last_activity = cycle;
       if (trace) begin
         $display("cycle %0d: read %h", cycle, line);
       end
@@ -588,7 +641,8 @@ module nce_tb;
       fired_now = 1'b0;
       if (trigger_line.exists(line)) begin
         for (int index = 0; index < triggers.size(); index++) begin
-          if (triggers[index].line == line && triggers[index].occurrence == occurrence) begin
+          if (triggers[index].line == line && triggers[index].occurrence == occurrence &&
+              !triggers[index].after_data) begin
             if (triggers[index].delay == 0 && same_fire && same_index[same_slot] == index) begin
               fired_now = 1'b1;
               reports_sent++;
@@ -604,12 +658,7 @@ module nce_tb;
                   end
                 end
               end
-              item.due        = cycle + triggers[index].delay;
-              item.addr       = line;
-              item.generation = triggers[index].generation;
-              item.changes    = 1'b1;
-              item.index      = index;
-              push_report(item);
+              push_trigger(index, cycle + triggers[index].delay, 1'b0);
               if (triggers[index].delay + 2 > force_latency) begin
                 force_latency = triggers[index].delay + 2;
               end
@@ -630,11 +679,21 @@ module nce_tb;
       response.data = read_memory(line);
       responses.push_back(response);
 
+      // reports counted from the cycle of the data, the latest is t + 4 (rule C2)
+      if (trigger_line.exists(line)) begin
+        for (int index = 0; index < triggers.size(); index++) begin
+          if (triggers[index].line == line && triggers[index].occurrence == occurrence &&
+              triggers[index].after_data) begin
+            push_trigger(index, response.due + triggers[index].delay, 1'b1);
+          end
+        end
+      end
+
       // the same-cycle write is ordered after this read
       if (fired_now) begin
         for (int index = 0; index < triggers.size(); index++) begin
           if (triggers[index].line == line && triggers[index].occurrence == occurrence &&
-              triggers[index].delay == 0 && !triggers[index].fired) begin
+              triggers[index].delay == 0 && !triggers[index].after_data && !triggers[index].fired) begin
             memory[line] = pattern_line(triggers[index].generation, line);
             triggers[index].fired = 1'b1;
           end
@@ -645,7 +704,7 @@ module nce_tb;
       if (trigger_line.exists(line)) begin
         for (int index = 0; index < triggers.size(); index++) begin
           if (triggers[index].line == line && triggers[index].occurrence == occurrence + 1 &&
-              triggers[index].delay == 0) begin
+              triggers[index].delay == 0 && !triggers[index].after_data) begin
             arm_same(index);
           end
         end
@@ -661,6 +720,7 @@ module nce_tb;
           item.generation = 0;
           item.changes    = 1'b0;
           item.index      = -1;
+          item.deadline   = 1'b0;
           push_report(item);
         end
       end
@@ -670,6 +730,9 @@ module nce_tb;
     if (reports.size() > 0 && reports[0].due <= cycle) begin
       item = reports.pop_front();
       reports_sent++;
+      if (item.deadline && item.due != cycle) begin
+        report($sformatf("bench: report of line %h sent %0d cycles after its cycle", item.addr, cycle - item.due));
+      end
       if (trace && item.changes) begin
         $display("cycle %0d: coherent write %h", cycle, item.addr);
       end else if (trace) begin
@@ -687,15 +750,25 @@ module nce_tb;
     end
 
     // credits
-    if (since_release == GRANT_DELAY) begin
+    if (since_release == grant_delay) begin
       rd_owed = RD_CREDITS;
     end
     if (rd_owed > 0 && !chance(rd_credit_hold)) begin
       srd_credit <= 1'b1;
       rd_owed--;
       rd_avail++;
+      rd_granted++;
     end else begin
       srd_credit <= 1'b0;
+    end
+
+    // A read credit never overtakes the data of the read it frees, so every
+    // credit beyond the first 32 needs a response on the pins by this cycle.
+    if (rd_granted > RD_CREDITS + rd_freed) begin
+      report($sformatf("bench: read credit %0d returned before its data (%0d responses)", rd_granted, rd_freed));
+    end
+    if (reads_out > RD_CREDITS) begin
+      report($sformatf("%0d reads outstanding, the slice grants %0d", reads_out, RD_CREDITS));
     end
   endtask
 
@@ -711,6 +784,7 @@ module nce_tb;
       end
       wr_avail--;
       writes_total++;
+      last_activity = cycle;
       if (trace) begin
         $display("cycle %0d: write %h be %h", cycle, swr_addr, swr_be);
       end
@@ -767,8 +841,9 @@ module nce_tb;
     end
 
     // credits in write order
-    if (since_release == GRANT_DELAY) begin
-      wr_owed = SWR_CREDITS;
+    if (since_release == grant_delay) begin
+      wr_owed     = SWR_CREDITS;
+      wr_armed    = 1'b1;
     end
     if (cycle < wr_hold_until || chance(wr_credit_hold)) begin
       swr_credit <= 1'b0;
@@ -783,8 +858,19 @@ module nce_tb;
       swr_credit <= 1'b1;
       wr_owed--;
       wr_avail++;
+      wr_granted++;
     end else begin
       swr_credit <= 1'b0;
+    end
+
+    // exactly SWR_CREDITS write buffers
+    if (wr_granted > SWR_CREDITS || pending_writes.size() > SWR_CREDITS) begin
+      report($sformatf("bench: %0d write credits granted, %0d writes outstanding", wr_granted,
+                       pending_writes.size()));
+    end
+    if (wr_armed && wr_avail + wr_owed + pending_writes.size() != SWR_CREDITS) begin
+      report($sformatf("bench: write credits not conserved: %0d held, %0d owed, %0d outstanding", wr_avail,
+                       wr_owed, pending_writes.size()));
     end
   endtask
 
@@ -813,6 +899,7 @@ module nce_tb;
         walk_count[vpn] = 0;
       end
       walk_count[vpn]++;
+      last_activity = cycle;
       if (trace) begin
         $display("cycle %0d: walk %h write %b", cycle, vpn, ptw_req_write);
       end
@@ -875,6 +962,7 @@ module nce_tb;
         end
         records_seen++;
         cpl_checked = 1'b0;
+        last_activity = cycle;
         if (cpl_record !== expect_record.record) begin
           report($sformatf("descriptor %0d record %h, expected %h", expect_record.seq, cpl_record,
                            expect_record.record));
@@ -904,8 +992,14 @@ module nce_tb;
     end
     check_quiet();
     check_known();
+
+    // The engine may finish transfers until two cycles after rst_n falls and
+    // ignores its inputs until two cycles after it rises, so the port models
+    // stay in reset for those cycles.
     if (rst_n !== 1'b1) begin
       reset_models();
+    end else if (reset_history[2:0] != 3'b111) begin
+      quiet_models();
     end else begin
       register_monitor();
       read_port();
@@ -973,7 +1067,8 @@ module nce_tb;
   // ------------------------------------------------------------------------------
 
   function automatic bit desc_invalid(input logic [127:0] desc);
-    logic [2:0] opcode;
+    logic [2:0]  opcode;
+    logic [63:0] length;
     opcode = desc[114:112];
     if (opcode > 3'd5 || desc[119:116] != 4'd0) begin
       return 1'b1;
@@ -983,6 +1078,15 @@ module nce_tb;
     end
     if ((opcode == 3'd4 || opcode == 3'd5) && (desc[1:0] != 2'd0 || desc[97:96] != 2'b11)) begin
       return 1'b1;
+    end
+
+    // written range overlapping the read range
+    if (opcode == 3'd1 || opcode == 3'd4 || opcode == 3'd5) begin
+      length = {32'd0, desc[111:96]} + 64'd1;
+      if ({16'd0, desc[47:0]} < {16'd0, desc[95:48]} + length &&
+          {16'd0, desc[95:48]} < {16'd0, desc[47:0]} + length) begin
+        return 1'b1;
+      end
     end
     return 1'b0;
   endfunction
@@ -1083,8 +1187,14 @@ module nce_tb;
   task automatic wait_idle();
     logic [63:0] status;
     bit          idle;
+    last_activity = cycle;
     while (expected_records.size() > 0 || pending_writes.size() > 0 || responses.size() > 0 || walk_busy) begin
       @(negedge clk);
+      if (cycle > last_activity + HANG_CYCLES) begin
+        report($sformatf("hang: no transfer for %0d cycles, %0d records and %0d writes missing", HANG_CYCLES,
+                         expected_records.size(), expected_writes.size()));
+        finish_run();
+      end
     end
     repeat (4) @(negedge clk);
     idle = 1'b0;
@@ -1094,6 +1204,9 @@ module nce_tb;
     end
     if (!idle) begin
       report($sformatf("engine not idle after its last record: status %h", status));
+    end
+    if (wr_granted != SWR_CREDITS || wr_avail != SWR_CREDITS) begin
+      report($sformatf("bench: %0d write credits granted since reset, %0d held at idle", wr_granted, wr_avail));
     end
     if (expected_writes.size() > 0) begin
       report($sformatf("%0d expected writes missing", expected_writes.size()));
@@ -1131,6 +1244,8 @@ module nce_tb;
       $display("cycle %0d: reset with %0d reads, %0d writes and %0d walk outstanding", cycle, reads_out,
                pending_writes.size(), walk_busy);
     end
+    $display("cycle %0d: reset for %0d cycles with ptw_req_valid %b, ptw_rsp_ready %b, cpl_valid %b", cycle, hold,
+             ptw_req_valid, ptw_rsp_ready, cpl_valid);
     rst_n = 1'b0;
     reg_req = 1'b0;
     repeat (hold) @(negedge clk);
@@ -1151,6 +1266,12 @@ module nce_tb;
     expected_line[line] = 1'b1;
     if (digest != digest_new && !(head[48] && digest == digest_old)) begin
       report($sformatf("line %h holds %h (digest %h, expected %h)", line, data, digest, digest_new));
+    end
+  endtask
+
+  task automatic check_count(input string what, input logic [63:0] value, input logic [63:0] head);
+    if (value < head[47:40] || value > head[55:48]) begin
+      report($sformatf("%s %0d times, expected %0d to %0d", what, value, head[47:40], head[55:48]));
     end
   endtask
 
@@ -1206,6 +1327,7 @@ module nce_tb;
             12: if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = longint'(value);
             13: mem_seed       = value;
             14: map_key        = value;
+            15: grant_delay    = int'(value);
             default: report($sformatf("unknown setting %0d", head[55:48]));
           endcase
           index += 1;
@@ -1239,26 +1361,34 @@ module nce_tb;
           index += 1;
         end
         ITEM_CWR: begin
-          item.due        = cycle;
+          item.due        = cycle + longint'(head[55:40]);
           item.addr       = head[39:0];
           item.generation = case_words[index+1];
           item.changes    = 1'b1;
           item.index      = -1;
+          item.deadline   = 1'b0;
           push_report(item);
           index += 2;
         end
-        ITEM_TRIG: begin
+        ITEM_TRIG, ITEM_TRIG_LATE: begin
           trigger.line       = head[39:0];
           trigger.occurrence = int'(head[47:40]);
           trigger.delay      = int'(head[55:48]);
           trigger.generation = case_words[index+1];
           trigger.fired      = 1'b0;
+          trigger.after_data = kind == ITEM_TRIG_LATE;
           triggers.push_back(trigger);
           trigger_line[trigger.line] = 1'b1;
-          if (trigger.delay == 0 && trigger.occurrence == 1 && !read_count.exists(trigger.line)) begin
+          if (trigger.delay == 0 && !trigger.after_data && trigger.occurrence == 1 &&
+              !read_count.exists(trigger.line)) begin
             arm_same(triggers.size() - 1);
           end
           index += 2;
+        end
+        ITEM_READS: begin
+          value = read_count.exists(head[39:0]) ? 64'(read_count[head[39:0]]) : 64'd0;
+          check_count($sformatf("line %h read", head[39:0]), value, head);
+          index += 1;
         end
         ITEM_EXPECT: begin
           check_line(head, case_words[index+1], case_words[index+2]);
@@ -1266,10 +1396,7 @@ module nce_tb;
         end
         ITEM_WALKS: begin
           value = walk_count.exists(head[35:0]) ? 64'(walk_count[head[35:0]]) : 64'd0;
-          if (value < head[47:40] || value > head[55:48]) begin
-            report($sformatf("page %h walked %0d times, expected %0d to %0d", head[35:0], value, head[47:40],
-                             head[55:48]));
-          end
+          check_count($sformatf("page %h walked", head[35:0]), value, head);
           index += 1;
         end
         ITEM_RESET: begin
@@ -1405,9 +1532,14 @@ module nce_tb;
     walk_vpn        = '0;
     rd_avail        = 0;
     rd_owed         = 0;
+    rd_granted      = 0;
+    rd_freed        = 0;
     wr_avail        = 0;
     wr_owed         = 0;
+    wr_granted      = 0;
+    wr_armed        = 1'b0;
     reads_out       = 0;
+    last_activity   = 0;
     last_due        = 0;
     mem_seed        = '0;
     map_key         = '0;
