@@ -8,6 +8,7 @@ module nce_cpl
   input  logic              clk,
   input  logic              rst_n,
   input  logic              rst_port_n,
+  input  logic              rst_results_n,
   input  logic              scan_en,
 
   // Lane results
@@ -89,7 +90,7 @@ module nce_cpl
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_results_n) begin
         res_wr[k]    <= 3'd0;
         res_rd[k]    <= 3'd0;
         lres_seen[k] <= 1'b0;

@@ -8,6 +8,7 @@ module nce_slice_collect
   input  logic              clk,
   input  logic              rst_n,
   input  logic              rst_port_n,
+  input  logic              rst_results_n,
   input  logic              scan_en,
 
   // Lane result beats
@@ -73,7 +74,7 @@ module nce_slice_collect
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_results_n) begin
         write_ptr[k] <= 2'd0;
         read_line[k] <= 1'b0;
         held[k]      <= 3'd0;

@@ -8,6 +8,7 @@ module nce_slice_if
   input  logic               clk,
   input  logic               rst_n,
   input  logic               rst_port_n,
+  input  logic               rst_results_n,
   input  logic               scan_en,
 
   // Slice read port
@@ -195,6 +196,7 @@ module nce_slice_if
     .clk             (clk),
     .rst_n           (rst_n),
     .rst_port_n      (rst_port_n),
+    .rst_results_n   (rst_results_n),
     .scan_en         (scan_en),
     .lout_valid      (lout_valid),
     .lout_data       (lout_data),

@@ -63,18 +63,27 @@ module nce_top
   logic       rst_meta_n;
   logic       rst_top_q;
   logic [3:0] rst_lane_q;
+  logic       rst_lanes_q;
   logic       rst_port_n;
+  logic       rst_results_n;
 
   always_ff @(posedge clk) begin
-    rst_meta_n <= rst_n;
-    rst_top_q  <= rst_meta_n;
-    rst_lane_q <= {4{rst_meta_n}};
+    rst_meta_n  <= rst_n;
+    rst_top_q   <= rst_meta_n;
+    rst_lane_q  <= {4{rst_meta_n}};
+    rst_lanes_q <= rst_top_q;
   end
 
   // Port handshake registers clear from the first stage, so none is set in
   // the cycle in which the logic behind it enters reset, and stay clear until
   // that logic has left reset.
   assign rst_port_n = rst_meta_n && rst_top_q;
+
+  // The lanes enter reset one cycle after the top, so after a one-cycle reset
+  // their ports still carry a beat or a line result from before it in the
+  // top's first cycle out of reset. State that counts them therefore stays in
+  // reset until the lanes' own reset register (tracked by rst_lanes_q) is set.
+  assign rst_results_n = rst_top_q && rst_lanes_q;
 
   // Scan chains
   // The top's own eight chains are stitched after synthesis, so their outputs
@@ -121,7 +130,7 @@ module nce_top
   logic [3:0]        lout_backlog_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_top_q) begin
+    if (!rst_results_n) begin
       lout_backlog_q <= 4'd0;
     end else begin
       lout_backlog_q <= lout_backlog;
@@ -357,6 +366,7 @@ module nce_top
     .clk            (clk),
     .rst_n          (rst_top_q),
     .rst_port_n     (rst_port_n),
+    .rst_results_n  (rst_results_n),
     .scan_en        (scan_en),
     .srd_req_valid  (srd_req_valid),
     .srd_req_addr   (srd_req_addr),
@@ -405,6 +415,7 @@ module nce_top
     .clk           (clk),
     .rst_n         (rst_top_q),
     .rst_port_n    (rst_port_n),
+    .rst_results_n (rst_results_n),
     .scan_en       (scan_en),
     .lres_valid    (lres_valid),
     .lres_discard  (lres_discard),
