@@ -2,8 +2,10 @@
 Ascona-NCE design review
 ===========================
 
-The architecture plan was reviewed against the requirements before design work, and the later changes of
-the lane reservation, the fence and the completion rule were reviewed the same way. Each finding below was
+The architecture plan was reviewed against the requirements before design work (rows R1 to R8), the later
+changes of the lane reservation, the fence and the completion rule were reviewed the same way (A1 to A3), and
+the changed plan was reviewed again after the second round of RTL (C1 to C8). Rows D1 to D3 were found in the
+RTL by reading it against the specification and by the testbench. Each finding below was
 shown with a concrete failing case and fixed in the plan or the specification. Severity is high where the
 engine would give a wrong result or miss a target, and medium where a stated capacity or figure would not
 hold. The counterexamples of the protocol models are listed in the specification, section 6.5.
@@ -46,4 +48,32 @@ A2   A fenced FILL overtakes an earlier COPY's write to the same   high     A fe
 A3   A completion record is posted while the descriptor's writes   high     The record is written when the last line is folded and  Run order with write credits
      are still unordered, so software can read old data                     posted on ``cpl_`` only after every write of the        delayed, record checked against the
                                                                             descriptor is ordered (credit returned)                 credit count
+C1   A lone one-line COMPARE, or one followed by a fenced FILL,    high     Not present in the RTL: a held reference read is        Run order: lone COMPARE, DELTA_ENC
+     waits for the reference read, which is issued only after a             released once every outstanding response has returned   and DELTA_DEC of 4 to 100 bytes,
+     next source read that never comes                                                                                              alone and before a fenced FILL
+C2   A COPY from A to A + 64 with a read credit withheld reads     high     A COPY, DELTA_ENC or DELTA_DEC whose written and read   Runs ops (16 shifts, touching and
+     source line 1 after line 0 has overwritten it, so the result           ranges overlap completes with INVALID and makes no      overlapping) and random
+     depends on slice timing                                                access
+C3   A lane 80 um high holds about 970 inner-edge pin slots        high     The lane is sized with the SRAMs counted, as the plan's Runs r05 and r06; the floorplan
+     against 1,400 pins, and 53% counted with the SRAMs gives 71%           sizing does; it is 117 um high with 18 um SRAM channels check; the 53% figure is listed as
+                                                                                                                                    open
+C4   Four beat credits give 0.89 lines per cycle if the result     medium   None needed: the credit loop is 8 cycles, with credits  Run workload: 1000 lines per 1,000
+     path takes all 6 cycles of its budget                                  usable at d + 5 and d + 6 and needed at d + 8           cycles
+C5   The lane budgets add up to the period less uncertainty, so    medium   The feedthrough gets 0.24 ns and the lane's own inputs  Flat timing check across both levels
+     flat clock skew and OCV between the centre and the outer lane          0.53 ns, which keeps 0.12 ns of each outer-lane cycle
+     fail paths that meet every budget
+C6   With cpl_ready low, a 65th one-line CRC32C descriptor         medium   A record slot is claimed before a descriptor's first    Run queue: 65 one-line CRC32C and 65
+     produces a record with no free slot                                    line, and no descriptor starts with 64 claimed          COMPARE descriptors with cpl_ready
+                                                                                                                                    low
+C7   The source and reference SRAMs stage 16 lines per lane, not   low      Capacity restated: 16 slots of up to three halves;      Run workload
+     32                                                                     about 9 are needed at one line per cycle
+C8   If the slice granted other than 16 write credits, records and low      The count is an interface parameter, exactly 16         Slice-model check in every run
+     fences would hang or post early
+D1   A report at t + 4 that takes an entry past REPLAY_LIMIT stops high     The failing entry still ripens and is discarded in its  Run replay: limits 0, 1 and 3
+     release for good, and the record never comes                           turn                                                    reached by a report at t + 4
+D2   ptw_rsp_ready can be 1 in the cycle the logic behind it       medium   Port handshake registers clear from the first reset     Run reset: resets of 1 to 3 cycles
+     enters reset                                                           stage                                                   with valids held
+D3   After a one-cycle reset pulse a lane still shows a result     high     The top's lane-result counters leave reset with the     Run reset: one-cycle pulses at six
+     beat from before the reset while the top counts beats, and             lanes, one cycle after the rest of the top              points of DELTA_ENC and COPY streams
+     later lines pair the wrong halves
 ==== ============================================================= ======== ======================================================= ====================================

@@ -199,8 +199,9 @@ Bits       Field      Meaning
 ========== ========== =====================================================================================
 
 A descriptor completes with INVALID, and makes no access at all, when any of the following holds: opcode 6
-or 7, a reserved bit set, [95:80] nonzero for FILL or CRC32C, or a DELTA_ENC or DELTA_DEC whose addr_a[1:0]
-is nonzero or whose length is not a multiple of 4.
+or 7, a reserved bit set, [95:80] nonzero for FILL or CRC32C, a DELTA_ENC or DELTA_DEC whose addr_a[1:0]
+is nonzero or whose length is not a multiple of 4, or a COPY, DELTA_ENC or DELTA_DEC whose ranges
+[A, A + length) and [B, B + length) overlap.
 
 7 Operations
 ============
@@ -280,9 +281,12 @@ Coherent write to a line already released             Not seen. The result holds
                                                       correct because the write was ordered after that read
 Engine write and core write to one destination line   Order is free and decided by the tag pipeline. Bytes with
                                                       byte enable 0 keep the core's value
-Overlapping buffers within one descriptor             Defined for the in-place DELTA buffer. Any other overlap
-                                                      of a written range with a read range gives undefined
-                                                      destination bytes, with status OK
+Overlapping buffers within one descriptor             The in-place DELTA buffer is defined. A COPY, DELTA_ENC
+                                                      or DELTA_DEC whose written range [A, A + length) overlaps
+                                                      its read range [B, B + length) as virtual addresses
+                                                      completes with INVALID and makes no access. Two virtual
+                                                      pages mapped to one physical page are not detected, and
+                                                      the result is then undefined
 Overlapping buffers of two descriptors                Free unless the later one has the fence bit. With fence
                                                       set, it starts after the earlier ones have completed and
                                                       reads their results
@@ -310,11 +314,12 @@ where cycle 0 is the first cycle in which ``rst_n`` has its new value.
 Edge        Cycle   Behaviour
 =========== ======= ==================================================================================
 Falls       0, 1    Inputs are still captured, but their effect is lost with the engine's state
-            0 to 2  ``reg_ack``, ``srd_req_valid``, ``swr_valid``, ``ptw_req_valid``, ``ptw_rsp_ready`` and
+            0, 1    ``reg_ack``, ``srd_req_valid``, ``swr_valid``, ``ptw_req_valid``, ``ptw_rsp_ready`` and
                     ``cpl_valid`` may still be 1 for transfers that the engine started before. A transfer
                     that completes at the pins is complete for the other side
+            2 on    The outputs above are 0 until the engine has left reset
             2       The engine's logic enters reset and ignores its inputs
-            3 on    The outputs above and both credit counters are 0 until the engine has left reset
+            3 on    Both credit counters are 0 until the engine has left reset
 Rises       0, 1    The engine is still in reset and ignores its inputs
             2       The engine leaves reset and takes its inputs. The credit counters take the normal
                     reset and count from this cycle
