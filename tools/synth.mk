@@ -7,9 +7,9 @@ SYNTH_LANE_NETLIST   := $(SYNTH_DIR)/nce_lane/synth.v
 SYNTH_TOP_NETLIST    := $(SYNTH_DIR)/nce_top/synth.v
 
 # Settings
-# The top needs SLVT on its deepest control paths; the lane meets with LVT and RVT.
+# Both levels meet the clock with LVT and RVT, keeping SLVT for layout repair.
 SYNTH_LANE_VT        ?= LVT RVT
-SYNTH_TOP_VT         ?= LVT RVT SLVT
+SYNTH_TOP_VT         ?= LVT RVT
 SYNTH_EFFORT         ?= medium
 SYNTH_THREADS        ?= 8
 SLVT_LIMIT           ?= 28
