@@ -59,7 +59,18 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=ops",
+      "+test=long",
+      "+test=crc",
+      "+test=delta",
+      "+test=replay",
+      "+test=reset",
+      "+test=queue",
+      "+test=stall",
+      "+test=order",
+      "+test=tlb",
+      "+test=workload",
+      "+test=random +seed=1"
     ],
     "instance": "dut.u_lane1"
   },
