@@ -77,7 +77,9 @@
   "spec": "doc/spec.rst",
   "model": "model/nce_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {
