@@ -506,6 +506,16 @@ def gen_ops(case):
                 length = 4 * case.rng.randrange(1, 51)
                 offset &= ~3
             case.desc(random_desc(case, opcode, length, offset, src, dst))
+    case.phase(0x1FB)
+    # written and read ranges 2^16 to 2^47 bytes apart
+    for bit in range(16, 48):
+        for opcode in (m.COPY, m.DELTA_ENC, m.DELTA_DEC):
+            length = 4 * case.rng.randrange(1, 50)
+            low = src.take(length, 4 * case.rng.randrange(16))
+            for extra in (0, case.rng.randrange(length) & ~3):
+                high = low + (1 << bit) + extra
+                assert case.desc(m.Descriptor(opcode, high, low, length)).status == m.OK
+                assert case.desc(m.Descriptor(opcode, low, high, length)).status == m.OK
 
 
 def gen_long(case):
@@ -767,6 +777,24 @@ def gen_replay(case):
                 generation += 10
         case.desc(desc)
     case.cfg(CFG_NOISE, 0)
+    case.phase(0x508)
+    # failed lines wait behind records whose writes are not yet ordered
+    case.wait_idle()
+    case.regw(REG_REPLAY_LIMIT, 0)
+    case.cfg(CFG_WR_DELAY_MIN, 250)
+    case.cfg(CFG_WR_DELAY_MAX, 300)
+    for lines in range(1, 9):
+        case.desc(random_desc(case, m.COPY, 64 * lines, None, src, dst))
+        for index in range(30):
+            desc = m.Descriptor.crc(src.take(64, rng.randrange(8, 56)), 64, rng.getrandbits(32))
+            if index % 3:
+                case.trigger(source_line(desc, rng.randrange(2)), 1, rng.choice([0, 1, 2]), generation)
+                generation += 10
+            case.desc(desc)
+        case.wait_idle()
+    case.cfg(CFG_WR_DELAY_MIN, 1)
+    case.cfg(CFG_WR_DELAY_MAX, 12)
+    case.regw(REG_REPLAY_LIMIT, 8)
 
 
 def gen_reset(case):
@@ -1120,6 +1148,13 @@ def gen_tlb(case):
     case.wait_idle()
     for page in range(0, 256, 5):
         case.walks((base >> 12) + page, 1, 1)
+    # no entry of the full TLB outlives an invalidate
+    case.regw(REG_CONTROL, 1)
+    for page in range(256):
+        case.desc(m.Descriptor.crc(base + page * PAGE + 320, 64, page))
+    case.wait_idle()
+    for page in range(256):
+        case.walks((base >> 12) + page, 2, 2)
     case.phase(0xA07)
     # the entry used just before a miss is never its victim
     src.skip_to_page()
@@ -1147,9 +1182,7 @@ def gen_tlb(case):
         second = [start + 2 * trial + 1 + 64 * way for way in range(4)]
         order = first[:4] + [first[kept]] + second + [vpn for way, vpn in enumerate(second) if way != spared]
         order += [first[4], first[kept]]
-        for vpn in order:
-            case.desc(m.Descriptor.crc((vpn << 12) + 192, 32, trial))
-            case.wait_idle()
+        look_up(case, order, 192, trial)
         case.walks(first[kept], 1, 1)
     case.phase(0xA05)
     # random pages faulting or read-only
@@ -1164,6 +1197,47 @@ def gen_tlb(case):
         if add_fault(case, desc):
             case.desc(desc)
             case.wait_idle()
+    case.phase(0xA09)
+    # each set keeps its own replacement order
+    start = Cursor(case, 64 * 19).take(0, 0, gap=False) >> 12
+    for parity in range(2):
+        case.regw(REG_CONTROL, 1)
+        for pair in range(32):
+            kept = (pair + parity) % 4
+            own_set = start + 2 * pair + parity
+            other_set = start + 2 * pair + 1 - parity
+            own = [own_set + 64 * (9 * parity + way) for way in range(5)]
+            other = [other_set + 64 * (9 * parity + 5 + way) for way in range(4)]
+            order = own[:4] + [own[kept]] + other + [other[kept ^ 1], other[kept ^ 2], other[kept ^ 3]]
+            order += [own[4], own[kept]]
+            look_up(case, order, 448, pair)
+            case.walks(own[kept], 1, 1)
+    case.phase(0xA0A)
+    # faults where both operands have the same offset in the line
+    src = Cursor(case, 1024)
+    dst = Cursor(case, 1024, high=True)
+    for opcode in (m.COPY, m.COMPARE, m.DELTA_ENC, m.DELTA_DEC):
+        for offset in (0, 24, 60):
+            for kind in (m.PAGE_FAULT, m.PAGE_READ_ONLY):
+                for faulty_stream in range(2):
+                    if kind == m.PAGE_READ_ONLY and (faulty_stream == 1 or opcode == m.COMPARE):
+                        continue
+                    src.skip_to_page()
+                    dst.skip_to_page()
+                    length = 2 * PAGE - 4 * rng.randrange(1, 200)
+                    addr_a = dst.take(length, offset, gap=False)
+                    addr_b = src.take(length, offset, gap=False)
+                    case.page(([addr_a, addr_b][faulty_stream] >> 12) + 1, kind)
+                    result = case.desc(m.Descriptor(opcode, addr_a, addr_b, length))
+                    assert result.status in (m.XLAT_FAULT, m.WRITE_FAULT) and result.fail_line > 0
+                    case.wait_idle()
+
+
+def look_up(case, pages, offset, seed):
+    """Reads 32 bytes of each page, one descriptor at a time."""
+    for vpn in pages:
+        case.desc(m.Descriptor.crc((vpn << 12) + offset, 32, seed))
+        case.wait_idle()
 
 
 def add_fault(case, desc):

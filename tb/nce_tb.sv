@@ -297,10 +297,11 @@ module nce_tb;
   int         since_release;
   bit         reset_acted;
 
-  // Registered twice inside the engine, so outputs sampled at an edge are
-  // quiet when rst_n was low three edges earlier.
+  // Handshake outputs are low from the second cycle after rst_n falls until
+  // the engine leaves reset. They are registered, so they stay low in the
+  // cycle in which it leaves.
   function automatic bit quiet_window();
-    return reset_history[3] == 1'b0;
+    return reset_history[3:2] != 2'b11;
   endfunction
 
   // ------------------------------------------------------------------------------
@@ -978,7 +979,7 @@ module nce_tb;
   always @(posedge clk) begin
     cycle++;
     reset_history = {reset_history[6:0], rst_n === 1'b1};
-    if (reset_history[3] == 1'b0) begin
+    if (reset_history[2] == 1'b0) begin
       reset_acted = 1'b1;
     end
     if (rst_n === 1'b1) begin
