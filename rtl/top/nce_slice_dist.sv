@@ -7,6 +7,7 @@ module nce_slice_dist
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             check_en,
   input  logic             scan_en,
 
   // Response in the port register
@@ -156,6 +157,8 @@ module nce_slice_dist
   // Edges from the port register to the staging SRAM write: port register,
   // bus register, lane input register and SRAM write, with one spare edge
   // for a half that waits.
+  // The checks wait for the reset port, because the reset registers start
+  // unknown in gate-level runs and the counters are not yet cleared.
   localparam int BUDGET      = 5;
   localparam int LANE_STAGES = 2;
 
@@ -173,7 +176,7 @@ module nce_slice_dist
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && wait_valid[k]) begin
+      if (check_en && rst_n && wait_valid[k]) begin
         assert (int'(edges) + 1 + LANE_STAGES <= BUDGET)
           else $error("lane %0d: half staged %0d edges after the port register", k, int'(edges) + 1 + LANE_STAGES);
         assert (!(accept && new_count[k][1]))

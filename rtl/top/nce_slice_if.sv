@@ -9,6 +9,7 @@ module nce_slice_if
   input  logic               rst_n,
   input  logic               rst_port_n,
   input  logic               rst_results_n,
+  input  logic               check_en,
   input  logic               scan_en,
 
   // Slice read port
@@ -140,6 +141,7 @@ module nce_slice_if
   nce_slice_dist u_dist (
     .clk         (clk),
     .rst_n       (rst_n),
+    .check_en    (check_en),
     .scan_en     (scan_en),
     .rsp_valid   (rsp_valid),
     .rsp_data    (rsp_data_q),

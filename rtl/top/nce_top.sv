@@ -367,6 +367,7 @@ module nce_top
     .rst_n          (rst_top_q),
     .rst_port_n     (rst_port_n),
     .rst_results_n  (rst_results_n),
+    .check_en       (rst_n),
     .scan_en        (scan_en),
     .srd_req_valid  (srd_req_valid),
     .srd_req_addr   (srd_req_addr),
