@@ -26,7 +26,7 @@ LANE_PLACED_DEF := $(LANE_BUILD)/4_place.def
 TOP_PLACED_DEF  := $(TOP_BUILD)/4_place.def
 
 .PHONY: floorplan-lane place-lane cts-lane route-lane final-lane abstract-lane floorplan-top place-top \
-        floorplan-check pictures FORCE
+        cts-top route-top final-top floorplan-check pictures FORCE
 
 # ------------------------------------------------------------------------------
 # Stage inputs by content
@@ -109,11 +109,13 @@ $(LANE_BUILD)/nce_lane.lef: $(LANE_BUILD)/nce_lane_ss.lib
 # Top
 # ------------------------------------------------------------------------------
 
-TOP_ENV   := $(PLATFORM_DIR)
-LANE_VIEW := $(LANE_BUILD)/nce_lane.lef $(LANE_BUILD)/nce_lane_ss.lib
+TOP_ENV          := $(PLATFORM_DIR)
+LANE_VIEW        := $(LANE_BUILD)/nce_lane.lef $(LANE_BUILD)/nce_lane_ss.lib
+LANE_REPAIR_VIEW := $(LANE_BUILD)/nce_lane.lef $(foreach corner,$(REPAIR_CORNERS),$(LANE_BUILD)/nce_lane_$(corner).lib)
 
 $(TOP_BUILD)/1_floorplan.inputs: $(LANE_VIEW) FORCE
-	$(call stage_inputs,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/top/floorplan.tcl,$(TOP_ENV))
+	$(call stage_inputs,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/top/floorplan.tcl,$(TOP_ENV) $(PNR_TOP_SETTINGS))
+$(TOP_BUILD)/1_floorplan.odb: export ROUTER_SETTINGS = $(PNR_TOP_SETTINGS)
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/top/floorplan.tcl,1_floorplan,,$(TOP_NETLIST),$(TOP_SDC))
 
@@ -128,12 +130,35 @@ $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_scan.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/common/scan.tcl,3_scan,$(TOP_BUILD)/2_pdn.odb,,$(TOP_SDC))
 
 $(TOP_BUILD)/4_place.inputs: $(TOP_BUILD)/3_scan.odb $(LANE_VIEW) FORCE
-	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/place.tcl flow/common/scan_stitch.tcl,$(TOP_ENV))
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/top/anchors.tcl,$(TOP_ENV))
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/common/place.tcl,4_place,$(TOP_BUILD)/3_scan.odb,,$(TOP_SDC))
 
+# Repair stages time the lanes at both repair corners
+$(TOP_BUILD)/5_cts.inputs: $(TOP_BUILD)/4_place.odb $(LANE_REPAIR_VIEW) FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/report.tcl flow/common/cts.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/common/cts.tcl,5_cts,$(TOP_BUILD)/4_place.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
+
+$(TOP_BUILD)/6_route.inputs: $(TOP_BUILD)/5_cts.odb $(LANE_REPAIR_VIEW) FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/report.tcl flow/common/route.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/common/route.tcl,6_route,$(TOP_BUILD)/5_cts.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
+
+$(TOP_BUILD)/6_final.inputs: $(TOP_BUILD)/6_route.odb $(LANE_REPAIR_VIEW) FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/report.tcl flow/common/final.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/common/final.tcl,6_final,$(TOP_BUILD)/6_route.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
+
+# The lanes take their layout from the lane's own GDS. The reader looks for
+# files from the DEF's folder, so the lane's views are given in full.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flow/common/stream.py
+	$(KLAYOUT) -zz -rd layout_def=$(TOP_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(TOP_LEFS))" -rd gds="$(abspath $(KIT_GDS) $(LANE_BUILD)/6_final.gds)" -r flow/common/stream.py \
+	  > $(TOP_BUILD)/logs/6_stream.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/6_stream.log; exit 1; }
+
 # The lane is routed first, since the top reads its views
-$(LANE_VIEW): $(LANE_BUILD)/6_final.odb
+$(LANE_REPAIR_VIEW): $(LANE_BUILD)/6_final.odb
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -146,7 +171,8 @@ KIT_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 TOP_LEFS  := $(LANE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_BUILD)/nce_lane.lef
 
-# A copy of the placed lane with one outer-edge pin moved must fail the check
+# Copies of the placed lane with one outer-edge pin moved, and with rows a
+# fifth shorter, must fail the check
 floorplan-check: $(LANE_BUILD)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/4_place.def \
 	  --settings flow/lane/settings.tcl $(addprefix --lef ,$(LANE_LEFS))
@@ -155,19 +181,29 @@ floorplan-check: $(LANE_BUILD)/4_place.odb
 	@if $(PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/moved_pin.def \
 	  --settings flow/lane/settings.tcl $(addprefix --lef ,$(LANE_LEFS)) > $(LANE_BUILD)/moved_pin.log; \
 	  then echo "check passed a moved pin"; exit 1; else echo "moved pin caught"; fi
+	@awk '/^ROW /{$$8 = int($$8 * 0.8)} {print}' $(LANE_BUILD)/4_place.def > $(LANE_BUILD)/short_rows.def
+	@if $(PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/short_rows.def \
+	  --settings flow/lane/settings.tcl $(addprefix --lef ,$(LANE_LEFS)) > $(LANE_BUILD)/short_rows.log; \
+	  then echo "check passed a smaller core"; exit 1; \
+	  elif grep -q '^FAIL utilization' $(LANE_BUILD)/short_rows.log; then echo "smaller core caught"; \
+	  else cat $(LANE_BUILD)/short_rows.log; echo "smaller core failed for another reason"; exit 1; fi
 	@if [ -f $(TOP_BUILD)/4_place.def ]; then \
 	  $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/4_place.def \
 	    --settings flow/top/settings.tcl $(addprefix --lef ,$(TOP_LEFS)); fi
 
+# $(call picture,DEF,LEFS,PNG,MARKERS): drawn once its inputs are there.
+# Congestion pictures mark the global route's overflowing edges on the tree's
+# placement.
+picture = if [ -f $(1) ] $(if $(4),&& [ -f $(4) ]); then \
+	$(PYTHON) scripts/layout_picture.py --def $(1) $(addprefix --lef ,$(2)) $(if $(4),--markers $(4)) --out $(3); fi
+
 pictures: $(LANE_BUILD)/4_place.odb
-	$(PYTHON) scripts/layout_picture.py --def $(LANE_BUILD)/4_place.def $(addprefix --lef ,$(LANE_LEFS)) \
-	  --out $(LANE_BUILD)/lane_place.png
-	@if [ -f $(LANE_BUILD)/6_final.def ]; then \
-	  $(PYTHON) scripts/layout_picture.py --def $(LANE_BUILD)/6_final.def $(addprefix --lef ,$(LANE_LEFS)) \
-	    --out $(LANE_BUILD)/lane_route.png; fi
-	@if [ -f $(TOP_BUILD)/4_place.def ]; then \
-	  $(PYTHON) scripts/layout_picture.py --def $(TOP_BUILD)/4_place.def $(addprefix --lef ,$(TOP_LEFS)) \
-	    --out $(TOP_BUILD)/top_place.png; fi
+	@$(call picture,$(LANE_BUILD)/4_place.def,$(LANE_LEFS),$(LANE_BUILD)/lane_place.png)
+	@$(call picture,$(LANE_BUILD)/5_cts.def,$(LANE_LEFS),$(LANE_BUILD)/lane_congestion.png,$(LANE_BUILD)/reports/6_congestion.rpt)
+	@$(call picture,$(LANE_BUILD)/6_final.def,$(LANE_LEFS),$(LANE_BUILD)/lane_route.png)
+	@$(call picture,$(TOP_BUILD)/4_place.def,$(TOP_LEFS),$(TOP_BUILD)/top_place.png)
+	@$(call picture,$(TOP_BUILD)/5_cts.def,$(TOP_LEFS),$(TOP_BUILD)/top_congestion.png,$(TOP_BUILD)/reports/6_congestion.rpt)
+	@$(call picture,$(TOP_BUILD)/6_final.def,$(TOP_LEFS),$(TOP_BUILD)/top_route.png)
 
 floorplan-lane: $(LANE_BUILD)/2_pdn.odb
 place-lane: $(LANE_BUILD)/4_place.odb
@@ -177,3 +213,6 @@ final-lane: $(LANE_BUILD)/6_final.gds abstract-lane
 abstract-lane: $(LANE_BUILD)/nce_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/nce_lane_$(corner).lib)
 floorplan-top: $(TOP_BUILD)/2_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
+cts-top: $(TOP_BUILD)/5_cts.odb
+route-top: $(TOP_BUILD)/6_route.odb
+final-top: $(TOP_BUILD)/6_final.gds

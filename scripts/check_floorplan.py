@@ -17,13 +17,14 @@ from collections import defaultdict
 # Targets
 # ------------------------------------------------------------------------------
 
-# The lane's utilization is set by its routing: the SRAM and feedthrough nets
-# overflowed global routing at the plan's 0.53.
+# Lane utilization counts standard cells, taps and SRAMs over the core. A
+# placed lane lies about 1.5 points below its routed figure, which still lacks
+# the clock tree and the hold cells.
 TARGETS = {
-    "lane": {"utilization": 0.25, "routing": ("M1", "M6"), "chains": 8},
+    "lane": {"utilization": 0.53, "routing": ("M1", "M6"), "chains": 8},
     "top": {"utilization": None, "routing": ("M1", "M7"), "chains": 8},
 }
-UTILIZATION_TOLERANCE = 0.05
+UTILIZATION_TOLERANCE = 0.025
 PIN_CHANNEL_MIN = 10.0
 CHANNEL_MAX = 12.0
 TWIN_HEIGHT_TOLERANCE = 0.05
@@ -421,18 +422,17 @@ def check_lane(report, layout, settings, macros, layers):
     target = TARGETS["lane"]["utilization"]
     report.check(abs(float(settings.get("core_utilization", 0)) - target) < 1e-9,
                  f"settings: utilization {settings.get('core_utilization')}, target {target}")
-    cell_area = macro_area = 0.0
+    used_area = 0.0
     blocks = []
     for name, component in components.items():
         master = macros[component["master"]]
         width, height = master["size"]
         if master["class"].startswith("BLOCK"):
-            macro_area += width * height
             blocks.append((name, component))
-        elif not is_physical(master):
-            cell_area += width * height
+        if master["class"].startswith("BLOCK") or "WELLTAP" in master["class"] or not is_physical(master):
+            used_area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1] + 0.27)
-    utilization = cell_area / (core_area - macro_area)
+    utilization = used_area / core_area
     report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"utilization {utilization:.3f}, target {target} +- {UTILIZATION_TOLERANCE}")
 

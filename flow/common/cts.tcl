@@ -17,12 +17,15 @@ set_routing_layers -signal $bottom_routing_layer-$top_routing_layer
 # on the nearest register leaf once the tree stands.
 set hung_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $sram_clock_pins $master]} {
     continue
   }
-  set pin [$inst findITerm $macro_clock_pin]
-  lappend hung_pins [list $pin [$pin getNet]]
-  $pin disconnect
+  foreach name [dict get $sram_clock_pins $master] {
+    set pin [$inst findITerm $name]
+    lappend hung_pins [list $pin [$pin getNet]]
+    $pin disconnect
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -94,7 +97,7 @@ foreach hung $hung_pins {
   $pin connect $leaf
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "[[$pin getInst] getName]/$macro_clock_pin on [$buffer getName], beside [$best getName]"
+  puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$buffer getName], beside [$best getName]"
   incr sram_clock
 }
 global_connect

@@ -30,7 +30,13 @@ write_verilog -remove_cells [get_lib_cells $fill_cells] $build_dir/6_final.v
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# The kit has one set of extraction rules, so the file serves every corner.
+# Router faults only warn here, since the router's own report lists them.
+extract_parasitics -allow_connection_faults -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach name $corners {
+  read_spef -corner $name $build_dir/6_final.spef
+}
 read_constraints_on_tree
 report_stage 6_final
 

@@ -54,6 +54,12 @@ global_placement -timing_driven -density $place_density
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 global_placement -incremental -density $place_density
 
+# Registers placed beside their pins, where a level asks for it
+set anchors $::env(FLOW_DIR)/$::env(LEVEL)/anchors.tcl
+if {[file exists $anchors]} {
+  source $anchors
+}
+
 # ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------

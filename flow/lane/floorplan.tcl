@@ -39,7 +39,7 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-set core_area  [expr {$cell_area / $core_utilization + $macro_area}]
+set core_area  [expr {($cell_area * (1.0 + $cell_growth) + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 
 # Least width holds the SRAM row with its channels
@@ -70,9 +70,9 @@ set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, expected utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+  [expr {100.0 * ($cell_area * (1.0 + $cell_growth) + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

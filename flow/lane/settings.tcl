@@ -6,10 +6,11 @@
 # Outline
 # ------------------------------------------------------------------------------
 
-# Cells over core less macros, scan flops counted at their scan size. Wires,
-# not cells, size the lane: at 0.53 the feedthrough and SRAM nets overflowed
-# global routing on more than half of the die.
-set core_utilization   0.25
+# Standard cells, taps and SRAMs over the core, as the plan sizes the lane
+set core_utilization   0.53
+# Routed cells and taps over the scan netlist's cell area, from the last
+# routed lane (3215 um2 grew to 3734 um2 with buffers, hold cells and taps)
+set cell_growth        0.16
 # Height over width of the plan's 150 x 117 um
 set aspect_ratio       0.78
 # Keeps the SRAM pins on the M4 tracks and the rows on the site grid
@@ -77,7 +78,7 @@ set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 set clock_root_buffer    BUFx12_ASAP7_75t_L
 set clock_wire_layer     M5
 set clock_max_skew       20
-set macro_clock_pin      clk
+set sram_clock_pins      {fakeram7_64x256 clk}
 set hold_margin          5
 
 # ------------------------------------------------------------------------------

@@ -61,14 +61,14 @@ set centre_width [expr {max($row_width, ($cell_area / $core_utilization + $macro
 # half an M5 pitch so that their south pins stay on the top's M5 tracks.
 set m5_pitch 0.048
 set lane_y   $spine_height
-set lane_x(u_lane0) 0.0
-set lane_x(u_lane1) [snap_up [expr {$lane_width + $channel_width}] $m5_pitch]
+set lane_x(u_lane0) [snap_up $edge_margin $m5_pitch]
+set lane_x(u_lane1) [snap_up [expr {$lane_x(u_lane0) + $lane_width + $channel_width}] $m5_pitch]
 set centre_x0       [expr {$lane_x(u_lane1) + $lane_width + $channel_width}]
 set centre_x1       [snap_up [expr {$centre_x0 + $centre_width}] 0.054]
 set mirror_residue  [expr {fmod(0.024 - $lane_width + 100 * $m5_pitch, $m5_pitch)}]
 set lane_x(u_lane2) [snap_up [expr {$centre_x1 + $channel_width}] $m5_pitch $mirror_residue]
 set lane_x(u_lane3) [snap_up [expr {$lane_x(u_lane2) + $lane_width + $channel_width}] $m5_pitch $mirror_residue]
-set die_width       [snap_up [expr {$lane_x(u_lane3) + $lane_width}] 0.054]
+set die_width       [snap_up [expr {$lane_x(u_lane3) + $lane_width + $edge_margin}] 0.054]
 set die_height      [snap_up [expr {$spine_height + $lane_height}] 0.27]
 puts [format "cells %.1f um2, centre %.2f x %.2f um, die %.2f x %.2f um (%.1f to 1)" \
   $cell_area [expr {$centre_x1 - $centre_x0}] $lane_height $die_width $die_height [expr {$die_width / $die_height}]]
@@ -90,25 +90,34 @@ foreach inst $lanes {
 
 set macro_x $centre_x0
 foreach inst $srams {
-  set x [snap_up [expr {$macro_x + $macro_channel}] 0.054]
+  # Origins on both the site grid and the M5 tracks
+  set x [snap_up [expr {$macro_x + $macro_channel}] 0.432]
   place_macro -macro_name [$inst getName] -location [list $x $spine_height] \
     -orientation $macro_orientation -exact
   $inst setPlacementStatus FIRM
   set macro_x [expr {$x + [microns [[$inst getMaster] getWidth]]}]
 }
 
-# Plain channels beside the lanes
+# Channels and edge margins are kept sparse. They carry the lane buses, and
+# the outer lanes' unused feedthrough inputs are tied off there.
 foreach {west east} [list \
-    [expr {$lane_width}] $lane_x(u_lane1) \
+    0.0 $lane_x(u_lane0) \
+    [expr {$lane_x(u_lane0) + $lane_width}] $lane_x(u_lane1) \
     [expr {$lane_x(u_lane1) + $lane_width}] $centre_x0 \
     $centre_x1 $lane_x(u_lane2) \
-    [expr {$lane_x(u_lane2) + $lane_width}] $lane_x(u_lane3)] {
-  create_blockage -region [list [expr {$west + $macro_halo + 0.5}] $lane_y [expr {$east - 0.5}] $die_height]
+    [expr {$lane_x(u_lane2) + $lane_width}] $lane_x(u_lane3) \
+    [expr {$lane_x(u_lane3) + $lane_width}] $die_width] {
+  create_blockage -max_density $channel_density -region [list $west $lane_y $east $die_height]
 }
 
-# Row pieces left in the channels between lanes are dropped
+# Spine under the lanes, kept sparse so that the centre's logic stays home
+foreach {west east} [list 0.0 $centre_x0 $centre_x1 $die_width] {
+  create_blockage -max_density $spine_density -region [list $west 0.0 $east $spine_height]
+}
+
+# Row pieces narrower than a channel less its halos are dropped
 tapcell \
-  -row_min_width  [expr {$channel_width + 0.5}] \
+  -row_min_width  [expr {$channel_width - 2 * $macro_halo - 0.5}] \
   -distance       $tap_distance \
   -tapcell_master $tap_master \
   -endcap_master  $tap_master \
@@ -142,6 +151,11 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $north_names -region top:$centre_x0-$centre_x1
 set_io_pin_constraint -pin_names $south_names -region bottom:$centre_x0-$centre_x1
 place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_tracks -min_distance_in_tracks
+
+# Settings of the router that the database keeps
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+  eval $::env(ROUTER_SETTINGS)
+}
 
 write_db  $build_dir/1_floorplan.odb
 write_def $build_dir/1_floorplan.def
