@@ -12,7 +12,7 @@ import check_floorplan as floorplan
 HOLD_SHARE_MAX = 0.10
 SLVT_SHARE_MAX = 0.28
 LANE_UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.05
+UTILIZATION_TOLERANCE = 0.025
 CHANNEL_MAX = 12.0
 LANE_COPIES = 4
 
@@ -22,13 +22,16 @@ HOLD_NAME = re.compile(r"(.*/)?hold\d+")
 
 def tally(layout, macros):
     """Cells, area, SLVT cells and hold cells of one level's own logic."""
-    figures = {"cells": 0, "area": 0.0, "slvt": 0, "hold": 0, "hold_area": 0.0, "macro_area": 0.0}
+    figures = {"cells": 0, "area": 0.0, "slvt": 0, "hold": 0, "hold_area": 0.0, "macro_area": 0.0,
+               "tap_area": 0.0}
     for name, component in layout["components"].items():
         master = macros[component["master"]]
         width, height = master["size"]
         if master["class"].startswith("BLOCK"):
             figures["macro_area"] += width * height
             continue
+        if "WELLTAP" in master["class"]:
+            figures["tap_area"] += width * height
         if floorplan.is_physical(master):
             continue
         figures["cells"] += 1
@@ -78,11 +81,12 @@ def main():
         if slvt_share > SLVT_SHARE_MAX:
             failures.append(f"{level}: SLVT cells are {100 * slvt_share:.2f}% of cells")
 
-    # Lane utilization, cells over the core less the SRAMs
+    # Lane utilization, cells, taps and SRAMs over the core, as the plan sizes it
     core = floorplan.core_box(lane)
     row_height = lane["rows"][1][1] - lane["rows"][0][1] if len(lane["rows"]) > 1 else 0.0
     core_area = (core[2] - core[0]) * (core[3] - core[1] + row_height)
-    utilization = levels["lane"]["area"] / (core_area - levels["lane"]["macro_area"])
+    lane_used = levels["lane"]["area"] + levels["lane"]["tap_area"] + levels["lane"]["macro_area"]
+    utilization = lane_used / core_area
     print(f"lane_utilization_pct {100 * utilization:.2f}")
     if abs(utilization - LANE_UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append(f"lane utilization {100 * utilization:.2f}%, target {100 * LANE_UTILIZATION:.0f}%")

@@ -31,7 +31,10 @@ def design_files(design):
         if not matches:
             raise CheckError(f"{design}: {pattern} matches no file")
         files += [match for match in matches if match not in files]
-    models = [str(root / "rtl" / "macros" / f"{name}.sv") for name in description.get("macros", [])]
+    # Hardened blocks among the macros are simulated from their own RTL
+    own = {Path(path).stem for path in files}
+    models = [str(root / "rtl" / "macros" / f"{name}.sv") for name in description.get("macros", [])
+              if name not in own]
     return files, models, description["top"]
 
 
