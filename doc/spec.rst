@@ -416,11 +416,11 @@ shift  1       10 ns    Scan shift
 8 Floorplan
 ===========
 
-The engine sits in a strip about six times as long as it is high, between the slice's data arrays (north) and
-its tag pipeline and mesh stop (south). The centre holds the top logic and the four top SRAMs. Two lanes are
-placed on each side, the west ones in R0 and the east ones mirrored (MY), so that every lane's inner edge
-faces the centre. Plain channels of at most 12 um separate the partitions, and a south spine of about 8 um
-carries clock, reset and scan.
+The engine sits in a strip between the slice's data arrays (north) and its tag pipeline and mesh stop
+(south), planned at about six times as long as it is high. The centre holds the top logic and the four top
+SRAMs. Two lanes are placed on each side, the west ones in R0 and the east ones mirrored (MY), so that every
+lane's inner edge faces the centre. Plain channels of 8.64 um separate the partitions, margins of the same
+width close the strip's ends, and a south spine of 8.64 um carries clock, reset and scan.
 
 The top routes up to M7, which runs north-south over the lanes, and M8 and M9 carry power, so no top wire
 crosses a lane east to west. A top routing band would need about 77 um of height for about 2,000 nets at the
@@ -430,11 +430,11 @@ on its own feedthroughs (R6).
 8.1 Sizing
 ----------
 
-The sizes rest on the first synthesis of both levels (run of 2026-12-20, commit entered at integration). It
-ran at the SS corner with LVT and RVT cells, before scan insertion and layout repair, and the top was
-synthesized with the lane as a black box. The SRAM areas come from the macro models and are estimates. The
-results are given in the following table. The cell counts include the SRAM macros and, at the top, the four
-lane instances.
+The layout of both levels was sized from their first synthesis (run of 2026-12-20, commit entered at
+integration). It ran at the SS corner with LVT and RVT cells, before scan insertion and layout repair, and the
+top was synthesized with the lane as a black box. The SRAM areas come from the macro models and are estimates.
+The results are given in the following table. The cell counts include the SRAM macros and, at the top, the
+four lane instances.
 
 ========== ======== ========== ============ ===================== ==============
 Level      Cells    Registers  Area (um2)   SRAMs (um2)           Plan (cells)
@@ -443,9 +443,9 @@ nce_lane   18,938   4,729      7,422.8      4,552 (3 macros)      26,000
 nce_top    42,887   15,670     9,759.0      2,297 (4 macros)      17,000
 ========== ======== ========== ============ ===================== ==============
 
-``LANE_WIDTH`` stays at 256 bits. At 256 the lane has about 19,000 cells before scan and is expected at about
-22,000 to 23,000 once placed, which is the width nearest the plan's 26,000. At 512 bits the datapath would
-double and the lane would reach about 35,000 cells.
+``LANE_WIDTH`` stays at 256 bits. At 256 the lane has about 19,000 cells before scan and 23,465 once placed
+(run r08), which is the width nearest the plan's 26,000. At 512 bits the datapath would double and the lane
+would reach about 35,000 cells.
 
 The top is 2.5 times the plan's estimate. Most of the difference lies in the registers of the 512-bit ports
 and the lane buses and in the compare of 32 in-flight addresses of 40 bits against each report. The main
@@ -462,43 +462,49 @@ Completion unit                   3,500
 Descriptor queue and the rest     about 10,000
 ================================= ============
 
-The outline follows from these figures as derived in the next table. Scan flip-flops are counted at their
-own size, 0.073 um2 larger than the plain ones, and the cells of both levels are placed at the lane's 53%.
+The outline was measured on the first layout of both levels, the lane's sign-off layout of run r08
+(2026-12-20) and the top layout of run r09. The lane's 53% utilization counts standard cells, taps and SRAMs
+over the core, as the plan's sizing does and as sign-off reports it. Every area that includes the SRAMs
+rests on their abstract models and is an estimate. The measured outline is derived in the following table.
 
 =============== ======================================================================== ===================
 Item            Derivation                                                               Result
 =============== ======================================================================== ===================
-Lane cells      7,422.8 - 4,552 = 2,871 um2, 3,215 um2 with scan, 6,070 um2 at 53%       6,070 um2
-Lane SRAMs      3 x 33.25 x 46.8 um = 4,670 um2 in a row along the south edge, each      130 um wide
-                pin edge on a channel of 10 um, so 3 x (33.25 + 10) = 130 um
-Lane outline    6,070 + 4,670 = 10,740 um2 over the 130 um of the SRAM row. The 668      130 x 83 um
-                inner-edge pin pairs at two M4 tracks need 64 um of height
-Centre          9,759.0 - 2,297 = 7,462 um2, 8,604 um2 with scan, 16,230 um2 at 53%,     225 x 83 um
-                and 2,350 um2 of SRAMs: 18,600 um2
-Die             4 x 130 + 225 + 4 x 12 = about 790 um wide, 83 + 8 = 91 um high          fixed at RTL freeze
-                (8.7 to 1)
+Lane SRAM row   3 x 33.25 x 46.8 um = 4,668 um2 along the south edge, each pin edge on   155.79 um core
+                an 18 um channel, because 10 um overflowed global routing (run r05).
+                3 x (33.25 + 18) um and a 2 um halo, on the site grid
+Lane core       3,652 um2 of standard cells, 60 um2 of taps and 4,668 um2 of SRAMs,      155.79 x 101.79 um
+                8,380 um2 in 15,858 um2, which is 52.85%. 23,465 placed cells
+Lane die        Core with a margin of 2.16 um on each side                               160.11 x 106.11 um
+                                                                                         (16,989 um2)
+Centre          Four SRAMs in a row on 18 um channels (132.3 um), widened for the        162.6 x 106.1 um
+                centre's cells at 55% placement density
+Die             Width 4 x 160.11 + 162.6 + 6 x 8.64 um for four channels and two edge    854.98 x 114.75 um
+                margins, on the placement grid. Height 106.11 + 8.64 um for the spine    (7.45 to 1)
 =============== ======================================================================== ===================
 
-The lane is narrower than planned, because the SRAM row sets its width, and lower, because it has fewer cells
-than estimated. The centre must grow from the planned 100 um to about 225 um for the top's cells. At 53% in
-the lanes the strip becomes about 8.7 to 1. A strip of six to one needs a height of about 114 um, which gives
-about 730 x 122 um with a centre of about 164 um and lanes at about 32% utilization.
+The strip is 7.45 to 1 against the planned ratio of about six. Four lanes of 160 um, whose width the SRAM
+row and its channels set, and a 163 um centre give 855 um, at a height of 115 um. This ratio remains open.
+The outline is to be fixed at RTL freeze, which has not been declared.
 
 8.2 Edges
 ---------
 
-The pin counts and densities at the partition edges are given in the following table for the outline at 53%.
-A lane's own buses take 333 input and 335 output pins, and its feedthroughs copy each of them once.
+The pin counts and densities at the partition edges are given in the following table for the measured
+outline. A lane's own buses take 333 input and 335 output pins, and its feedthroughs copy each of them once.
+The top's pins are placed over the centre on both edges, so only 162.6 um of its 854.98 um south edge
+carries pins. Tracks are counted at the pitches of the kit's technology LEF (M4 and M5 0.048 um, M6 and M7
+0.064 um).
 
-============================== ======= ======= ================ ===============
-Edge                           Pins    Layers  Tracks           Share of tracks
-============================== ======= ======= ================ ===============
-Lane inner edge (83 um)        1,336   M4, M6  1,729 + 1,297    44%
-Lane outer edge (83 um)        668     M4, M6  1,729 + 1,297    22%
-Lane south edge (130 um)       19      M5      2,708            below 1%
-Top north edge (about 70 um)   1,173   M5, M7  1,458 + 1,093    46%
-Top south edge (centre 225 um) 414     M5, M7  4,687 + 3,515    5%
-============================== ======= ======= ================ ===============
+========================================= ======= ======= ================ ===============
+Edge                                      Pins    Layers  Tracks           Share of tracks
+========================================= ======= ======= ================ ===============
+Lane inner edge (106.11 um)               1,336   M4, M6  2,210 + 1,657    35%
+Lane outer edge (106.11 um)               668     M4      2,210            30%
+Lane south edge (160.11 um)               19      M5      3,335            below 1%
+Top north edge (centre 162.6 um)          1,173   M5, M7  3,388 + 2,541    20%
+Top south edge (centre 162.6 of 854.98)   414     M5, M7  3,388 + 2,541    7%
+========================================= ======= ======= ================ ===============
 
 In each lane the datapath lies between the SRAM row and the inner-edge pins. The feedthrough nets (668 per
 lane) run east-west on M4 and M6 above the datapath and on M6 over the SRAMs, whose obstructions stop at
@@ -516,14 +522,25 @@ arrival T to the four lane pins and balances its own flip-flops and SRAM clock p
 hang on the register tree and are balanced with it. The short lane-to-top paths are held by hold buffers
 placed after the trees are balanced, within 10% of cell area.
 
-============================= ========== ========= ================
-Figure                        Limit      Plan      Measured
-============================= ========== ========= ================
-Insertion delay T + L         595 ps     520 ps    clock tree run
-Lane latency L                one figure           lane clock run
-Skew, flat                    100 ps     70 ps     clock tree run
-Hold buffers                  10% area   4%        route run
-============================= ========== ========= ================
+The measured figures are given in the following table, at the SS corner unless marked. The lane's
+figures come from run r08 and the top's from run r09. L is the lane's sign-off figure, and the lane's SS
+timing view, written without the port driver, gives a mean of 175.5 ps. The flat skew comes from the
+project's clock check across both levels, which has not yet been run on the routed top.
+
+================================ ========== ======== ============ ===================
+Figure                           Limit      Plan     Lane (r08)   Top (r09)
+================================ ========== ======== ============ ===================
+Lane latency L                   one figure          200 ps
+Arrival T at the lane clock pins                                  207 to 220 ps
+Lane registers, T + L                                             about 405 to 425 ps
+Top registers, mean                                               396 ps
+Insertion delay, longest         595 ps     520 ps                456 ps
+Skew within the lane                                 18.8 ps
+Skew, timer with derates         100 ps     70 ps                 96 ps
+Skew, flat                       100 ps     70 ps                 open
+Clock slew (TT)                                      36 ps
+Hold buffers, share of cell area 10%        4%       3.8%         11.4%, open
+================================ ========== ======== ============ ===================
 
 10 Power plan
 =============
@@ -534,12 +551,20 @@ via stacks. The drops of the two levels add, so the 3% static IR-drop limit is s
 and 2.0% in the top. Each SRAM macro is taken at 3 mW at full rate, which is 9 mW per lane and 12 mW in the
 centre. The workload run gives the switching activity for the cells.
 
-============================= ========= ==================
+The measured figures are given in the following table. The lane's come from run r08 and the top's from the
+partial sign-off of run r09. Every figure in it includes the SRAMs' power, which rests on their typical-only
+models, so each is an estimate.
+
+============================= ========= ========================================
 Figure                        Limit     Measured
-============================= ========= ==================
-Static IR drop, lane          1.0%      lane sign-off
-Static IR drop, top           2.0%      top sign-off
-============================= ========= ==================
+============================= ========= ========================================
+Static IR drop, lane          1.0%      0.32%
+Static IR drop, top           2.0%      3.44% on VDD, 3.08% on VSS, open
+Lane power                              31.0 mW, 19.0 mW of it in the 3 SRAMs
+============================= ========= ========================================
+
+The top's drop peaks near the completion record memory. It remains open, because the centre needs more
+straps over its SRAMs.
 
 11 Port budgets
 ===============
@@ -559,24 +584,27 @@ All ports (shift, 10 ns)             3.0 ns
 
 The lane is one hardened block used in both positions, so its budgets are set for the outer placement, whose
 paths cross the inner lane's feedthrough inside one cycle. Of the 0.862 ns left after the 27 ps setup
-uncertainty, a path from the top to the outer lane takes 0.15 ns for the top's launch and wire, 0.30 ns in
-the inner feedthrough and 0.02 ns of channel, which leaves 0.392 ns to the outer lane's input register. A
-result path gives the lane 0.25 ns from its register to its pin, then 0.02 ns of channel, 0.30 ns of
-feedthrough and 0.29 ns for the top's wire and capture. The lane's budgets follow in the next table.
+uncertainty, a path from the top to the outer lane takes 0.15 ns for the top's launch and wire, 0.24 ns in
+the inner lane's feedthrough and 0.02 ns of channel. A further 0.12 ns is held back for flat clock skew and
+OCV between the centre and the outer lane, which the lane's own budgets cannot see. That leaves 0.332 ns to
+the outer lane's input register. A result path gives the lane 0.25 ns from its register to its pin, then
+0.02 ns of channel and 0.24 ns of feedthrough, which leaves 0.35 ns for the top's wire and capture. The
+lane's budgets are given in the following table.
 
 ========================================== =============== ========== =============================================
 Lane ports                                 Constraint      Value      Derivation
 ========================================== =============== ========== =============================================
-``lcmd_ lin_ lrel_ lout_credit``           input max       0.470 ns   0.15 + 0.30 + 0.02
+``lcmd_ lin_ lrel_ lout_credit``           input max       0.530 ns   0.15 + 0.24 + 0.02 + 0.12
 ``lout_``, ``lres_``                       output max      0.610 ns   0.862 - 0.25
 ``fti_`` bus inputs (inner edge)           input max       0.150 ns   top launch and wire
-``fto_`` bus outputs (outer edge)          output max      0.410 ns   0.862 - 0.15 - 0.30
+``fto_`` bus outputs (outer edge)          output max      0.470 ns   0.862 - 0.15 - 0.24
 ``fto_lout_``, ``fto_lres_`` (outer edge)  input max       0.270 ns   0.25 + 0.02
-``fti_lout_``, ``fti_lres_`` (inner edge)  output max      0.290 ns   0.862 - 0.27 - 0.30
+``fti_lout_``, ``fti_lres_`` (inner edge)  output max      0.350 ns   0.862 - 0.27 - 0.24
 All inputs                                 input min       0.020 ns
 All outputs                                output min      0.000 ns
-``rst_n``, ``scan_en`` (func)              input max       0.300 ns   reset copy beside the lane's pins
-``scan_in``, ``scan_out`` (shift)          input, output   3.0 ns     as the top
+``rst_n``, ``scan_en``, ``scan_in`` (func) input max       0.300 ns   reset copy beside the lane's pins
+``scan_out`` (func)                        output max      0.300 ns
+All ports (shift, 10 ns)                   input, output   3.0 ns     as the top
 ========================================== =============== ========== =============================================
 
 12 Throughput
@@ -589,12 +617,20 @@ figure. Each figure is the number of lines written to the slice per 1,000 cycles
 cycles, rounded to the nearest integer, and the run prints it as ``FIGURE single_lines_per_kcycle`` and
 ``FIGURE dual_lines_per_kcycle``.
 
+The measured figures are given in the following table. Every workload run since the second RTL round has
+given the same values.
+
 ================================ ====== ==================
 Figure                           Goal   Measured
 ================================ ====== ==================
-single_lines_per_kcycle          1,000  workload run
-dual_lines_per_kcycle            500    workload run
+single_lines_per_kcycle          1,000  1,000
+dual_lines_per_kcycle            500    500
 ================================ ====== ==================
+
+The workload run's copies start source and destination at line offset 0. 4 KB copies whose source
+and destination have different line offsets reach 887 to 972 lines per 1,000 cycles against one line per
+cycle. This was measured with separate cases on the RTL of commit 48a1a4e and has not been diagnosed, so it
+remains open.
 
 13 Verification plan
 ====================

@@ -36,6 +36,13 @@ name = "nce_lane"
 lef  = "build/lane/nce_lane.lef"
 gds  = "build/lane/6_final.gds"
 lib  = { slow = "build/lane/nce_lane_ss.lib", typical = "build/lane/nce_lane_tt.lib", fast = "build/lane/nce_lane_ff.lib" }
+report = "build/signoff-lane/report.json"
+
+# Only the address decoder's bits [15:3] select a register; accesses are 8 bytes wide
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_addr[2]"]
+reason = "registers are 64 bits wide and 8-byte aligned, so the low address bits select nothing"
 
 [[inserted]]
 hold   = { scan_en = 0 }
