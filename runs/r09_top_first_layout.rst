@@ -31,4 +31,4 @@ cell area, about half on scan paths.
 The sign-off of this layout was stopped before it ended. The items it had judged failed on setup (-77 ps at SS, and
 -30 ps on ``scan_out[8]``), routing rules, eight shorts in LVS at a register-file edge, static IR drop (3.44% on VDD,
 3.08% on VSS near the completion record memory, against 2.0%), port buffers on ``scan_out[16..31]``, and unread
-``reg_addr[2:0]``. A later whole run is recorded in ``r10_top_signoff.rst``.
+``reg_addr[2:0]``. A later whole run is recorded in ``r11_top_signoff.rst``.
