@@ -11,11 +11,14 @@ SYNTH_TOP_NETLIST    := $(SYNTH_DIR)/nce_top/synth.v
 SYNTH_LANE_VT        ?= LVT RVT
 SYNTH_TOP_VT         ?= LVT RVT
 SYNTH_EFFORT         ?= medium
-SYNTH_THREADS        ?= 8
+SYNTH_THREADS        ?= 4
 SLVT_LIMIT           ?= 28
 LANE_LIB             ?=
 EQCHECK_THREADS      ?= 8
 EQCHECK_BUDGET       ?= 3600
+# Layout repair adds SLVT cells and scan flops of every flavour, so placed and
+# routed netlists need all three
+EQCHECK_VT           ?= LVT RVT SLVT
 EQCHECK_LANE_NETLIST ?= $(SYNTH_LANE_NETLIST)
 EQCHECK_TOP_NETLIST  ?= $(SYNTH_TOP_NETLIST)
 
@@ -45,6 +48,9 @@ synth_cell_libs = $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(1))_SS_nldm_220
                     $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                     $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
+# $(call eqcheck_seq_libs,FLAVOURS): flops of the flavours after the first
+eqcheck_seq_libs = $(foreach vt,$(wordlist 2,9,$(1)),$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
 # ------------------------------------------------------------------------------
 # Stamps
 # ------------------------------------------------------------------------------
@@ -70,7 +76,7 @@ endef
 synth-lane: $(SYNTH_LANE_NETLIST)
 synth-top: $(SYNTH_TOP_NETLIST)
 
-SYNTH_SETTINGS = $(SYNTH_TOOL_VERSIONS) effort=$(SYNTH_EFFORT) slvt=$(SLVT_LIMIT) flow=$(FLOW_HOME)
+SYNTH_SETTINGS = $(SYNTH_TOOL_VERSIONS) effort=$(SYNTH_EFFORT) slvt=$(SLVT_LIMIT) threads=$(SYNTH_THREADS) flow=$(FLOW_HOME)
 
 $(SYNTH_DIR)/nce_lane/inputs.sha256: synth-recheck
 	$(call synth_stamp,$(SYNTH_LANE_SOURCES) constraints/nce_lane.sdc tools/synth.tcl, \
@@ -121,7 +127,7 @@ EQCHECK_SETTINGS = $(SYNTH_TOOL_VERSIONS) budget=$(EQCHECK_BUDGET) flow=$(FLOW_H
 
 $(SYNTH_DIR)/nce_lane/eqcheck/inputs.sha256: $(EQCHECK_LANE_NETLIST) $(SYNTH_LANE_NETLIST) synth-recheck
 	$(call synth_stamp,$(EQCHECK_LANE_NETLIST) $(SYNTH_DIR)/nce_lane/stages/hints.lec $(SYNTH_DIR)/nce_lane/rtl/* \
-	  tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.py,$(EQCHECK_SETTINGS) vt=$(SYNTH_LANE_VT))
+	  tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.py,$(EQCHECK_SETTINGS) vt=$(EQCHECK_VT))
 
 $(SYNTH_DIR)/nce_top/eqcheck/inputs.sha256: $(EQCHECK_TOP_NETLIST) $(SYNTH_TOP_NETLIST) synth-recheck
 	$(call synth_stamp,$(EQCHECK_TOP_NETLIST) $(SYNTH_DIR)/nce_top/stages/hints.lec $(SYNTH_DIR)/nce_top/rtl/* $(LANE_LIB) \
@@ -155,7 +161,7 @@ endef
 
 $(SYNTH_DIR)/nce_lane/eqcheck/passed: $(SYNTH_DIR)/nce_lane/eqcheck/inputs.sha256
 	$(call eqcheck_run,nce_lane,$(EQCHECK_LANE_NETLIST),, \
-	  $(call synth_cell_libs,$(SYNTH_LANE_VT)) $(SYNTH_MACRO_LIBS))
+	  $(call synth_cell_libs,$(EQCHECK_VT)) $(call eqcheck_seq_libs,$(EQCHECK_VT)) $(SYNTH_MACRO_LIBS))
 
 $(SYNTH_DIR)/nce_top/eqcheck/passed: $(SYNTH_DIR)/nce_top/eqcheck/inputs.sha256
 	$(call eqcheck_run,nce_top,$(EQCHECK_TOP_NETLIST),$(if $(LANE_LIB),,--blackbox nce_lane), \
