@@ -9,6 +9,9 @@ SHELL         := /bin/bash
 BUILD   := build
 THREADS ?= 4
 
+# Equivalence proves the last netlist of the CI flow, the placed lane
+EQCHECK_LANE_NETLIST ?= build/lane/4_place.v
+
 include tools/synth.mk
 include tools/pnr.mk
 include flow/flow.mk

@@ -98,6 +98,10 @@ $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/stream.py
 	  -rd lefs="$(LANE_LEFS)" -rd gds="$(KIT_GDS)" -r flow/common/stream.py > $(LANE_BUILD)/logs/6_stream.log 2>&1 \
 	  || { tail -n 20 $(LANE_BUILD)/logs/6_stream.log; exit 1; }
 
+# Placed netlist, which continuous integration proves equal to the RTL
+$(LANE_BUILD)/4_place.v: $(LANE_BUILD)/4_place.odb flow/common/netlist.tcl
+	$(call stage_run,lane,$(LANE_BUILD),flow/common/netlist.tcl,4_netlist,$(LANE_BUILD)/4_place.odb,,$(LANE_SDC))
+
 # Block views for the top, one corner a session, without the port drivers
 $(LANE_BUILD)/7_abstract.inputs: $(LANE_BUILD)/6_final.odb FORCE
 	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/lane/abstract.tcl,$(LANE_ENV) $(VIEW_CORNERS))
