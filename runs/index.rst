@@ -17,7 +17,15 @@ r04     Lane and top placement      placement         -99      -1,180    -      
 r05     Lane at 0.53 free-core      global route      -        -         -       57% die    -      -
 r06     Lane routed, sign-off 3     sign-off          +72.3    0         +7.0    0          0      18,718 die
 r07     Top testbench and mutants   function          -        -         -       -          -      -
+r08     Lane at 53%, routed         sign-off          +50.0    0         +9.7    0          0      16,989 die
+r09     Top first layout            GDS               -84.8    -         +8.2    0          781    98,111 die
+r10     Lane sign-off, whole        SIGNOFF PASS      +50.0    0         +9.7    0          0      16,989 die
+r11     Top sign-off, flat checks   sign-off (FAIL)   -76.7    -1,891    +8.2    0          781    98,111 die
 ======  ==========================  ================  =======  ========  ======  =========  =====  ==========
 
 Each run has a short record: ``r01_trial_synthesis.rst``, ``r04_first_placement.rst``, ``r05_lane_routability.rst``,
-``r06_lane_signoff.rst`` and ``r07_top_function.rst``. Runs r02 and r03 are described in ``r01_trial_synthesis.rst``.
+``r06_lane_signoff.rst``, ``r07_top_function.rst``, ``r08_lane_at_target.rst``, ``r09_top_first_layout.rst``,
+``r10_lane_signoff_pass.rst`` and ``r11_top_signoff.rst``. Runs r02 and r03 are described in
+``r01_trial_synthesis.rst``. The overflow column counts edges over the real track capacity at global route, and
+DRC counts the router's violations. Short excerpts of the sign-off reports and of the project's checks are in
+``excerpts/``.
