@@ -1275,6 +1275,13 @@ def gen_workload(case):
         case.desc(m.Descriptor(m.DELTA_ENC, dst.take(4096, 0, gap=False), src.take(4096, 0, gap=False), 4096))
     case.wait_idle()
 
+    # Copies at different line offsets, 65 lines read and written each
+    case.phase(0xB02)
+    case.measure(2, 512)
+    for _ in range(76):
+        case.desc(m.Descriptor(m.COPY, dst.take(4096, 3, gap=False), src.take(4096, 40, gap=False), 4096))
+    case.wait_idle()
+
 
 def gen_random(case):
     rng = case.rng

@@ -1009,14 +1009,30 @@ module nce_tb;
       completion_port();
       if (measure_running && !measure_done && cycle >= measure_start + WINDOW) begin
         measure_done = 1'b1;
-        if (measure_figure == 0) begin
-          $display("FIGURE single_lines_per_kcycle %0d", (measure_count * 1000 + WINDOW / 2) / WINDOW);
-        end else begin
-          $display("FIGURE dual_lines_per_kcycle %0d", (measure_count * 1000 + WINDOW / 2) / WINDOW);
-        end
+        check_figure();
       end
     end
   end
+
+  // Lines written per 1,000 cycles against the throughput goal
+  task automatic check_figure();
+    string name;
+    int    goal;
+    int    figure;
+    name = "unaligned_lines_per_kcycle";
+    goal = 1000;
+    if (measure_figure == 0) begin
+      name = "single_lines_per_kcycle";
+    end else if (measure_figure == 1) begin
+      name = "dual_lines_per_kcycle";
+      goal = 500;
+    end
+    figure = (measure_count * 1000 + WINDOW / 2) / WINDOW;
+    $display("FIGURE %s %0d", name, figure);
+    if (figure < goal) begin
+      report($sformatf("%s %0d below the goal of %0d", name, figure, goal));
+    end
+  endtask
 
   // ------------------------------------------------------------------------------
   // Register driver

@@ -111,10 +111,10 @@ module nce_cpl
   logic [3:0]   dinfo_rd;
   dinfo_t       desc;
   logic         retire;
+  logic         closing;
 
   assign dinfo_room  = (dinfo_wr - dinfo_rd) != 4'd8;
   assign all_retired = (dinfo_wr == dinfo_rd) && !fin_valid && (unordered == 7'd0);
-  assign desc        = dinfos[dinfo_rd[2:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,6 +134,23 @@ module nce_cpl
       .d       (dinfo_in),
       .q       (dinfos[i])
     );
+  end
+
+  // Head entry, registered
+  // The CRC fold reads the seed every cycle, and the entry select from the
+  // read pointer cost 77 ps at the slow corner. desc follows
+  // dinfos[dinfo_rd] one edge ahead, with a bypass for an entry that is
+  // written in the same cycle as it becomes the head.
+  logic [2:0] rd_step;
+  dinfo_t     desc_stay;
+  dinfo_t     desc_step;
+
+  assign rd_step   = dinfo_rd[2:0] + 3'd1;
+  assign desc_stay = (dinfo_push && (dinfo_wr[2:0] == dinfo_rd[2:0])) ? dinfo_in : desc;
+  assign desc_step = (dinfo_push && (dinfo_wr[2:0] == rd_step)) ? dinfo_in : dinfos[rd_step];
+
+  always_ff @(posedge clk) begin
+    desc <= closing ? desc_step : desc_stay;
   end
 
   // ----------------------------------------------------------------------------
@@ -192,7 +209,6 @@ module nce_cpl
   logic hold;
   logic line_done;
   logic marker;
-  logic closing;
 
   assign hold        = fin_valid && records_full;
   assign line_step   = (state == LINE) && have_line && !hold && (!is_crc || (count == 7'd64));

@@ -34,7 +34,7 @@ module nce_dq_pages
   input  logic             cancel,
   input  logic             cancel_tag,
   output logic             cancelled,
-  output logic [1:0][1:0]  page_held,
+  output logic [1:0][2:0]  page_held,
   output logic             idle
 );
 
@@ -94,13 +94,15 @@ module nce_dq_pages
   // ----------------------------------------------------------------------------
 
   // The streams alternate so that the sequencer always finds the first
-  // page of both streams, and each keeps at most two translations.
-  logic [1:0][1:0] used;
+  // page of both streams. Each keeps up to four translations, so that both
+  // pages of a descriptor that crosses a page are translated while the one
+  // before it runs.
+  logic [1:0][2:0] used;
   logic [1:0]      wants;
   logic            last_stream;
 
   for (genvar s = 0; s < 2; s++) begin : g_want
-    assign wants[s] = (left[s] != 5'd0) && (used[s] != 2'd2);
+    assign wants[s] = (left[s] != 5'd0) && (used[s] != 3'd4);
   end
 
   always_comb begin
@@ -126,31 +128,31 @@ module nce_dq_pages
   // ----------------------------------------------------------------------------
 
   for (genvar s = 0; s < 2; s++) begin : g_buf
-    xlat_t [1:0] entry;
-    logic  [1:0] filled;
-    logic        rd;
-    logic        fill;
+    xlat_t [3:0] entry;
+    logic  [3:0] filled;
+    logic  [1:0] rd;
+    logic  [1:0] fill;
     logic        reserve;
     logic        pop;
 
     assign reserve      = issue && (stream == 1'(s));
     assign pop          = page_pop[s];
-    assign page_held[s] = used[s] + 2'(reserve) - 2'(pop);
+    assign page_held[s] = used[s] + 3'(reserve) - 3'(pop);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        used[s] <= 2'd0;
-        rd      <= 1'b0;
-        fill    <= 1'b0;
-        filled  <= 2'b00;
+        used[s] <= 3'd0;
+        rd      <= 2'd0;
+        fill    <= 2'd0;
+        filled  <= 4'b0000;
       end else begin
-        used[s] <= used[s] + 2'(reserve) - 2'(pop);
+        used[s] <= used[s] + 3'(reserve) - 3'(pop);
         if (pop) begin
-          rd         <= ~rd;
+          rd         <= rd + 2'd1;
           filled[rd] <= 1'b0;
         end
         if (xlat_rsp_valid && (xlat_rsp_stream == 1'(s))) begin
-          fill         <= ~fill;
+          fill         <= fill + 2'd1;
           filled[fill] <= 1'b1;
         end
       end
@@ -163,11 +165,11 @@ module nce_dq_pages
     end
 
     assign page_ready0[s] = filled[rd];
-    assign page_ready1[s] = filled[~rd];
+    assign page_ready1[s] = filled[rd + 2'd1];
     assign page0[s]       = entry[rd];
-    assign page1[s]       = entry[~rd];
+    assign page1[s]       = entry[rd + 2'd1];
   end
 
-  assign idle = current_done && !queued_valid && (used[0] == 2'd0) && (used[1] == 2'd0);
+  assign idle = current_done && !queued_valid && (used[0] == 3'd0) && (used[1] == 3'd0);
 
 endmodule

@@ -118,7 +118,7 @@ module nce_dq_seq
   logic [1:0]  page_pop;
   logic        cancel;
   logic        cancelled;
-  logic [1:0][1:0] page_held;
+  logic [1:0][2:0] page_held;
   logic        act_tag;
 
   nce_dq_pages u_pages (
