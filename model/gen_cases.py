@@ -1282,6 +1282,13 @@ def gen_workload(case):
         case.desc(m.Descriptor(m.COPY, dst.take(4096, 3, gap=False), src.take(4096, 40, gap=False), 4096))
     case.wait_idle()
 
+    # Copies whose first step reads nothing and whose last step reads two lines
+    case.phase(0xB03)
+    case.measure(2, 512)
+    for _ in range(76):
+        case.desc(m.Descriptor(m.COPY, dst.take(4096, 33, gap=False), src.take(4096, 1, gap=False), 4096))
+    case.wait_idle()
+
 
 def gen_random(case):
     rng = case.rng

@@ -23,12 +23,12 @@ module nce_dq_pages
   input  logic             xlat_rsp_stream,
   input  xlat_t            xlat_rsp,
 
-  // Translations per stream (0 leading, 1 second), two visible
+  // Translations per stream (0 leading, 1 second), two visible, up to two taken
   output logic [1:0]       page_ready0,
   output logic [1:0]       page_ready1,
   output xlat_t [1:0]      page0,
   output xlat_t [1:0]      page1,
-  input  logic [1:0]       page_pop,
+  input  logic [1:0][1:0]  page_pop,
 
   // Cancel of an aborted descriptor's remaining pages
   input  logic             cancel,
@@ -133,7 +133,7 @@ module nce_dq_pages
     logic  [1:0] rd;
     logic  [1:0] fill;
     logic        reserve;
-    logic        pop;
+    logic  [1:0] pop;
 
     assign reserve      = issue && (stream == 1'(s));
     assign pop          = page_pop[s];
@@ -147,9 +147,12 @@ module nce_dq_pages
         filled  <= 4'b0000;
       end else begin
         used[s] <= used[s] + 3'(reserve) - 3'(pop);
-        if (pop) begin
-          rd         <= rd + 2'd1;
+        rd      <= rd + pop;
+        if (pop != 2'd0) begin
           filled[rd] <= 1'b0;
+        end
+        if (pop[1]) begin
+          filled[rd + 2'd1] <= 1'b0;
         end
         if (xlat_rsp_valid && (xlat_rsp_stream == 1'(s))) begin
           fill         <= fill + 2'd1;

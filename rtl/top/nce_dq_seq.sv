@@ -115,7 +115,7 @@ module nce_dq_seq
   xlat_t [1:0] page1;
   /* verilator lint_on UNUSEDSIGNAL */
   xlat_t [1:0] page0;
-  logic [1:0]  page_pop;
+  logic [1:0][1:0] page_pop;
   logic        cancel;
   logic        cancelled;
   logic [1:0][2:0] page_held;
@@ -182,6 +182,7 @@ module nce_dq_seq
   logic       need_a;
   logic       need_b;
   logic       need_x;
+  logic       park_x;
   logic [2:0] pending;
   logic [2:0] pick;
   logic       more_after;
@@ -199,7 +200,8 @@ module nce_dq_seq
   assign need_a     = act.reads_a;
   assign need_b     = act.uses_b && !(first && act.b_skip_first);
   assign need_x     = act.uses_b && act.b_extra && last_step;
-  assign pending    = {need_x, need_b, need_a} & ~done;
+  assign park_x     = need_x && need_b && !need_a;
+  assign pending    = {need_x && !park_x, need_b, need_a} & ~done;
   assign pick       = pending & ~(pending - 3'd1);
   assign more_after = (pending & ~pick) != 3'd0;
   assign slot_now   = in_step ? cur_slot : alloc[lane];
@@ -231,6 +233,8 @@ module nce_dq_seq
 
   logic step_start;
   logic step_read;
+  logic own_ready;
+  logic parked_valid;
   logic step_done;
   logic abort;
   logic close_read;
@@ -238,25 +242,37 @@ module nce_dq_seq
   logic end_desc;
   logic [1:0] drain_pop;
 
+  // The parked extra read of the previous descriptor goes out before any
+  // read of this one, which keeps the close counts in line order.
+  assign own_ready  = read_ready && !parked_valid;
   assign step_start = act_valid && (mode == RUN) && !in_step && pages_ok && !fault && !write_fault && !stop
-                   && resources_ok && ((pick == 3'd0) || read_ready);
-  assign step_read  = act_valid && (mode == RUN) && in_step && read_ready;
+                   && resources_ok && ((pick == 3'd0) || own_ready);
+  assign step_read  = act_valid && (mode == RUN) && in_step && own_ready;
   assign step_done  = (step_start || step_read) && !more_after;
   assign abort      = act_valid && (mode == RUN) && !in_step && pages_ok && (fault || write_fault || stop);
   assign cancel     = abort;
-  assign close_read = act_valid && (mode == CLOSE) && read_ready;
+  assign close_read = act_valid && (mode == CLOSE) && own_ready;
   assign mark       = act_valid && (mode == MARK) && line_room && (!first || (dinfo_room && record_room && fence_ok));
 
   // ----------------------------------------------------------------------------
   // Read request
   // ----------------------------------------------------------------------------
 
-  logic       lead_valid;
-  logic       other_valid;
-  logic [1:0] b_halves;
-  logic [1:0] a_halves;
-  logic       read_is_a;
-  logic       read_is_x;
+  logic        lead_valid;
+  logic        other_valid;
+  logic [1:0]  b_halves;
+  logic [1:0]  a_halves;
+  logic        read_is_a;
+  logic        read_is_x;
+  logic        own_read;
+  logic [1:0]  x_halves;
+  logic        x_lead;
+  logic        x_other;
+  route_t      x_route;
+  logic [39:0] x_addr;
+  logic        park;
+  logic [39:0] parked_addr;
+  route_t      parked_route;
 
   assign a_halves    = {!(last_step && !act.tail[5]), !(first && act.head[5])};
   assign b_halves    = {!((lines_b == 11'd1) && !act.b_last_upper), !(fresh_b && act.b_first_upper)};
@@ -265,7 +281,25 @@ module nce_dq_seq
   assign read_is_a   = (mode == RUN) && pick[0];
   assign read_is_x   = (mode == RUN) && pick[2];
 
-  assign read_valid = step_start && (pick != 3'd0) || step_read || close_read;
+  assign own_read   = step_start && (pick != 3'd0) || step_read || close_read;
+  assign read_valid = parked_valid || own_read;
+
+  // Extra read, the last of the second stream
+  assign x_halves = {act.b_last_upper, !(fresh_b && !need_b && act.b_first_upper)};
+  assign x_lead   = act.b_rot[5] ? x_halves[1] : x_halves[0];
+  assign x_other  = act.b_rot[5] ? x_halves[0] : x_halves[1];
+
+  always_comb begin
+    x_route            = '0;
+    x_route.opnd       = act.op != OP_COPY;
+    x_route.hpar       = act.b_rot[5];
+    x_route.rot        = act.b_rot[4:0] != 5'd0;
+    x_route.half_valid = x_halves;
+    x_route.lo_valid   = (act.b_rot[5] && x_other) || ((act.b_rot[4:0] != 5'd0) && x_lead);
+    x_route.hi_lane    = lane + 2'd1;
+    x_route.hi_slot    = slot_now;
+    x_route.lo_slot    = slot_now;
+  end
 
   always_comb begin
     read_route            = '0;
@@ -273,23 +307,26 @@ module nce_dq_seq
     read_route.hi_lane    = lane;
     read_route.hi_slot    = slot_now;
     read_route.lo_slot    = prev_slot;
-    if (read_is_a) begin
+    read_addr             = {page0[1].ppn, off_b};
+    if (parked_valid) begin
+      read_addr  = parked_addr;
+      read_route = parked_route;
+      read_close = 2'd1;
+    end else if (read_is_a) begin
       read_addr             = {page0[0].ppn, off_a};
       read_route.half_valid = a_halves;
       read_route.hi_valid   = 1'b1;
       read_close            = act.uses_b ? 2'd0 : 2'd1;
+    end else if (read_is_x) begin
+      read_route = x_route;
+      read_close = 2'd1;
     end else begin
-      read_addr             = {page0[1].ppn, off_b};
       read_route.opnd       = act.op != OP_COPY;
       read_route.hpar       = act.b_rot[5];
       read_route.rot        = act.b_rot[4:0] != 5'd0;
       read_route.half_valid = b_halves;
       read_route.lo_valid   = b_rotated && ((act.b_rot[5] && other_valid) || ((act.b_rot[4:0] != 5'd0) && lead_valid));
-      if (read_is_x) begin
-        read_route.hi_lane = lane + 2'd1;
-        read_route.lo_slot = slot_now;
-        read_close         = 2'd1;
-      end else if (mode == CLOSE) begin
+      if (mode == CLOSE) begin
         read_close = 2'd1;
       end else begin
         read_route.hi_valid = lead_valid || (!act.b_rot[5] && other_valid);
@@ -300,6 +337,33 @@ module nce_dq_seq
           read_close = 2'(!first) + 2'(last_step && !act.b_extra);
         end
       end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Parked extra read
+  // ----------------------------------------------------------------------------
+
+  // The extra read of a copy's last step is parked here, so that the next
+  // descriptor starts in the following cycle. It may lie on the next page
+  // of the second stream when the step's own read ends a page.
+  assign park   = step_start && park_x;
+  assign x_addr = (off_b == 6'd63) ? {page1[1].ppn, 6'd0} : {page0[1].ppn, off_b + 6'd1};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked_valid <= 1'b0;
+    end else if (park) begin
+      parked_valid <= 1'b1;
+    end else if (read_ready) begin
+      parked_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park) begin
+      parked_addr  <= x_addr;
+      parked_route <= x_route;
     end
   end
 
@@ -350,14 +414,16 @@ module nce_dq_seq
   logic [4:0] pages_a_after;
   logic [4:0] pages_b_after;
 
-  assign b_read = read_valid && !read_is_a;
+  assign b_read = own_read && !read_is_a;
   assign pop_a  = step_done && ((off_a == 6'd63) || last_step);
   assign pop_b  = b_read && ((off_b == 6'd63) || (lines_b == 11'd1));
 
   assign drain_pop[0] = act_valid && (mode == DRAIN) && (pages_a != 5'd0) && page_ready0[0];
   assign drain_pop[1] = act_valid && (mode == DRAIN) && (pages_b != 5'd0) && page_ready0[1];
-  assign page_pop[0]  = pop_a || drain_pop[0];
-  assign page_pop[1]  = pop_b || drain_pop[1];
+
+  // A parked extra read takes its page with the step's own read
+  assign page_pop[0]  = 2'(pop_a || drain_pop[0]);
+  assign page_pop[1]  = 2'(pop_b || drain_pop[1]) + 2'(park);
 
   assign pages_a_after = pages_a - 5'(page_pop[0]);
   assign pages_b_after = pages_b - 5'(page_pop[1]);
@@ -514,6 +580,6 @@ module nce_dq_seq
     end
   end
 
-  assign idle = !act_valid && !next_valid && pages_idle;
+  assign idle = !act_valid && !next_valid && !parked_valid && pages_idle;
 
 endmodule
