@@ -97,7 +97,6 @@ module nce_order_lines
   assign wtoken_valid = tok_wr != wtok_rd;
   assign wtoken       = tokens[wtok_rd[4:0]];
   assign ctoken_valid = tok_wr != ctok_rd;
-  assign ctoken       = tokens[ctok_rd[4:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,6 +118,23 @@ module nce_order_lines
       .d       (token),
       .q       (tokens[i])
     );
+  end
+
+  // Completion-side head, registered
+  // The completion unit's fold and mismatch count start from the token, and
+  // the 32-entry select from the read pointer cost 95 ps at the slow corner.
+  // ctoken follows tokens[ctok_rd] one edge ahead, with a bypass for a token
+  // that is written in the same cycle as it becomes the head.
+  logic [4:0] ctok_step;
+  token_t     ctoken_stay;
+  token_t     ctoken_step;
+
+  assign ctok_step   = ctok_rd[4:0] + 5'd1;
+  assign ctoken_stay = (release_go && (tok_wr[4:0] == ctok_rd[4:0])) ? token : ctoken;
+  assign ctoken_step = (release_go && (tok_wr[4:0] == ctok_step)) ? token : tokens[ctok_step];
+
+  always_ff @(posedge clk) begin
+    ctoken <= ctoken_pop ? ctoken_step : ctoken_stay;
   end
 
   // ----------------------------------------------------------------------------
