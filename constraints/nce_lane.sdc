@@ -91,8 +91,10 @@ if {$timing_mode eq "func"} {
   set_output_delay {*}$outside -max 350 $return_outputs
 
   # Reset and scan from the south spine
+  # scan_out leaves through the top's port buffer within the top's 0.48 ns
+  # functional budget, so the lane delivers it 0.222 ns after its clock.
   set_input_delay  {*}$outside -max 300 $spine_inputs
-  set_output_delay {*}$outside -max 300 $spine_outputs
+  set_output_delay {*}$outside -max 640 $spine_outputs
 
 } else {
 

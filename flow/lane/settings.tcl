@@ -11,8 +11,9 @@ set core_utilization   0.53
 # Routed cells and taps over the scan netlist's cell area, from the last
 # routed lane (3215 um2 grew to 3734 um2 with buffers, hold cells and taps)
 set cell_growth        0.16
-# Height over width of the plan's 150 x 117 um
-set aspect_ratio       0.78
+# Height over width, so that the core is as narrow as its SRAM row and the
+# engine's strip about six times as long as high
+set aspect_ratio       0.84
 # Keeps the SRAM pins on the M4 tracks and the rows on the site grid
 set core_margin        2.16
 
@@ -23,9 +24,9 @@ set core_margin        2.16
 set macro_master       fakeram7_64x256
 set macro_count        3
 set macro_orientation  R0
-# Pin-access channel on the pin edge (west in R0) of every SRAM; about 530
-# nets leave each one, and 10 um overflowed
-set macro_channel      18.0
+# Pin-access channel on the pin edge (west in R0) of every SRAM. About 530
+# nets leave each one. 10 um overflowed, and 12 um routed clean.
+set macro_channel      12.0
 set macro_halo         2.0
 
 set macro_lefs         [list $lef_dir/fakeram7_64x256.lef]
