@@ -20,9 +20,15 @@ if {[llength $sdc_unmatched] > 0} {
 # Input port buffers
 # ------------------------------------------------------------------------------
 
+proc buffer_port {net} {
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $::port_buffer_cell \
+    -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+}
+
 # Every input meets a buffer first, so that the driver outside carries no
 # wires of the block. Repairs keep these buffers.
-set port_buffers 0
+set input_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
@@ -36,13 +42,31 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$unbuffered} {
-    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
-      -buffer_name port_buffer -net_name port_net]
-    set_dont_touch $buffer
-    incr port_buffers
+    buffer_port $net
+    incr input_buffers
   }
 }
-puts "input port buffers: $port_buffers"
+puts "input port buffers: $input_buffers"
+
+# Outputs that a hardened block drives directly
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set from_block 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] isBlock]} {
+      set from_block 1
+    }
+  }
+  if {$from_block} {
+    buffer_port $net
+    incr output_buffers
+  }
+}
+puts "output port buffers: $output_buffers"
 
 # ------------------------------------------------------------------------------
 # Global placement and scan stitching

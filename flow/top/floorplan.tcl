@@ -90,8 +90,10 @@ foreach inst $lanes {
 
 set macro_x $centre_x0
 foreach inst $srams {
-  # Origins on both the site grid and the M5 tracks
-  set x [snap_up [expr {$macro_x + $macro_channel}] 0.432]
+  # On the site grid, 42 nm past an M5 track. With the origin on a track the
+  # router stacked its vias on the pins and left 600 violations there, and
+  # 36 nm past it left 170.
+  set x [snap_up [expr {$macro_x + $macro_channel}] 0.432 0.378]
   place_macro -macro_name [$inst getName] -location [list $x $spine_height] \
     -orientation $macro_orientation -exact
   $inst setPlacementStatus FIRM
@@ -128,12 +130,29 @@ tapcell \
 # Pins
 # ------------------------------------------------------------------------------
 
-# Slice ports over the centre on the north edge, the rest at the centre of
-# the south edge
+# Slice ports over the centre on the north edge, each lane's scan ports
+# under the lane's own scan pins, the rest at the centre of the south edge.
+# A lane's chains then reach their ports within the functional budget.
 set north_names {}
 set south_names {}
+foreach inst $lanes {
+  set lane_scan([$inst getName]) {}
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net   [$bterm getNet]
+  set owner ""
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] && $net ne "NULL"} {
+    foreach pin [$net getITerms] {
+      if {[[$pin getInst] getMaster] eq $lane} {
+        set owner [[$pin getInst] getName]
+      }
+    }
+  }
+  if {$owner ne ""} {
+    lappend lane_scan($owner) [$bterm getName]
     continue
   }
   set north 0
@@ -150,7 +169,25 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $north_names -region top:$centre_x0-$centre_x1
 set_io_pin_constraint -pin_names $south_names -region bottom:$centre_x0-$centre_x1
-place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_tracks -min_distance_in_tracks
+foreach inst $lanes {
+  set name [$inst getName]
+  set west [expr {$lane_x($name) + $lane_width / 2 - $lane_scan_span / 2}]
+  set east [expr {$lane_x($name) + $lane_width / 2 + $lane_scan_span / 2}]
+  set_io_pin_constraint -pin_names $lane_scan($name) -region bottom:$west-$east
+}
+
+# Pins keep clear of the M5 and M7 supply straps
+set strap_excludes {}
+foreach {layer width spacing pitch offset} [list \
+    M5 [dict get $strap_width M5] [dict get $strap_spacing M5] [dict get $strap_pitch M5] [dict get $strap_offset M5] \
+    M7 [dict get $mesh_width M7] [dict get $mesh_spacing M7] [dict get $mesh_pitch M7] [dict get $mesh_offset M7]] {
+  for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch}]} {
+    set west [expr {max(0.0, $x - $strap_clearance)}]
+    set east [expr {min($die_width, $x + 2 * $width + $spacing + $strap_clearance)}]
+    lappend strap_excludes -exclude top:$west-$east -exclude bottom:$west-$east
+  }
+}
+place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_tracks -min_distance_in_tracks {*}$strap_excludes
 
 # Settings of the router that the database keeps
 if {[info exists ::env(ROUTER_SETTINGS)]} {

@@ -49,18 +49,31 @@ proc macro_libs {corner} {
 # ------------------------------------------------------------------------------
 
 set north_ports        {srd_* swr_*}
+set lane_scan_span     40.0
 set pin_layers         {M5 M7}
 set pin_tracks         2
+set strap_clearance    0.300
 
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
 
-set mesh_layers        {M8 M9}
-set mesh_width         {M8 1.600 M9 1.600}
-set mesh_spacing       {M8 1.000 M9 1.000}
-set mesh_pitch         {M8 20.00 M9 20.00}
-set mesh_offset        {M8 4.000 M9 4.000}
+# M7 straps stand in for the wide pads that a direct M6 to M9 stack would
+# leave on M7, which break its 640 nm width limit.
+set mesh_layers        {M7 M8 M9}
+set mesh_width         {M7 0.544  M8 1.600  M9 1.600}
+set mesh_spacing       {M7 1.000  M8 1.000  M9 1.000}
+set mesh_pitch         {M7 10.00  M8 20.00  M9 20.00}
+set mesh_offset        {M7 2.000  M8 4.000  M9 4.000}
+# The generator's V6 and V7 arrays stand 34 nm apart, and the rules ask for
+# 45 nm
+set via_cut_pitch      {0.078 0.078}
+set v8_cut_pitch       {0.114 0.114}
+# Narrow register files see one or two core straps, so a finer M5 grid
+# covers every SRAM, clear of the pins on its west edge
+set sram_strap_width   0.120
+set sram_strap_pitch   1.080
+set sram_strap_offset  1.000
 set supply_pin_layer   M9
 
 # ------------------------------------------------------------------------------
