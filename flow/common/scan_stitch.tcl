@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend scan_flops [list $inst {*}[$inst getLocation]]
+    lappend scan_flops [list $inst {*}[$inst getLocation] [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 
@@ -21,12 +21,40 @@ set strips    [expr {2 * $scan_chains}]
 set by_x      [lsort -integer -index 1 $scan_flops]
 set count     [llength $by_x]
 set chains    {}
+# Where a level asks for it, each strip takes the registers of one clock net
+# together, in order of the nets' mean height. Registers behind a clock gate
+# are clocked about 50 ps after the free ones, so every step between the two
+# needed several hold buffers.
+proc strip_order {flops direction} {
+  set flops [lsort -integer -$direction -index 2 $flops]
+  if {!$::scan_clock_groups} {
+    return $flops
+  }
+  set nets {}
+  foreach flop $flops {
+    dict lappend nets [lindex $flop 3] $flop
+  }
+  set heights {}
+  dict for {net members} $nets {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 2]
+    }
+    lappend heights [list $net [expr {$sum / [llength $members]}]]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -$direction -index 1 $heights] {
+    lappend ordered {*}[dict get $nets [lindex $entry 0]]
+  }
+  return $ordered
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set up_first   [expr {(2 * $chain) * $count / $strips}]
   set down_first [expr {(2 * $chain + 1) * $count / $strips}]
   set down_end   [expr {(2 * $chain + 2) * $count / $strips}]
-  set up   [lsort -integer -increasing -index 2 [lrange $by_x $up_first [expr {$down_first - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $by_x $down_first [expr {$down_end - 1}]]]
+  set up   [strip_order [lrange $by_x $up_first [expr {$down_first - 1}]] increasing]
+  set down [strip_order [lrange $by_x $down_first [expr {$down_end - 1}]] decreasing]
   lappend chains [lmap flop [concat $up $down] {lindex $flop 0}]
 }
 

@@ -83,6 +83,7 @@ set supply_pin_layer   M9
 set bottom_routing_layer M2
 set top_routing_layer    M7
 set scan_chains          8
+set scan_clock_groups    1
 set place_density        0.62
 set place_setup_margin   10
 set port_buffer_cell     BUFx4_ASAP7_75t_R
