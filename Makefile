@@ -60,15 +60,16 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 
-# Lane abstract, GDS, views, netlist and parasitics; assembled GDS, netlist,
-# parasitics and constraints of the top
-handoff: final-lane final-top
+# Abstract, views, GDS, netlist, parasitics and constraints of each level; the
+# top's GDS is the assembled engine
+handoff: final-lane final-top abstract-top
 	mkdir -p $(HANDOFF)/nce_lane $(HANDOFF)/nce_top
 	cp $(LANE_BUILD)/nce_lane.lef $(LANE_BUILD)/nce_lane_*.lib $(HANDOFF)/nce_lane/
 	cp $(LANE_BUILD)/6_final.gds $(HANDOFF)/nce_lane/nce_lane.gds
 	cp $(LANE_BUILD)/6_final.v $(HANDOFF)/nce_lane/nce_lane.v
 	cp $(LANE_BUILD)/6_final.spef $(HANDOFF)/nce_lane/nce_lane.spef
 	cp constraints/nce_lane.sdc $(HANDOFF)/nce_lane/
+	cp $(TOP_BUILD)/nce_top.lef $(TOP_BUILD)/nce_top_*.lib $(HANDOFF)/nce_top/
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/nce_top/nce_top.gds
 	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/nce_top/nce_top.v
 	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/nce_top/nce_top.spef

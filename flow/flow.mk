@@ -26,7 +26,7 @@ LANE_PLACED_DEF := $(LANE_BUILD)/4_place.def
 TOP_PLACED_DEF  := $(TOP_BUILD)/4_place.def
 
 .PHONY: floorplan-lane place-lane cts-lane route-lane final-lane abstract-lane floorplan-top place-top \
-        cts-top route-top final-top floorplan-check pictures FORCE
+        cts-top route-top final-top abstract-top floorplan-check pictures FORCE
 
 # ------------------------------------------------------------------------------
 # Stage inputs by content
@@ -104,9 +104,9 @@ $(LANE_BUILD)/4_place.v: $(LANE_BUILD)/4_place.odb flow/common/netlist.tcl
 
 # Block views for the top, one corner a session, without the port drivers
 $(LANE_BUILD)/7_abstract.inputs: $(LANE_BUILD)/6_final.odb FORCE
-	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/lane/abstract.tcl,$(LANE_ENV) $(VIEW_CORNERS))
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/abstract.tcl,$(LANE_ENV) $(VIEW_CORNERS))
 $(LANE_BUILD)/nce_lane_%.lib: $(LANE_BUILD)/7_abstract.inputs
-	$(call stage_run,lane,$(LANE_BUILD),flow/lane/abstract.tcl,7_abstract_$*,$(LANE_BUILD)/6_final.odb,,$(LANE_SDC),$*)
+	$(call stage_run,lane,$(LANE_BUILD),flow/common/abstract.tcl,7_abstract_$*,$(LANE_BUILD)/6_final.odb,,$(LANE_SDC),$*)
 $(LANE_BUILD)/nce_lane.lef: $(LANE_BUILD)/nce_lane_ss.lib
 
 # ------------------------------------------------------------------------------
@@ -161,6 +161,14 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flo
 	  -rd lefs="$(abspath $(TOP_LEFS))" -rd gds="$(abspath $(KIT_GDS) $(LANE_BUILD)/6_final.gds)" -r flow/common/stream.py \
 	  > $(TOP_BUILD)/logs/6_stream.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/6_stream.log; exit 1; }
 
+# Engine views for the chip, one corner a session, without the port drivers
+LANE_ALL_VIEWS := $(LANE_BUILD)/nce_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/nce_lane_$(corner).lib)
+$(TOP_BUILD)/7_abstract.inputs: $(TOP_BUILD)/6_final.odb $(LANE_ALL_VIEWS) FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_ALL_VIEWS) $(COMMON_TCL) flow/top/settings.tcl flow/common/abstract.tcl,$(TOP_ENV) $(VIEW_CORNERS))
+$(TOP_BUILD)/nce_top_%.lib: $(TOP_BUILD)/7_abstract.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/common/abstract.tcl,7_abstract_$*,$(TOP_BUILD)/6_final.odb,,$(TOP_SDC),$*)
+$(TOP_BUILD)/nce_top.lef: $(TOP_BUILD)/nce_top_ss.lib
+
 # The lane is routed first, since the top reads its views
 $(LANE_REPAIR_VIEW): $(LANE_BUILD)/6_final.odb
 
@@ -176,7 +184,8 @@ TOP_LEFS  := $(LANE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_BUILD)/nce_lane.lef
 
 # Copies of the placed lane with one outer-edge pin moved, and with rows a
-# fifth shorter, must fail the check
+# fifth shorter, must fail the check, and so must a placed top with a lane's
+# scan pin moved into the centre
 floorplan-check: $(LANE_BUILD)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/4_place.def \
 	  --settings flow/lane/settings.tcl $(addprefix --lef ,$(LANE_LEFS))
@@ -193,7 +202,14 @@ floorplan-check: $(LANE_BUILD)/4_place.odb
 	  else cat $(LANE_BUILD)/short_rows.log; echo "smaller core failed for another reason"; exit 1; fi
 	@if [ -f $(TOP_BUILD)/4_place.def ]; then \
 	  $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/4_place.def \
-	    --settings flow/top/settings.tcl $(addprefix --lef ,$(TOP_LEFS)); fi
+	    --settings flow/top/settings.tcl $(addprefix --lef ,$(TOP_LEFS)) || exit 1; \
+	  awk '/^    - scan_in\[8\] /{moved = 1} moved && /PLACED \(/{sub(/PLACED \( [0-9]+/, "PLACED ( 380000"); moved = 0} {print}' \
+	    $(TOP_BUILD)/4_place.def > $(TOP_BUILD)/moved_scan_pin.def; \
+	  if $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/moved_scan_pin.def \
+	    --settings flow/top/settings.tcl $(addprefix --lef ,$(TOP_LEFS)) > $(TOP_BUILD)/moved_scan_pin.log; \
+	  then echo "check passed a scan pin moved into the centre"; exit 1; \
+	  elif grep -q '^FAIL scan pin scan_in\[8\]' $(TOP_BUILD)/moved_scan_pin.log; then echo "moved scan pin caught"; \
+	  else cat $(TOP_BUILD)/moved_scan_pin.log; echo "moved scan pin failed for another reason"; exit 1; fi; fi
 
 # $(call picture,DEF,LEFS,PNG,MARKERS): drawn once its inputs are there.
 # Congestion pictures mark the global route's overflowing edges on the tree's
@@ -220,3 +236,4 @@ place-top: $(TOP_BUILD)/4_place.odb
 cts-top: $(TOP_BUILD)/5_cts.odb
 route-top: $(TOP_BUILD)/6_route.odb
 final-top: $(TOP_BUILD)/6_final.gds
+abstract-top: $(TOP_BUILD)/nce_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/nce_top_$(corner).lib)

@@ -560,13 +560,41 @@ def check_top(report, layout, settings, macros, layers):
     if xs:
         report.check(abs((min(xs) + max(xs)) / 2 - middle) <= 5.0,
                      f"slice pins centred at {(min(xs) + max(xs)) / 2:.1f}, centre at {middle:.1f}")
+    # A lane's scan ports lie under that lane, through at most a port buffer
+    net_of = {}
+    for net, terminals in layout["nets"].items():
+        for terminal in terminals:
+            net_of[terminal] = net
+
+    def scan_lane(name):
+        net = net_of.get(("PIN", name))
+        for _ in range(2):
+            if net is None:
+                return None
+            owners = [owner for owner, _ in layout["nets"][net] if owner != "PIN"]
+            for owner in owners:
+                if owner in lanes:
+                    return owner
+            buffers = [owner for owner in owners if components[owner]["master"].startswith("BUF")]
+            if len(buffers) != 1:
+                return None
+            others = [net_of.get((buffers[0], pin)) for pin in ("A", "Y")]
+            net = next((other for other in others if other != net), None)
+        return None
+
     for name, pin in layout["pins"].items():
         if pin["use"] != "SIGNAL" or not name.startswith(TOP_SOUTH_PREFIXES):
             continue
         shape = pin["shapes"][0] if pin["shapes"] else None
         report.check(shape is not None and side_of(shape["box"], die) == "south", f"pin {name} not on the south edge")
-        if shape is not None:
+        if shape is None:
+            continue
+        owner = scan_lane(name) if re.fullmatch(r"scan_(in|out)\[\d+\]", name) else None
+        if owner is None:
             report.check(centre[0] <= shape["x"] <= centre[1], f"south pin {name} outside the centre")
+        else:
+            box = lanes[owner]["box"]
+            report.check(box[0] <= shape["x"] <= box[2], f"scan pin {name} outside {owner}")
     return gaps
 
 

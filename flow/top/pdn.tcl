@@ -46,6 +46,28 @@ add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
+# The generator also makes pin shapes where rails and the lanes' straps meet
+# the die edge. Only the mesh is offered to the package.
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $supply_pin_layer} {
+          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $pin {*}$box
+      }
+      $pin setPlacementStatus FIRM
+    }
+  }
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
