@@ -26,23 +26,31 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # Lanes and SRAMs
 # ------------------------------------------------------------------------------
 
-# The drop analysis draws a block's current at the pin point nearest its
-# centre, so one more pair of M7 straps straddles the middle of each lane.
-set lane_width  [ord::dbu_to_microns [[[ord::get_db] findMaster $lane_master] getWidth]]
-set lane_offset [expr {$lane_width / 2 - [dict get $mesh_spacing M7] / 2 - [dict get $mesh_width M7]}]
-define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
-add_pdn_stripe -grid lanes -layer M7 \
-  -width   [dict get $mesh_width M7] \
-  -spacing [dict get $mesh_spacing M7] \
-  -pitch   $lane_width \
-  -offset  $lane_offset
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $via_cut_pitch
-add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch $via_cut_pitch
+# The drop analysis draws a block's current at its centre on each of its
+# supply straps, so one more pair of M7 straps straddles the middle of every
+# lane and SRAM.
+proc centre_straps {grid master} {
+  set width  [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]
+  set offset [expr {$width / 2 - [dict get $::mesh_spacing M7] / 2 - [dict get $::mesh_width M7]}]
+  add_pdn_stripe -grid $grid -layer M7 \
+    -width   [dict get $::mesh_width M7] \
+    -spacing [dict get $::mesh_spacing M7] \
+    -pitch   $width \
+    -offset  $offset
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $::via_cut_pitch
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch $::via_cut_pitch
+}
 
-define_pdn_grid -name srams -macro -cells [join $macro_masters |] -halo $macro_halo -voltage_domains CORE
-add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
+define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
+centre_straps lanes $lane_master
+
+foreach master $macro_masters {
+  define_pdn_grid -name $master -macro -cells $master -halo $macro_halo -voltage_domains CORE
+  add_pdn_stripe -grid $master -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
+  add_pdn_connect -grid $master -layers {M4 M5}
+  add_pdn_connect -grid $master -layers {M5 M6}
+  centre_straps $master $master
+}
 
 pdngen
 

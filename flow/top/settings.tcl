@@ -63,7 +63,7 @@ set strap_clearance    0.300
 set mesh_layers        {M7 M8 M9}
 set mesh_width         {M7 0.544  M8 1.600  M9 1.600}
 set mesh_spacing       {M7 1.000  M8 1.000  M9 1.000}
-set mesh_pitch         {M7 10.00  M8 20.00  M9 20.00}
+set mesh_pitch         {M7 10.00  M8 6.000  M9 6.000}
 set mesh_offset        {M7 2.000  M8 4.000  M9 4.000}
 # The generator's V6 and V7 arrays stand 34 nm apart, and the rules ask for
 # 45 nm
