@@ -4,8 +4,8 @@ Ascona-NCE design review
 
 The architecture plan was reviewed against the requirements before design work (rows R1 to R8), the later
 changes of the lane reservation, the fence and the completion rule were reviewed the same way (A1 to A3), and
-the changed plan was reviewed again after the second round of RTL (C1 to C8). Rows D1 to D3 were found in the
-RTL by reading it against the specification and by the testbench. Each finding below was
+the changed plan was reviewed again after the second round of RTL (C1 to C8). Rows D1 to D5 were found in the
+RTL by reading it against the specification, by the testbench and by throughput measurements. Each finding below was
 shown with a concrete failing case and fixed in the plan or the specification. Severity is high where the
 engine would give a wrong result or miss a target, and medium where a stated capacity or figure would not
 hold. The counterexamples of the protocol models are listed in the specification, section 6.5.
@@ -76,4 +76,9 @@ D2   ptw_rsp_ready can be 1 in the cycle the logic behind it       medium   Port
 D3   After a one-cycle reset pulse a lane still shows a result     high     The top's lane-result counters leave reset with the     Run reset: one-cycle pulses at six
      beat from before the reset while the top counts beats, and             lanes, one cycle after the rest of the top              points of DELTA_ENC and COPY streams
      later lines pair the wrong halves
+D4   Copies at different line offsets fell to 881 to 972 lines per high     Four translations per operand, and the extra read of a  Run workload: two measured phases of
+     1,000 cycles                                                           copy's last step parked while the next descriptor       such copies, each failing below 1,000
+                                                                            starts (run r12)
+D5   A descriptor that ends in CLOSE mode while a parked read is   medium   The CLOSE-mode read waits until the parked read has     None: no run reaches the case, so it
+     still waiting could reach the slice ahead of it                        gone out                                                remains untested
 ==== ============================================================= ======== ======================================================= ====================================
