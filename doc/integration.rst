@@ -4,9 +4,9 @@ Ascona-NCE integration notes
 
 Ascona-NCE is delivered as one hard macro, ``nce_top``, that contains four placements of the hardened lane
 ``nce_lane``. It sits between the slice's data arrays (north) and its tag pipeline and mesh stop (south). Its
-first layout is 854.98 x 114.75 um (7.45 to 1) against a planned ratio of about six. The outline is to be
-fixed at RTL freeze, which has not been declared (specification, section 8.1). It routes on M1 to M7 with its
-power mesh on M8 and M9. Port functions and timing are given in the interface specification. These notes list
+outline is 767.45 x 127.98 um (98,218 um2, 6.0 to 1), fixed at RTL freeze (specification, sections 8.1 and
+15). It routes on M1 to M7 with its power mesh on M7 to M9, and offers its supplies as M9 straps of 1.6 um at
+a 6 um pitch. Port functions and timing are given in the interface specification. These notes list
 what the chip must provide.
 
 1 Clock
@@ -14,8 +14,8 @@ what the chip must provide.
 
 The engine takes one clock, ``clk``, at the centre of its south edge. It runs at 1.125 GHz (0.889 ns) in
 functional mode and at 100 MHz for scan shift on the same pin. Insertion delay from the ``clk`` pin to every
-flip-flop and SRAM clock pin is at most 595 ps, with 100 ps of skew at most across both levels. The figures of
-the first layout are given in the specification, section 9. The chip tree should drive ``clk``
+flip-flop and SRAM clock pin is at most 595 ps, with 100 ps of skew at most across both levels. The measured
+figures are given in the specification, section 9. The chip tree should drive ``clk``
 with the same arrival as the slice's port registers, because every port is budgeted from the mean clock
 arrival at the port registers on both sides.
 
@@ -77,7 +77,10 @@ Group                        Edge                                           Dela
 ``cwr_``                     South, centre                                  0.400 ns
 ``reg_``, ``ptw_``, ``cpl_`` South, centre                                  0.480 ns
 ``clk``                      South, centre
-``rst_n``, ``scan_``         South, centre                                  0.480 ns
+``rst_n``, ``scan_en``       South, centre                                  0.480 ns
+Lane scan chains             South, under each lane (within 20 um of its    0.480 ns
+                             middle), 16 ports a lane
+Top scan chains              South, centre                                  0.480 ns
 ============================ ============================================== ==========
 
 Inputs are driven through the equivalent of BUFx4_ASAP7_75t_L. Outputs see 5 fF on ``srd_``, ``swr_`` and
@@ -86,7 +89,7 @@ Inputs are driven through the equivalent of BUFx4_ASAP7_75t_L. Outputs see 5 fF 
 5 Lane abstract
 ===============
 
-The lane ``nce_lane`` is a block of 160.11 x 106.11 um. It is handed over as LEF, Liberty, GDS, netlist and
+The lane ``nce_lane`` is a block of 142.074 x 119.340 um (16,955 um2). It is handed over as LEF, Liberty, GDS, netlist and
 SPEF with its own sign-off configuration and port budgets (specification, section 11). It is placed four
 times: ``u_lane0`` and ``u_lane1`` west of the centre in R0, ``u_lane2`` and ``u_lane3`` east of it mirrored
 (MY), so that each inner edge faces the centre. Its pins are on three edges:
@@ -95,9 +98,9 @@ times: ``u_lane0`` and ``u_lane1`` west of the centre in R0, ``u_lane2`` and ``u
 - The outer edge carries the ``fto_`` feedthrough ports at the heights of the matching inner pins.
 - The south edge carries ``clk``, ``rst_n``, ``scan_en`` and the 8 scan chains.
 
-The lane routes on M1 to M6 and has its supply pins on M6, which the top's M8 and M9 mesh reaches through via
-stacks. Its clock tree is balanced to one latency from its clock pin, which all four placements meet. That
-latency is L = 200 ps at SS, and the top balances against it.
+The lane routes on M1 to M6 and has its supply pins on M6, which the top's M7 straps reach. Its clock tree is
+balanced to one latency from its clock pin, which all four placements meet. That latency is L = 199.8 ps at
+SS in the lane's sign-off, and the top balances against it.
 
 The lane's views are built in ``build/lane`` (``make final-lane``), as the following table lists.
 
@@ -114,8 +117,10 @@ File                           View
 6 What the top needs
 ====================
 
-The top's outline of 854.98 x 114.75 um is to be fixed at RTL freeze, which has not been declared. For the
-engine to close, the chip must provide the following:
+The engine's outline is 767.45 x 127.98 um, fixed at RTL freeze. Its views are built in ``build/top``
+(``make abstract-top``, ``make handoff``): ``nce_top.lef``, ``nce_top_{ss,tt,ff}.lib``, the assembled
+``6_final.gds``, ``6_final.v`` and ``6_final.spef``. For the engine to close, the chip must provide the
+following:
 
 - A clock at the south centre pin with an arrival that matches the slice's port registers.
 - M8 and M9 power straps that connect to the engine's mesh, with no chip routing over the engine below M8.
