@@ -68,8 +68,9 @@ A descriptor flows through the top in the following steps:
 
 1. The queue takes the descriptor from the staging registers into its tail slot and checks its fields.
 2. The page unit asks the translator for the descriptor's pages ahead of the sequencer. It alternates
-   between the leading and the second operand and holds at most two translations per operand. A miss
-   starts a walk. The next descriptor's pages are requested once every page of the current one has been.
+   between the leading and the second operand and holds at most four translations per operand, so both
+   pages of a descriptor that crosses a page are translated while the one before it runs. A miss starts a
+   walk. The next descriptor's pages are requested once every page of the current one has been.
 3. The sequencer walks the descriptor line by line on the leading operand's grid. For each leading line it
    sends a line command to the next lane in rotation, then offers the slice reads whose last user is that
    line (section 5). Each read takes a read credit and an in-flight entry when it is issued.
@@ -462,48 +463,52 @@ Completion unit                   3,500
 Descriptor queue and the rest     about 10,000
 ================================= ============
 
-The outline was measured on the first layout of both levels, the lane's sign-off layout of run r08
-(2026-12-20) and the top layout of run r09. The lane's 53% utilization counts standard cells, taps and SRAMs
-over the core, as the plan's sizing does and as sign-off reports it. Every area that includes the SRAMs
-rests on their abstract models and is an estimate. The measured outline is derived in the following table.
+The outline is derived from the measured areas in the following table. The lane's figures come from its
+sign-off layout of run r13 and the top's from run r14. The lane's 53% utilization counts standard cells,
+taps and SRAMs over the core, as the plan's sizing does and as sign-off reports it. Every area that
+includes the SRAMs rests on their abstract models and is an estimate.
 
 =============== ======================================================================== ===================
 Item            Derivation                                                               Result
 =============== ======================================================================== ===================
-Lane SRAM row   3 x 33.25 x 46.8 um = 4,668 um2 along the south edge, each pin edge on   155.79 um core
-                an 18 um channel, because 10 um overflowed global routing (run r05).
-                3 x (33.25 + 18) um and a 2 um halo, on the site grid
-Lane core       3,652 um2 of standard cells, 60 um2 of taps and 4,668 um2 of SRAMs,      155.79 x 101.79 um
-                8,380 um2 in 15,858 um2, which is 52.85%. 23,465 placed cells
-Lane die        Core with a margin of 2.16 um on each side                               160.11 x 106.11 um
-                                                                                         (16,989 um2)
-Centre          Four SRAMs in a row on 18 um channels (132.3 um), widened for the        162.6 x 106.1 um
-                centre's cells at 55% placement density
-Die             Width 4 x 160.11 + 162.6 + 6 x 8.64 um for four channels and two edge    854.98 x 114.75 um
-                margins, on the placement grid. Height 106.11 + 8.64 um for the spine    (7.45 to 1)
+Lane SRAM row   3 x 33.25 x 46.8 um = 4,668 um2 along the south edge, each pin edge on   137.75 um core
+                a 12 um channel (10 um overflowed global routing in run r05).
+                3 x (33.25 + 12) um and a 2 um halo, on the site grid
+Lane core       3,709 um2 of routed standard cells and taps and 4,668 um2 of SRAMs,      137.754 x 115.020 um
+                8,377 um2 in 15,845 um2, which is 52.87%. 23,587 placed cells.
+                The core is as wide as the SRAM row
+Lane die        Core with a margin of 2.16 um on each side                               142.074 x 119.340 um
+                                                                                         (16,955 um2)
+Centre          8,826 um2 of scan-netlist cells at 58% and 2,352 um2 of SRAMs over the   147.25 x 119.34 um
+                lane's height. The SRAM row on 18 um channels needs 132.3 um
+Die             Four lanes, the centre, four channels and two edge margins of 8.64 um,   767.45 x 127.98 um
+                on the lanes' track grid. Height 119.34 + 8.64 um for the spine          (98,218 um2, 6.0 to 1)
 =============== ======================================================================== ===================
 
-The strip is 7.45 to 1 against the planned ratio of about six. Four lanes of 160 um, whose width the SRAM
-row and its channels set, and a 163 um centre give 855 um, at a height of 115 um. This ratio remains open.
-The outline is to be fixed at RTL freeze, which has not been declared.
+The strip is 6.0 to 1. An SRAM row with 12 um pin channels sets the lane's width at 142 um, so the
+lane's core is as wide as that row and as high as 53% utilization then requires. The outline is fixed at
+RTL freeze (section 15) with the die areas of this table: 16,955 um2 for the lane and 98,218 um2 for the
+engine.
 
 8.2 Edges
 ---------
 
-The pin counts and densities at the partition edges are given in the following table for the measured
+The pin counts and densities at the partition edges are given in the following table for the fixed
 outline. A lane's own buses take 333 input and 335 output pins, and its feedthroughs copy each of them once.
-The top's pins are placed over the centre on both edges, so only 162.6 um of its 854.98 um south edge
-carries pins. Tracks are counted at the pitches of the kit's technology LEF (M4 and M5 0.048 um, M6 and M7
-0.064 um).
+The top's slice, register, walker and completion pins are placed over the centre. Each lane's 16 scan ports
+lie on the south edge under that lane's own scan pins, within 40 um of its middle, and every top pin keeps
+clear of the M5 and M7 supply straps. Tracks are counted at the pitches of the kit's technology LEF (M4 and M5
+0.048 um, M6 and M7 0.064 um).
 
 ========================================= ======= ======= ================ ===============
 Edge                                      Pins    Layers  Tracks           Share of tracks
 ========================================= ======= ======= ================ ===============
-Lane inner edge (106.11 um)               1,336   M4, M6  2,210 + 1,657    35%
-Lane outer edge (106.11 um)               668     M4      2,210            30%
-Lane south edge (160.11 um)               19      M5      3,335            below 1%
-Top north edge (centre 162.6 um)          1,173   M5, M7  3,388 + 2,541    20%
-Top south edge (centre 162.6 of 854.98)   414     M5, M7  3,388 + 2,541    7%
+Lane inner edge (119.34 um)               1,336   M4, M6  2,486 + 1,864    31%
+Lane outer edge (119.34 um)               668     M4      2,486            27%
+Lane south edge (142.07 um)               19      M5      2,960            below 1%
+Top north edge (centre 147.25 um)         1,173   M5, M7  3,068 + 2,300    22%
+Top south edge (centre 147.25 um)         350     M5, M7  3,068 + 2,300    7%
+Top south edge (under each lane)          16      M5, M7  833 + 625        1%
 ========================================= ======= ======= ================ ===============
 
 In each lane the datapath lies between the SRAM row and the inner-edge pins. The feedthrough nets (668 per
@@ -522,49 +527,58 @@ arrival T to the four lane pins and balances its own flip-flops and SRAM clock p
 hang on the register tree and are balanced with it. The short lane-to-top paths are held by hold buffers
 placed after the trees are balanced, within 10% of cell area.
 
-The measured figures are given in the following table, at the SS corner unless marked. The lane's
-figures come from run r08 and the top's from run r09. L is the lane's sign-off figure, and the lane's SS
-timing view, written without the port driver, gives a mean of 175.5 ps. The flat skew comes from the
-project's clock check across both levels, which has not yet been run on the routed top.
+The measured figures are given in the following table, at the SS corner unless marked. The lane's figures
+come from its sign-off of run r13 and the top's from run r14. L is the lane's sign-off figure. The flat
+figures come from the project's clock check across both levels, which gives each lane copy a latency of
+186.6 ps from its clock pin, with the lane's SS timing view written without the port driver.
 
-================================ ========== ======== ============ ===================
-Figure                           Limit      Plan     Lane (r08)   Top (r09)
-================================ ========== ======== ============ ===================
-Lane latency L                   one figure          200 ps
-Arrival T at the lane clock pins                                  207 to 220 ps
-Lane registers, T + L                                             about 405 to 425 ps
-Top registers, mean                                               396 ps
-Insertion delay, longest         595 ps     520 ps                456 ps
-Skew within the lane                                 18.8 ps
-Skew, timer with derates         100 ps     70 ps                 96 ps
-Skew, flat                       100 ps     70 ps                 open
-Clock slew (TT)                                      36 ps
-Hold buffers, share of cell area 10%        4%       3.8%         11.4%, open
-================================ ========== ======== ============ ===================
+================================ ========== ======== ============ =====================
+Figure                           Limit      Plan     Lane (r13)   Top (r14)
+================================ ========== ======== ============ =====================
+Lane latency L                   one figure          199.8 ps     186.6 ps in each copy
+Arrival T at the lane clock pins                                  220.2 to 231.6 ps
+Top registers, flat                                               382.0 to 427.3 ps
+Insertion delay, longest, flat   595 ps     520 ps                427.3 ps
+Skew within the lane                                 16.4 ps
+Skew at the top's registers      100 ps     70 ps                 38.2 ps
+Skew, flat                       100 ps     70 ps                 45.3 ps
+Clock slew (TT)                                      33.9 ps      28.4 ps
+Hold buffers, share of cell area 10%        4%       4.33%        4.03%, flat 4.21%
+================================ ========== ======== ============ =====================
+
+The top's scan chains take the registers of one clock net together in each strip, because registers behind
+a clock gate are clocked about 50 ps after free ones. Stitched by location alone, the chains needed hold cells
+on 10.7% of the top's cell area (run r14).
 
 10 Power plan
 =============
 
 Lanes have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top uses the same lower
-grid in its own regions and an M8 and M9 mesh over the whole die, which reaches the lanes' M6 pins through
-via stacks. The drops of the two levels add, so the 3% static IR-drop limit is shared as 1.0% inside a lane
-and 2.0% in the top. Each SRAM macro is taken at 3 mW at full rate, which is 9 mW per lane and 12 mW in the
+grid in its own regions and an M7 to M9 mesh over the whole die: M7 straps of 0.544 um at a 10 um pitch,
+which reach the lanes' M6 pins and the centre's M6 straps, under M8 and M9 straps of 1.6 um at a 20 um
+pitch. The M7 straps replace direct M6 to M9 via stacks, whose M7 pads would be wider than the 640 nm that
+the rules allow, and the V6 and V7 arrays stand at a 78 nm cut pitch for the rules' 45 nm cut spacing. Every
+SRAM in the centre is covered by M5 straps at a 1.08 um pitch, because the narrow register files would
+otherwise reach only one or two of the core straps. The drop analysis draws a block's current at the pin
+point nearest its centre, so one more pair of M7 straps straddles the middle of each lane. The drops of the
+two levels add, so the 3% static IR-drop limit is shared as 1.0% inside a lane and 2.0% in the top. Each SRAM macro is taken at 3 mW at full rate, which is 9 mW per lane and 12 mW in the
 centre. The workload run gives the switching activity for the cells.
 
-The measured figures are given in the following table. The lane's come from run r08 and the top's from the
-partial sign-off of run r09. Every figure in it includes the SRAMs' power, which rests on their typical-only
-models, so each is an estimate.
+The measured figures are given in the following table. The lane's come from run r13 and the top's from run
+r14. Every figure in it includes the SRAMs' power, which rests on their typical-only models, so each is an
+estimate.
 
 ============================= ========= ========================================
 Figure                        Limit     Measured
 ============================= ========= ========================================
-Static IR drop, lane          1.0%      0.32%
-Static IR drop, top           2.0%      3.44% on VDD, 3.08% on VSS, open
-Lane power                              31.0 mW, 19.0 mW of it in the 3 SRAMs
+Static IR drop, lane          1.0%      0.37%
+Static IR drop, top           2.0%      1.76% on VDD, 1.02% on VSS
+Lane power                              31.4 mW, 18.9 mW of it in the 3 SRAMs
+Engine power                            192.3 mW at the workload
 ============================= ========= ========================================
 
-The top's drop peaks near the completion record memory. It remains open, because the centre needs more
-straps over its SRAMs.
+The top's worst drop lies on the rails just north of the translator's SRAM, whose grid cuts the core's M5
+straps over a stretch of about 40 um of those rows.
 
 11 Port budgets
 ===============
@@ -588,7 +602,9 @@ uncertainty, a path from the top to the outer lane takes 0.15 ns for the top's l
 the inner lane's feedthrough and 0.02 ns of channel. A further 0.12 ns is held back for flat clock skew and
 OCV between the centre and the outer lane, which the lane's own budgets cannot see. That leaves 0.332 ns to
 the outer lane's input register. A result path gives the lane 0.25 ns from its register to its pin, then
-0.02 ns of channel and 0.24 ns of feedthrough, which leaves 0.35 ns for the top's wire and capture. The
+0.02 ns of channel and 0.24 ns of feedthrough, which leaves 0.35 ns for the top's wire and capture. A
+lane's ``scan_out`` reaches a top port, whose functional budget is 0.48 ns, through a port buffer and its
+wire (0.08 ns), and 0.08 ns is held back for flat skew, so the lane delivers it 0.222 ns after its clock. The
 lane's budgets are given in the following table.
 
 ========================================== =============== ========== =============================================
@@ -603,7 +619,7 @@ Lane ports                                 Constraint      Value      Derivation
 All inputs                                 input min       0.020 ns
 All outputs                                output min      0.000 ns
 ``rst_n``, ``scan_en``, ``scan_in`` (func) input max       0.300 ns   reset copy beside the lane's pins
-``scan_out`` (func)                        output max      0.300 ns
+``scan_out`` (func)                        output max      0.640 ns   0.862 - 0.48 - 0.08 - 0.08
 All ports (shift, 10 ns)                   input, output   3.0 ns     as the top
 ========================================== =============== ========== =============================================
 
@@ -611,26 +627,35 @@ All ports (shift, 10 ns)                   input, output   3.0 ns     as the top
 =============
 
 A single-source operation moves one line per cycle and a two-source operation one line every two cycles,
-which is 1,000 and 500 lines per 1,000 cycles. The testbench's workload run measures both from streams with
-credits always available: 4 KB copies for the single-source figure and 4 KB delta encodes for the two-source
-figure. Each figure is the number of lines written to the slice per 1,000 cycles over 4,096 steady-state
-cycles, rounded to the nearest integer, and the run prints it as ``FIGURE single_lines_per_kcycle`` and
-``FIGURE dual_lines_per_kcycle``.
+which is 1,000 and 500 lines per 1,000 cycles. One line per cycle is counted at the busier of the two slice
+ports. A copy whose source spans one line more than its destination (a 4 KB copy at source offset 5 and
+destination offset 0 reads 65 lines and writes 64) is therefore bound by the read port at 985 written lines
+per 1,000 cycles, and every other copy reaches 1,000.
 
-The measured figures are given in the following table. Every workload run since the second RTL round has
-given the same values.
+The testbench's workload run measures the figures from streams with credits always available: 4 KB copies
+at line offset 0 for the single-source figure, 4 KB delta encodes for the two-source figure, and two streams
+of 4 KB copies whose source and destination start at different line offsets (source 40 and destination 3,
+then source 1 and destination 33), each reading and writing 65 lines per descriptor. Each figure is the
+number of lines written to the slice per 1,000 cycles over 4,096 steady-state cycles, rounded to the
+nearest integer. The run prints it as ``FIGURE single_lines_per_kcycle``, ``FIGURE dual_lines_per_kcycle``
+or ``FIGURE unaligned_lines_per_kcycle``, and fails when a figure is below its goal.
+
+The measured figures are given in the following table, from the bench run of commit ae663bc.
 
 ================================ ====== ==================
 Figure                           Goal   Measured
 ================================ ====== ==================
 single_lines_per_kcycle          1,000  1,000
 dual_lines_per_kcycle            500    500
+unaligned_lines_per_kcycle       1,000  1,000 (both streams)
 ================================ ====== ==================
 
-The workload run's copies start source and destination at line offset 0. 4 KB copies whose source
-and destination have different line offsets reach 887 to 972 lines per 1,000 cycles against one line per
-cycle. This was measured with separate cases on the RTL of commit 48a1a4e and has not been diagnosed, so it
-remains open.
+Two causes held unaligned copies at 881 to 972 lines per 1,000 cycles in earlier RTL. A descriptor that
+crosses a page on both operands filled both translation slots of each operand, so the next descriptor's
+second page was walked only once that descriptor had started. The page unit now holds four translations per
+operand. A copy that needs both a read-free first step and an extra read after its last step took one more
+cycle than it had lines, and the sequencer now parks the extra read in a one-entry register while the next
+descriptor's first step goes out.
 
 13 Verification plan
 ====================
@@ -657,7 +682,8 @@ queue      128 descriptors of each kind behind a stalled completion port, DESC_H
 stall      Write credits withheld for 8 and for 200 cycles during long COPY and FILL descriptors
 order      Fenced and unfenced descriptors on overlapping buffers, record posting after write order
 tlb        Misses, faults, write faults, invalidate during a walk, set conflicts
-workload   Sustained copy and delta streams, throughput figures and activity for power
+workload   Sustained copy and delta streams, copies at different line offsets, throughput figures
+           and activity for power
 random     Random descriptor mixes with random slice latency, credits and reports
 ========== =====================================================================================
 
@@ -676,3 +702,31 @@ coverage and mutants, equivalence, setup and hold at the slow and fast corners w
 project's own scripts cover flat timing across both levels, the scan shift simulation, the four-state reset
 simulation, and the targets that the sign-off command does not measure (insertion delay, skew of each
 placement, hold-buffer share and Vt mix). A figure that rests on the SRAM models is marked as an estimate.
+
+Both levels pass their whole sign-off: the lane in run r13 and the top in run r14, each ending ``SIGNOFF
+PASS``. The command's DRC item ran the kit's deck on 201 of the top's 1,001 windows, which it draws at
+random, and on every window of the lane. The flat checks of run r14 pass on the same layouts.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit f142d71. From then on an RTL change needs a reason from a report, a review or a
+failing test, and is listed in this section with that reason. The outline of section 8.1 is fixed with it.
+
+The last changes before the freeze, each with the report or test that asked for it, are given in the
+following table. Their runs are recorded in ``runs/r12_rtl_closure.rst``.
+
+================================================= ==================================================================
+Change                                            Reason
+================================================= ==================================================================
+Completion unit: head descriptor registered       Setup -76.7 ps at SS on ``u_cpl.dinfo_rd`` to ``crc_state``
+                                                  (top sign-off, run r11)
+Page unit: four translations per operand          Copies at different line offsets at 887 to 972 lines per 1,000
+                                                  cycles (testbench measurement)
+Sequencer: extra source read parked               The same copies at source offset 1 and destination offset 33 at
+                                                  985 (workload run, new phase)
+Ordering check: completion-side token head        Setup -95.5 ps at SS on ``u_lines.ctok_rd`` to ``u_cpl.mismatch``
+registered                                        after routing (run r14)
+================================================= ==================================================================
+
+No RTL change has been made since the freeze.
