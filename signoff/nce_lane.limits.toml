@@ -37,3 +37,13 @@ top_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_64x256 = 3.0 }
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 142.074 x 119.340 um, lane core at 53% utilization with its SRAMs
+[[goal]]
+figure = "die_area_um2"
+min    = 16955
+max    = 16956

@@ -103,3 +103,13 @@ min    = 1000
 [[goal]]
 figure = "bench_dual_lines_per_kcycle"
 min    = 500
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 767.448 x 127.980 um strip, 6.0 to 1
+[[goal]]
+figure = "die_area_um2"
+min    = 98217
+max    = 98219
