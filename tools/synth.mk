@@ -19,8 +19,10 @@ EQCHECK_BUDGET       ?= 3600
 # Layout repair adds SLVT cells and scan flops of every flavour, so placed and
 # routed netlists need all three
 EQCHECK_VT           ?= LVT RVT SLVT
-EQCHECK_LANE_NETLIST ?= $(SYNTH_LANE_NETLIST)
-EQCHECK_TOP_NETLIST  ?= $(SYNTH_TOP_NETLIST)
+EQUIV_LANE_NETLIST   ?= $(SYNTH_LANE_NETLIST)
+EQUIV_TOP_NETLIST    ?= $(SYNTH_TOP_NETLIST)
+EQCHECK_LANE_NETLIST ?= $(EQUIV_LANE_NETLIST)
+EQCHECK_TOP_NETLIST  ?= $(EQUIV_TOP_NETLIST)
 
 # Sources, packages first
 synth_sorted = $(filter %_pkg.sv,$(sort $(1))) $(filter-out %_pkg.sv,$(sort $(1)))
@@ -119,9 +121,12 @@ $(SYNTH_TOP_NETLIST): $(SYNTH_DIR)/nce_top/inputs.sha256
 # in/, because eqcheck refuses paths through links and inputs beside the job.
 # Scan outputs are taken off both sides and scan_en is held at 0.
 
-.PHONY: eqcheck-lane eqcheck-top
+# equiv-lane and equiv-top are the names the project's Makefile uses
+.PHONY: eqcheck-lane eqcheck-top equiv-lane equiv-top
 eqcheck-lane: $(SYNTH_DIR)/nce_lane/eqcheck/passed
 eqcheck-top: $(SYNTH_DIR)/nce_top/eqcheck/passed
+equiv-lane: eqcheck-lane
+equiv-top: eqcheck-top
 
 EQCHECK_SETTINGS = $(SYNTH_TOOL_VERSIONS) budget=$(EQCHECK_BUDGET) flow=$(FLOW_HOME)
 
