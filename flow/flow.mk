@@ -224,6 +224,14 @@ pictures: $(LANE_BUILD)/4_place.odb
 	@$(call picture,$(TOP_BUILD)/4_place.def,$(TOP_LEFS),$(TOP_BUILD)/top_place.png)
 	@$(call picture,$(TOP_BUILD)/5_cts.def,$(TOP_LEFS),$(TOP_BUILD)/top_congestion.png,$(TOP_BUILD)/reports/6_congestion.rpt)
 	@$(call picture,$(TOP_BUILD)/6_final.def,$(TOP_LEFS),$(TOP_BUILD)/top_route.png)
+	@if [ -f $(LANE_BUILD)/6_final.def ]; then \
+	  $(PYTHON) scripts/floorplan_picture.py --def $(LANE_BUILD)/6_final.def $(addprefix --lef ,$(LANE_LEFS)) \
+	    --width 800 --out $(LANE_BUILD)/lane_floorplan.png; \
+	else echo "no $(LANE_BUILD)/6_final.def, so no lane floorplan picture"; fi
+	@if [ -f $(TOP_BUILD)/6_final.def ]; then \
+	  $(PYTHON) scripts/floorplan_picture.py --def $(TOP_BUILD)/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
+	    --width 1600 --out $(TOP_BUILD)/top_floorplan.png; \
+	else echo "no $(TOP_BUILD)/6_final.def, so no top floorplan picture"; fi
 
 floorplan-lane: $(LANE_BUILD)/2_pdn.odb
 place-lane: $(LANE_BUILD)/4_place.odb
