@@ -10,7 +10,7 @@ BUILD   := build
 THREADS ?= 4
 
 # Equivalence proves the last netlist of the CI flow, the placed lane
-EQCHECK_LANE_NETLIST ?= build/lane/4_place.v
+EQUIV_LANE_NETLIST ?= build/lane/4_place.v
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -36,44 +36,166 @@ early-check: $(LANE_PLACED_DEF) $(SYNTH_TOP_NETLIST)
 	signoff run signoff/nce_lane.toml --early $(LANE_PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/lane-early
 	signoff run signoff/nce_top.toml --early $(SYNTH_TOP_NETLIST) -j $(THREADS) --out $(BUILD)/ci/top-early
 
-test: lock function-check place-lane eqcheck-lane early-check floorplan-check check-mix-bad check-scan-bad
+test: lock function-check place-lane equiv-lane early-check floorplan-check check-mix-bad check-scan-bad
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-lane signoff-top signoff-checks
+
+# Whole runs in both modes, their figures written to runs/signoff.csv
+SIGNOFF_JOBS ?= 8
 
 signoff-lane: final-lane
-	signoff run signoff/nce_lane.toml -j 8 --out $(BUILD)/signoff-lane
+	signoff run signoff/nce_lane.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff-lane
 
 signoff-top: signoff-lane final-top
-	signoff run signoff/nce_top.toml -j 8 --out $(BUILD)/signoff-top
+	signoff run signoff/nce_top.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff-top
 
-signoff: signoff-top checks
+# The checks read the routed layouts, which a clean build does not have when
+# make reads checks.mk, so they run in a make of their own once both exist.
+signoff-checks: final-lane final-top
+	$(MAKE) --no-print-directory checks LANE_STAGE=6_final TOP_STAGE=6_final
+
+signoff: signoff-top signoff-checks abstract-top
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_JOBS    ?= 4
+HANDOFF_LANE    := $(HANDOFF)/nce_lane
+HANDOFF_TOP     := $(HANDOFF)/nce_top
+SIGNOFF_LANE    := $(BUILD)/signoff-lane
+SIGNOFF_TOP     := $(BUILD)/signoff-top
+LANE_COPIES     := u_lane0 u_lane1 u_lane2 u_lane3
+HANDOFF_CORNERS := ss ff
+VIEW_LIBS        = $(foreach corner,ss tt ff,$(1)_$(corner).lib)
 
-.PHONY: handoff
+HANDOFF_FILES := $(addprefix nce_lane/,nce_lane.lef nce_lane.gds nce_lane.v nce_lane.spef \
+                   $(call VIEW_LIBS,nce_lane) nce_lane.sdc nce_lane.ss.sdc nce_lane.ff.sdc nce_lane_budgets.csv) \
+                 $(addprefix nce_top/,nce_top.lef nce_top.gds nce_top.v nce_top.spef $(addsuffix .spef,$(LANE_COPIES)) \
+                   $(call VIEW_LIBS,nce_top) nce_top.sdc nce_top.ss.sdc nce_top.ff.sdc nce_top_budgets.csv) \
+                 $(foreach corner,slow fast,nce_top/clock/clock_$(corner).txt nce_top/clock/clock_$(corner)_top.rpt \
+                   nce_top/clock/clock_$(corner)_interfaces.rpt $(foreach copy,$(LANE_COPIES),nce_top/clock/clock_$(corner)_$(copy).rpt)) \
+                 $(foreach corner,$(HANDOFF_CORNERS),arrivals/nce_lane.$(corner).txt arrivals/nce_top.$(corner).txt \
+                   $(foreach view,lane top flat,readback/$(view)_$(corner).txt) \
+                   $(foreach view,lane top,readback/$(view)_$(corner).signoff_rc.txt)) \
+                 readback.txt
 
-# Abstract, views, GDS, netlist, parasitics and constraints of each level; the
-# top's GDS is the assembled engine
-handoff: final-lane final-top abstract-top
-	mkdir -p $(HANDOFF)/nce_lane $(HANDOFF)/nce_top
-	cp $(LANE_BUILD)/nce_lane.lef $(LANE_BUILD)/nce_lane_*.lib $(HANDOFF)/nce_lane/
-	cp $(LANE_BUILD)/6_final.gds $(HANDOFF)/nce_lane/nce_lane.gds
-	cp $(LANE_BUILD)/6_final.v $(HANDOFF)/nce_lane/nce_lane.v
-	cp $(LANE_BUILD)/6_final.spef $(HANDOFF)/nce_lane/nce_lane.spef
-	cp constraints/nce_lane.sdc $(HANDOFF)/nce_lane/
-	cp $(TOP_BUILD)/nce_top.lef $(TOP_BUILD)/nce_top_*.lib $(HANDOFF)/nce_top/
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/nce_top/nce_top.gds
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/nce_top/nce_top.v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/nce_top/nce_top.spef
-	cp constraints/nce_top.sdc $(HANDOFF)/nce_top/
+HANDOFF_SESSIONS := $(addprefix $(HANDOFF)/,$(filter %.sdc %.csv readback/% arrivals/% nce_top/clock/clock_slow.txt \
+                      nce_top/clock/clock_fast.txt,$(filter-out nce_lane/nce_lane.sdc nce_top/nce_top.sdc,$(HANDOFF_FILES))))
+
+.PHONY: handoff handoff-copy handoff-sessions handoff-bad
+
+# Views are taken as the last layout run left them, which sign-off passed; the
+# layout stages are never started from here. The parasitics are sign-off's own
+# extraction, which is one RC corner and the same file at every corner. install -C keeps a copy's date
+# while it is unchanged, so the timing sessions rerun only on new views.
+handoff:
+	@$(MAKE) --no-print-directory handoff-copy
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sessions
+	$(PYTHON) scripts/handoff_compare.py --readback $(HANDOFF)/readback --arrivals $(HANDOFF)/arrivals \
+	  --signoff-lane $(SIGNOFF_LANE)/report.json --signoff-top $(SIGNOFF_TOP)/report.json | tee $(HANDOFF)/readback.txt
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff-lane $(SIGNOFF_LANE) \
+	  --signoff-top $(SIGNOFF_TOP) --out $(HANDOFF)/MANIFEST.txt $(HANDOFF_FILES)
+
+handoff-copy:
+	@mkdir -p $(HANDOFF_LANE) $(HANDOFF_TOP)/clock $(HANDOFF)/arrivals $(HANDOFF)/readback $(HANDOFF)/logs
+	install -C -m 644 $(LANE_BUILD)/nce_lane.lef $(LANE_BUILD)/nce_lane_ss.lib $(LANE_BUILD)/nce_lane_tt.lib \
+	  $(LANE_BUILD)/nce_lane_ff.lib constraints/nce_lane.sdc $(HANDOFF_LANE)/
+	install -C -m 644 $(LANE_BUILD)/6_final.gds $(HANDOFF_LANE)/nce_lane.gds
+	install -C -m 644 $(LANE_BUILD)/6_final.v $(HANDOFF_LANE)/nce_lane.v
+	install -C -m 644 $(SIGNOFF_LANE)/parasitics/SS.spef $(HANDOFF_LANE)/nce_lane.spef
+	install -C -m 644 $(TOP_BUILD)/nce_top.lef $(TOP_BUILD)/nce_top_ss.lib $(TOP_BUILD)/nce_top_tt.lib \
+	  $(TOP_BUILD)/nce_top_ff.lib constraints/nce_top.sdc $(HANDOFF_TOP)/
+	install -C -m 644 $(TOP_BUILD)/6_final.gds $(HANDOFF_TOP)/nce_top.gds
+	install -C -m 644 $(TOP_BUILD)/6_final.v $(HANDOFF_TOP)/nce_top.v
+	install -C -m 644 $(SIGNOFF_TOP)/parasitics/SS.spef $(HANDOFF_TOP)/nce_top.spef
+	for copy in $(LANE_COPIES); do install -C -m 644 $(SIGNOFF_LANE)/parasitics/SS.spef $(HANDOFF_TOP)/$$copy.spef; done
+
+handoff-sessions: $(HANDOFF_SESSIONS)
+
+# $(call handoff_session,SCRIPT,VIEW,CORNER,NETLISTS,SPEF,SDC,LOG,SETTINGS): one
+# corner a session, one thread each
+handoff_session = PLATFORM_DIR=$(PLATFORM_DIR) VIEW=$(2) CORNER=$(3) NETLISTS="$(strip $(4))" SPEF=$(strip $(5)) \
+	SDC=$(strip $(6)) $(8) \
+	$(STA) -threads 1 -no_init -no_splash -exit scripts/$(1).tcl > $(HANDOFF)/logs/$(7).log 2>&1 \
+	|| { grep -v '^Warning' $(HANDOFF)/logs/$(7).log | tail -n 20; exit 1; }
+
+upper = $(subst ss,SS,$(subst ff,FF,$(1)))
+COMMIT = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain),+dirty)
+
+LANE_HANDOFF_VIEW := $(HANDOFF_LANE)/nce_lane.v $(HANDOFF_LANE)/nce_lane.spef
+TOP_HANDOFF_VIEW  := $(HANDOFF_TOP)/nce_top.v $(HANDOFF_TOP)/nce_top.spef
+INSTANCE_SPEFS    := $(foreach copy,$(LANE_COPIES),$(copy)=$(HANDOFF_TOP)/$(copy).spef)
+HANDOFF_TCL       := scripts/handoff_views.tcl flow/common/kit.tcl
+
+# Port budgets, from the SDC as written
+$(HANDOFF_LANE)/nce_lane_budgets.csv: constraints/nce_lane.sdc
+$(HANDOFF_TOP)/nce_top_budgets.csv: constraints/nce_top.sdc
+$(HANDOFF_LANE)/nce_lane_budgets.csv $(HANDOFF_TOP)/nce_top_budgets.csv: scripts/handoff_budgets.tcl
+	tclsh scripts/handoff_budgets.tcl $(filter %.sdc,$^) $@
+
+# Stand-alone SDCs. The top's arrivals are taken with the lanes' Liberty
+# views, as sign-off takes them.
+$(HANDOFF_LANE)/nce_lane.%.sdc $(HANDOFF)/arrivals/nce_lane.%.txt: $(LANE_HANDOFF_VIEW) constraints/nce_lane.sdc \
+    scripts/handoff_sdc.tcl $(HANDOFF_TCL)
+	$(call handoff_session,handoff_sdc,lane,$*,$(HANDOFF_LANE)/nce_lane.v,$(HANDOFF_LANE)/nce_lane.spef, \
+	  constraints/nce_lane.sdc,arrivals_lane_$*,OUT=$(HANDOFF_LANE)/nce_lane.$*.sdc \
+	  FIGURES=$(HANDOFF)/arrivals/nce_lane.$*.txt COMMIT=$(COMMIT))
+
+$(HANDOFF_TOP)/nce_top.%.sdc $(HANDOFF)/arrivals/nce_top.%.txt: $(TOP_HANDOFF_VIEW) $(HANDOFF_LANE)/nce_lane_%.lib \
+    constraints/nce_top.sdc scripts/handoff_sdc.tcl $(HANDOFF_TCL)
+	$(call handoff_session,handoff_sdc,top,$*,$(HANDOFF_TOP)/nce_top.v,$(HANDOFF_TOP)/nce_top.spef, \
+	  constraints/nce_top.sdc,arrivals_top_$*,LANE_LIB=$(HANDOFF_LANE)/nce_lane_$*.lib \
+	  OUT=$(HANDOFF_TOP)/nce_top.$*.sdc FIGURES=$(HANDOFF)/arrivals/nce_top.$*.txt COMMIT=$(COMMIT))
+
+# Read-back of the hand-off views and SDCs in fresh sessions. A second run
+# with the sign-off's own extraction tells parasitics from other differences.
+$(HANDOFF)/readback/lane_%.txt: $(LANE_HANDOFF_VIEW) $(HANDOFF_LANE)/nce_lane.%.sdc scripts/handoff_readback.tcl $(HANDOFF_TCL)
+	$(call handoff_session,handoff_readback,lane,$*,$(HANDOFF_LANE)/nce_lane.v,$(HANDOFF_LANE)/nce_lane.spef, \
+	  $(HANDOFF_LANE)/nce_lane.$*.sdc,readback_lane_$*,FIGURES=$@)
+
+$(HANDOFF)/readback/lane_%.signoff_rc.txt: $(LANE_HANDOFF_VIEW) $(HANDOFF_LANE)/nce_lane.%.sdc scripts/handoff_readback.tcl \
+    $(HANDOFF_TCL)
+	$(call handoff_session,handoff_readback,lane,$*,$(HANDOFF_LANE)/nce_lane.v,$(SIGNOFF_LANE)/parasitics/$(call upper,$*).spef, \
+	  $(HANDOFF_LANE)/nce_lane.$*.sdc,readback_lane_$*_signoff_rc,FIGURES=$@)
+
+$(HANDOFF)/readback/top_%.txt: $(TOP_HANDOFF_VIEW) $(HANDOFF_LANE)/nce_lane_%.lib $(HANDOFF_TOP)/nce_top.%.sdc \
+    scripts/handoff_readback.tcl $(HANDOFF_TCL)
+	$(call handoff_session,handoff_readback,top,$*,$(HANDOFF_TOP)/nce_top.v,$(HANDOFF_TOP)/nce_top.spef, \
+	  $(HANDOFF_TOP)/nce_top.$*.sdc,readback_top_$*,LANE_LIB=$(HANDOFF_LANE)/nce_lane_$*.lib FIGURES=$@)
+
+$(HANDOFF)/readback/top_%.signoff_rc.txt: $(TOP_HANDOFF_VIEW) $(HANDOFF_LANE)/nce_lane_%.lib $(HANDOFF_TOP)/nce_top.%.sdc \
+    scripts/handoff_readback.tcl $(HANDOFF_TCL)
+	$(call handoff_session,handoff_readback,top,$*,$(HANDOFF_TOP)/nce_top.v,$(SIGNOFF_TOP)/parasitics/$(call upper,$*).spef, \
+	  $(HANDOFF_TOP)/nce_top.$*.sdc,readback_top_$*_signoff_rc,LANE_LIB=$(HANDOFF_LANE)/nce_lane_$*.lib FIGURES=$@)
+
+$(HANDOFF)/readback/flat_%.txt: $(TOP_HANDOFF_VIEW) $(LANE_HANDOFF_VIEW) $(HANDOFF_TOP)/nce_top.%.sdc \
+    $(addprefix $(HANDOFF_TOP)/,$(addsuffix .spef,$(LANE_COPIES))) scripts/handoff_readback.tcl $(HANDOFF_TCL)
+	$(call handoff_session,handoff_readback,flat,$*,$(HANDOFF_LANE)/nce_lane.v $(HANDOFF_TOP)/nce_top.v, \
+	  $(HANDOFF_TOP)/nce_top.spef,$(HANDOFF_TOP)/nce_top.$*.sdc,readback_flat_$*,INSTANCE_SPEFS="$(INSTANCE_SPEFS)" FIGURES=$@)
+
+# Clock figures of the flat engine, as check-clock takes them
+$(HANDOFF_TOP)/clock/clock_%.txt: $(TOP_HANDOFF_VIEW) $(LANE_HANDOFF_VIEW) scripts/clock_report.tcl scripts/flat_timing.tcl
+	$(call flat_session,clock_report,$*,func,$(HANDOFF_TOP)/nce_top.v $(HANDOFF_LANE)/nce_lane.v \
+	  $(HANDOFF_TOP)/nce_top.spef $(HANDOFF_LANE)/nce_lane.spef,constraints/nce_top.sdc,$(HANDOFF_TOP)/clock) \
+	  > $(HANDOFF)/logs/clock_$*.log 2>&1 || { grep -v '^Warning' $(HANDOFF)/logs/clock_$*.log; exit 1; }
+	grep -v '^Warning' $(HANDOFF)/logs/clock_$*.log > $@
+
+# The manifest step must fail on a hand-off with a file missing
+BAD_HANDOFF := $(CHECKS)/bad/handoff
+
+handoff-bad:
+	@rm -rf $(BAD_HANDOFF) && mkdir -p $(BAD_HANDOFF)
+	@for name in $(filter-out nce_top/u_lane3.spef,$(HANDOFF_FILES)); do \
+	  mkdir -p $(BAD_HANDOFF)/$$(dirname $$name); echo stand-in > $(BAD_HANDOFF)/$$name; done
+	$(call expect_failure,handoff_manifest,$(PYTHON) scripts/handoff_manifest.py --handoff $(BAD_HANDOFF) \
+	  --signoff-lane $(SIGNOFF_LANE) --signoff-top $(SIGNOFF_TOP) --out $(BAD_HANDOFF)/MANIFEST.txt $(HANDOFF_FILES), \
+	  FAIL missing nce_top/u_lane3.spef)
 
 # ------------------------------------------------------------------------------
 # Stage order across the includes

@@ -144,13 +144,18 @@ flat_session = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LANE_BUILD=$(CHECK_LAN
 CHECK_LAYOUT := $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_SPEF)
 CASE_LAYOUT  := tests/cases/clock_case_top.v tests/cases/clock_case_lane.v tests/cases/clock_case.spef tests/cases/clock_case.spef
 
-# Insertion and skew limits hold at the slow corner
+# Insertion and skew limits hold at both corners, each a session of its own,
+# run side by side
 check-clock: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS)/clock
 	@status=0; \
-	  $(call flat_session,clock_report,slow,func,$(CHECK_LAYOUT),constraints/nce_top.sdc,$(CHECKS)/clock) \
-	    > $(CHECKS)/clock/session.log 2>&1 || status=$$?; \
-	  grep -v '^Warning' $(CHECKS)/clock/session.log | tee $(CHECKS)/clock.txt; exit $$status
+	  for corner in slow fast; do \
+	    ( $(call flat_session,clock_report,$$corner,func,$(CHECK_LAYOUT),constraints/nce_top.sdc,$(CHECKS)/clock) \
+	      > $(CHECKS)/clock/$$corner.log 2>&1 ) & \
+	  done; \
+	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  grep -h -v '^Warning' $(CHECKS)/clock/slow.log $(CHECKS)/clock/fast.log | tee $(CHECKS)/clock.txt; \
+	  exit $$status
 
 # The four sessions run side by side, one thread each
 check-flat: $(CHECK_LAYOUT)
@@ -165,8 +170,10 @@ check-flat: $(CHECK_LAYOUT)
 	  exit $$status
 
 check-clock-bad:
-	$(call expect_failure,clock_report,$(call flat_session,clock_report,slow,func,$(CASE_LAYOUT), \
-	  tests/cases/clock_case.sdc,$(CHECKS)/bad/clock_report),FAIL skew)
+	$(call expect_failure,clock_report_slow,$(call flat_session,clock_report,slow,func,$(CASE_LAYOUT), \
+	  tests/cases/clock_case.sdc,$(CHECKS)/bad/clock_report),FAIL slow skew)
+	$(call expect_failure,clock_report_fast,$(call flat_session,clock_report,fast,func,$(CASE_LAYOUT), \
+	  tests/cases/clock_case.sdc,$(CHECKS)/bad/clock_report),FAIL fast skew)
 
 check-flat-bad:
 	$(call expect_failure,flat_timing,$(call flat_session,flat_timing,slow,func,$(CASE_LAYOUT), \

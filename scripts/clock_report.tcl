@@ -86,7 +86,7 @@ foreach copy $lane_copies {
 
   set own [lsearch -all -inline -glob -index 0 $latencies $copy/*]
   lassign [spread $own] earliest latest
-  set report [open $::env(REPORTS)/clock_$copy.rpt w]
+  set report [open $::env(REPORTS)/clock_${corner}_$copy.rpt w]
   puts $report [format "%-60s %10.1f" "$copy/clk" $pin_arrival]
   foreach sink [lsort -real -decreasing -index 1 $own] {
     puts $report [format "%-60s %10.1f %10.1f" [lindex $sink 0] [lindex $sink 1] [expr {[lindex $sink 1] - $pin_arrival}]]
@@ -108,7 +108,7 @@ set top_sinks [lsearch -all -inline -not -regexp -index 0 $latencies {^u_lane[0-
 lassign [spread $top_sinks] top_earliest top_latest
 lassign [spread $latencies] earliest latest
 
-set report [open $::env(REPORTS)/clock_top.rpt w]
+set report [open $::env(REPORTS)/clock_${corner}_top.rpt w]
 foreach sink [lsort -real -decreasing -index 1 $top_sinks] {
   puts $report [format "%-60s %10.1f" {*}$sink]
 }
@@ -122,17 +122,77 @@ dict set figures insertion_max_ps   $latest
 dict set figures insertion_min_ps   $earliest
 dict set figures skew_ps            [expr {$latest - $earliest}]
 
+# ------------------------------------------------------------------------------
+# Port registers by interface
+# ------------------------------------------------------------------------------
+
+# Groups as the top's constraints name them. A group's registers are those its
+# inputs reach or its outputs are driven from, across the whole flat design.
+set interfaces {slice_inputs slice_outputs coherence_inputs mesh_inputs mesh_outputs spine_inputs spine_outputs}
+
+set sink_time [dict create]
+foreach entry $latencies {
+  dict set sink_time [file dirname [lindex $entry 0]] [lindex $entry 1]
+}
+
+set failed 0
+set report [open $::env(REPORTS)/clock_${corner}_interfaces.rpt w]
+puts $report [format "%-18s %9s %10s %10s %10s" group registers min_ps max_ps mean_ps]
+set details {}
+foreach group $interfaces {
+  if {![info exists ::$group] || [llength [set ::$group]] == 0} {
+    puts "clock_report: FAIL the constraints define no ports for $group"
+    set failed 1
+    continue
+  }
+  set ports [set ::$group]
+  if {[string match *_inputs $group]} {
+    set cells [get_fanout -from $ports -endpoints_only -only_cells -flat]
+  } else {
+    set cells [get_fanin -to $ports -startpoints_only -only_cells -flat]
+  }
+  set times {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $sink_time $name]} {
+      lappend times [dict get $sink_time $name]
+      lappend details [list $group $name [dict get $sink_time $name]]
+    }
+  }
+  if {[llength $times] == 0} {
+    puts "clock_report: FAIL no clocked register on $group"
+    set failed 1
+    continue
+  }
+  set low  [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $report [format "%-18s %9d %10.1f %10.1f %10.1f" $group [llength $times] $low $high $mean]
+  dict set figures port_${group}_registers [llength $times]
+  dict set figures port_${group}_min_ps    $low
+  dict set figures port_${group}_max_ps    $high
+  dict set figures port_${group}_mean_ps   $mean
+}
+puts $report ""
+foreach detail [lsort -index 0 $details] {
+  puts $report [format "%-18s %-60s %10.1f" {*}$detail]
+}
+close $report
+
+# ------------------------------------------------------------------------------
+# Figures and limits
+# ------------------------------------------------------------------------------
+
 dict for {name value} $figures {
   puts [format "clock_%s_%s %s" $corner $name [format [expr {[string is integer $value] ? "%d" : "%.1f"}] $value]]
 }
 
-set failed 0
 if {$latest > $insertion_limit} {
-  puts [format "clock_report: FAIL insertion delay %.1f ps over %.0f ps" $latest $insertion_limit]
+  puts [format "clock_report: FAIL %s insertion delay %.1f ps over %.0f ps" $corner $latest $insertion_limit]
   set failed 1
 }
 if {$latest - $earliest > $skew_limit} {
-  puts [format "clock_report: FAIL skew %.1f ps over %.0f ps" [expr {$latest - $earliest}] $skew_limit]
+  puts [format "clock_report: FAIL %s skew %.1f ps over %.0f ps" $corner [expr {$latest - $earliest}] $skew_limit]
   set failed 1
 }
 exit $failed
