@@ -44,8 +44,36 @@ proc centre_straps {grid master} {
 define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
 centre_straps lanes $lane_master
 
+# The core's straps end at a grid's halo, and where that end falls within a
+# via's reach of the next rail the generator drops the via, so the rail is fed
+# from its ends only (43 um of VDD rail above the TLB SRAM in run r14). The
+# halo above and below each SRAM is narrowed to the nearest point midway
+# between two rails, since the rows end at the full halo.
+set dbu        [[ord::get_db_block] getDbUnitsPerMicron]
+set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / double($dbu)}]
+proc row_halo {edge direction} {
+  set cut  [expr {$edge + $direction * $::macro_halo}]
+  set rows [expr {$cut / $::row_height - 0.5}]
+  set rows [expr {$direction > 0 ? floor($rows + 1e-6) : ceil($rows - 1e-6)}]
+  return [expr {abs(($rows + 0.5) * $::row_height - $edge)}]
+}
+
 foreach master $macro_masters {
-  define_pdn_grid -name $master -macro -cells $master -halo $macro_halo -voltage_domains CORE
+  set edges {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      set box [$inst getBBox]
+      lappend edges [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  if {[llength [lsort -unique $edges]] != 1} {
+    error "pdn: the $master copies do not share one row span: $edges"
+  }
+  lassign [lindex $edges 0] south north
+  set halo [list $macro_halo [row_halo $south -1] $macro_halo [row_halo $north 1]]
+  puts [format "pdn: %s halo %s" $master [lmap value $halo {format %.3f $value}]]
+
+  define_pdn_grid -name $master -macro -cells $master -halo $halo -voltage_domains CORE
   add_pdn_stripe -grid $master -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
   add_pdn_connect -grid $master -layers {M4 M5}
   add_pdn_connect -grid $master -layers {M5 M6}
