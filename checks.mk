@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# checks.mk : scan, four-state, cell mix, clock and flat timing checks
+# checks.mk : simulation, cell mix, clock and flat timing checks
 # ------------------------------------------------------------------------------
 
 ifndef pnr_run
@@ -77,11 +77,11 @@ define expect_failure
 	@echo "$(1): bad input caught"
 endef
 
-.PHONY: checks checks-bad check-scan check-xprop check-mix check-clock check-flat \
-        check-scan-bad check-xprop-bad check-mix-bad check-clock-bad check-flat-bad
+.PHONY: checks checks-bad check-scan check-xprop check-d5 check-mix check-clock check-flat \
+        check-scan-bad check-xprop-bad check-d5-bad check-mix-bad check-clock-bad check-flat-bad
 
-checks: check-scan check-xprop check-mix check-clock check-flat
-checks-bad: check-scan-bad check-xprop-bad check-mix-bad check-clock-bad check-flat-bad
+checks: check-scan check-xprop check-d5 check-mix check-clock check-flat
+checks-bad: check-scan-bad check-xprop-bad check-d5-bad check-mix-bad check-clock-bad check-flat-bad
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -116,6 +116,22 @@ check-xprop-bad:
 	$(call expect_failure,four_state,$(PYTHON) scripts/four_state.py --name xprop_case --design designs/nce_top.json \
 	  --source tests/cases/four_state_unreset.sv --source tests/cases/four_state_lane.sv --cells $(KIT_MODELS) \
 	  --simulator '$(SIM_RTL)' --work $(CHECKS)/bad/four_state,FAIL unknown cpl_valid)
+
+# ------------------------------------------------------------------------------
+# CLOSE mode behind a parked read (design review D5)
+# ------------------------------------------------------------------------------
+
+# A checker bound into the sequencer counts the cycles of the state and fails
+# on an own read while the parked read waits. The ops case never reaches it.
+parked_close = $(PYTHON) scripts/parked_close.py --name $(1) --design designs/nce_top.json \
+	--case tests/cases/$(2).hex --cells $(KIT_MODELS) --simulator '$(SIM_RTL)' --work $(3)
+
+check-d5:
+	$(call run_check,parked_close,$(call parked_close,parked_close,order,$(CHECKS)/parked_close))
+
+check-d5-bad:
+	$(call expect_failure,parked_close,$(call parked_close,parked_close_ops,ops,$(CHECKS)/bad/parked_close), \
+	  FAIL no cycle of CLOSE mode behind a parked read)
 
 # ------------------------------------------------------------------------------
 # Cell mix, utilization and channels

@@ -40,6 +40,8 @@ ITEM_BLOCKED    = 0x12
 ITEM_PHASE      = 0x13
 ITEM_TRIG_LATE  = 0x14
 ITEM_READS      = 0x15
+ITEM_READ_GATE  = 0x16
+ITEM_READ_ORDER = 0x17
 ITEM_END        = 0xFF
 
 CFG_RD_LAT_MIN     = 1
@@ -161,8 +163,17 @@ class Case:
     def blocked(self, low, high):
         self.emit(header(ITEM_BLOCKED, (high << 16) | low))
 
-    def measure(self, figure, warmup):
-        self.emit(header(ITEM_MEASURE, (warmup << 8) | figure))
+    def measure(self, figure, warmup, window=0):
+        self.emit(header(ITEM_MEASURE, (window << 32) | (warmup << 8) | figure))
+
+    def read_gate(self, budget):
+        self.emit(header(ITEM_READ_GATE, (1 << 16) | budget))
+
+    def open_gate(self, quiet):
+        self.emit(header(ITEM_READ_GATE, quiet << 32))
+
+    def read_order(self, earlier, later):
+        self.emit(header(ITEM_READ_ORDER, earlier), later)
 
     def reset(self, hold, condition=False, register_first=False):
         value = (int(register_first) << 24) | (hold << 8) | int(condition)
@@ -1038,6 +1049,46 @@ def gen_order(case):
             case.desc(m.Descriptor(opcode, dst.take(length, offset), src.take(length, ref_offset), length))
             case.desc(m.Descriptor(m.COPY, dst.take(length), src.take(length), length, reserved=2))
             case.wait_idle()
+    case.phase(0x904)
+    # CLOSE-mode read behind a parked read
+    close_behind_parked(case, src, dst)
+
+
+def close_behind_parked(case, src, dst):
+    """Read credits are held back once the copy with the parked read has made its own reads.
+
+    The first copy reads four source lines for four destination lines and parks
+    the fourth with its last step. The second copy issues its first line without
+    a read and meets a read-only page at its second, so its read of source line 0
+    is made in CLOSE mode and must follow the parked read."""
+    src.skip_to_page()
+    dst.skip_to_page()
+    lead = m.Descriptor.crc(src.take(64 * 40, 0), 64 * 40, case.rng.getrandbits(32))
+    parked = m.Descriptor(m.COPY, dst.take(200, 33), src.take(200, 1), 200)
+    dst.skip_to_page()
+    target = dst.position + PAGE - 64 + 33
+    dst.position += 2 * PAGE
+    closing = m.Descriptor(m.COPY, target, src.take(200, 1), 200)
+    case.page((target >> 12) + 1, m.PAGE_READ_ONLY)
+    parked_third = case.physical((parked.addr_b & ~63) + 128)
+    parked_extra = case.physical((parked.addr_b & ~63) + 192)
+    close_read = case.physical(closing.addr_b & ~63)
+
+    case.wait_idle()
+    case.read_gate(len(case.read_lines(lead)) + 3)
+    case.desc(lead)
+    assert len(case.desc(parked).read_lines) == 4
+    result = case.desc(closing)
+    assert result.status == m.WRITE_FAULT and result.fail_line == 1
+    case.wait(400)
+    case.reads(parked_third, 1, 1)
+    case.reads(parked_extra, 0, 0)
+    case.reads(close_read, 0, 0)
+    case.open_gate(100)
+    case.wait_idle()
+    case.read_order(parked_extra, close_read)
+    case.reads(parked_extra, 1, 1)
+    case.reads(close_read, 1, 1)
 
 
 def gen_tlb(case):
@@ -1288,6 +1339,14 @@ def gen_workload(case):
     for _ in range(76):
         case.desc(m.Descriptor(m.COPY, dst.take(4096, 33, gap=False), src.take(4096, 1, gap=False), 4096))
     case.wait_idle()
+
+    # CRC32C behind a long FILL, one read per cycle within the descriptor
+    for number, offset in enumerate((13, 21)):
+        case.phase(0xB04 + number)
+        case.measure(3, 100, 900)
+        case.desc(m.Descriptor.fill(dst.take(65536, 0), 65536, case.rng.getrandbits(32)))
+        case.desc(m.Descriptor.crc(src.take(65536, offset), 65536, case.rng.getrandbits(32)))
+        case.wait_idle()
 
 
 def gen_random(case):

@@ -41,6 +41,8 @@ module nce_tb;
   localparam logic [7:0]  ITEM_PHASE      = 8'h13;
   localparam logic [7:0]  ITEM_TRIG_LATE  = 8'h14;
   localparam logic [7:0]  ITEM_READS      = 8'h15;
+  localparam logic [7:0]  ITEM_READ_GATE  = 8'h16;
+  localparam logic [7:0]  ITEM_READ_ORDER = 8'h17;
   localparam logic [7:0]  ITEM_END        = 8'hFF;
 
   localparam logic [15:0] REG_DESC_LO   = 16'h0000;
@@ -369,6 +371,7 @@ module nce_tb;
   report_t     reports   [$];
   trigger_t    triggers  [$];
   int          read_count  [logic [39:0]];
+  longint      first_read  [logic [39:0]];
   int          noise_hits  [logic [39:0]];
   bit          trigger_line [logic [39:0]];
   longint      last_due;
@@ -441,11 +444,20 @@ module nce_tb;
   bit          measure_armed;
   bit          measure_running;
   bit          measure_done;
+  bit          measure_reads;
   int          measure_figure;
   int          measure_warmup;
+  int          measure_window;
   int          measure_seen;
   int          measure_count;
   longint      measure_start;
+
+  // read credits held back after a budget of reads
+  bit          gate_armed;
+  int          gate_budget;
+  int          gate_reads;
+  longint      gate_dry_since;
+  longint      last_walk_done;
 
   // register port
   logic        reg_pending;
@@ -636,8 +648,19 @@ module nce_tb;
       occurrence = 1;
       if (read_count.exists(line)) begin
         occurrence = read_count[line] + 1;
+      end else begin
+        first_read[line] = cycle;
       end
       read_count[line] = occurrence;
+      if (measure_reads) begin
+        measure_step();
+      end
+      if (gate_armed) begin
+        gate_reads++;
+        if (gate_reads == gate_budget) begin
+          gate_dry_since = cycle;
+        end
+      end
       force_latency = 2;
       fired_now = 1'b0;
       if (trigger_line.exists(line)) begin
@@ -754,7 +777,7 @@ module nce_tb;
     if (since_release == grant_delay) begin
       rd_owed = RD_CREDITS;
     end
-    if (rd_owed > 0 && !chance(rd_credit_hold)) begin
+    if (rd_owed > 0 && gate_open() && !chance(rd_credit_hold)) begin
       srd_credit <= 1'b1;
       rd_owed--;
       rd_avail++;
@@ -772,6 +795,25 @@ module nce_tb;
       report($sformatf("%0d reads outstanding, the slice grants %0d", reads_out, RD_CREDITS));
     end
   endtask
+
+  // One transfer on the measured port
+  task automatic measure_step();
+    if (measure_armed) begin
+      measure_seen++;
+      if (!measure_running && measure_seen >= measure_warmup) begin
+        measure_running = 1'b1;
+        measure_start   = cycle;
+        measure_count   = 0;
+      end
+    end
+    if (measure_running && cycle < measure_start + measure_window) begin
+      measure_count++;
+    end
+  endtask
+
+  function automatic bit gate_open();
+    return !gate_armed || gate_reads + rd_avail < gate_budget;
+  endfunction
 
   task automatic write_port();
     write_t         expect_write;
@@ -815,16 +857,8 @@ module nce_tb;
       end
       item.due = cycle + rand_range(wr_delay_min, wr_delay_max);
       pending_writes.push_back(item);
-      if (measure_armed) begin
-        measure_seen++;
-        if (!measure_running && measure_seen >= measure_warmup) begin
-          measure_running = 1'b1;
-          measure_start   = cycle;
-          measure_count   = 0;
-        end
-      end
-      if (measure_running && cycle < measure_start + WINDOW) begin
-        measure_count++;
+      if (!measure_reads) begin
+        measure_step();
       end
     end
 
@@ -921,6 +955,7 @@ module nce_tb;
     // response channel
     if (ptw_rsp_valid === 1'b1 && ptw_rsp_ready === 1'b1) begin
       walk_busy = 1'b0;
+      last_walk_done = cycle;
       ptw_rsp_valid    <= 1'b0;
       ptw_rsp_ppn      <= 34'(next_random());
       ptw_rsp_fault    <= next_random() % 2 == 0;
@@ -1007,14 +1042,16 @@ module nce_tb;
       write_port();
       walker();
       completion_port();
-      if (measure_running && !measure_done && cycle >= measure_start + WINDOW) begin
+      if (measure_running && !measure_done && cycle >= measure_start + measure_window) begin
         measure_done = 1'b1;
         check_figure();
       end
     end
   end
 
-  // Lines written per 1,000 cycles against the throughput goal
+  // Lines per 1,000 cycles against the throughput goal
+  // Figure 3 counts the reads of a long CRC32C, which writes nothing, and is
+  // kept out of the sign-off figures.
   task automatic check_figure();
     string name;
     int    goal;
@@ -1026,9 +1063,15 @@ module nce_tb;
     end else if (measure_figure == 1) begin
       name = "dual_lines_per_kcycle";
       goal = 500;
+    end else if (measure_figure == 3) begin
+      name = "crc_lines_per_kcycle";
     end
-    figure = (measure_count * 1000 + WINDOW / 2) / WINDOW;
-    $display("FIGURE %s %0d", name, figure);
+    figure = (measure_count * 1000 + measure_window / 2) / measure_window;
+    if (measure_reads) begin
+      $display("cycle %0d: %s %0d over %0d cycles", cycle, name, figure, measure_window);
+    end else begin
+      $display("FIGURE %s %0d", name, figure);
+    end
     if (figure < goal) begin
       report($sformatf("%s %0d below the goal of %0d", name, figure, goal));
     end
@@ -1238,6 +1281,7 @@ module nce_tb;
     measure_armed   = 1'b0;
     measure_running = 1'b0;
     measure_done    = 1'b0;
+    measure_reads   = 1'b0;
     reads_seen      = 0;
     reads_expected  = 0;
     reads_exact     = 1'b1;
@@ -1306,6 +1350,37 @@ module nce_tb;
           report($sformatf("line %h written but not expected to change", line));
         end
       end while (memory.next(line));
+    end
+  endtask
+
+  // The engine must have used exactly its budget, and have held no credit
+  // and seen no walk response for the last quiet cycles.
+  task automatic open_gate(input int quiet);
+    if (!gate_armed) begin
+      report("read gate opened without a budget");
+    end else if (gate_reads != gate_budget || rd_avail != 0) begin
+      report($sformatf("read gate: %0d of %0d reads made, %0d credits held", gate_reads, gate_budget, rd_avail));
+    end else if (cycle - gate_dry_since < quiet || walk_busy || cycle - last_walk_done < quiet) begin
+      report($sformatf("read gate: dry for %0d cycles, last walk response %0d cycles ago, %0d required",
+                       cycle - gate_dry_since, cycle - last_walk_done, quiet));
+    end else begin
+      $display("cycle %0d: read gate opened after %0d reads, dry for %0d cycles", cycle, gate_reads,
+               cycle - gate_dry_since);
+    end
+    gate_armed = 1'b0;
+  endtask
+
+  task automatic check_order(input logic [39:0] earlier, input logic [39:0] later);
+    if (!first_read.exists(earlier) || !first_read.exists(later)) begin
+      report($sformatf("read order: line %h read %0d times, line %h read %0d times", earlier,
+                       read_count.exists(earlier) ? read_count[earlier] : 0, later,
+                       read_count.exists(later) ? read_count[later] : 0));
+    end else if (first_read[earlier] >= first_read[later]) begin
+      report($sformatf("line %h read at cycle %0d, after line %h at cycle %0d", earlier, first_read[earlier],
+                       later, first_read[later]));
+    end else begin
+      $display("cycle %0d: line %h read at cycle %0d, line %h at cycle %0d", cycle, earlier, first_read[earlier],
+               later, first_read[later]);
     end
   endtask
 
@@ -1426,8 +1501,25 @@ module nce_tb;
           measure_done    = 1'b0;
           measure_figure  = int'(head[7:0]);
           measure_warmup  = int'(head[31:8]);
+          measure_window  = head[47:32] == 16'd0 ? WINDOW : int'(head[47:32]);
+          measure_reads   = measure_figure == 3;
           measure_seen    = 0;
           index += 1;
+        end
+        ITEM_READ_GATE: begin
+          if (head[16]) begin
+            gate_armed     = 1'b1;
+            gate_budget    = int'(head[15:0]);
+            gate_reads     = 0;
+            gate_dry_since = -1;
+          end else begin
+            open_gate(int'(head[47:32]));
+          end
+          index += 1;
+        end
+        ITEM_READ_ORDER: begin
+          check_order(head[39:0], case_words[index+1][39:0]);
+          index += 2;
         end
         ITEM_WAIT_WALK: begin
           limit = cycle + 2000;
@@ -1534,9 +1626,16 @@ module nce_tb;
     measure_armed   = 1'b0;
     measure_running = 1'b0;
     measure_done    = 1'b0;
+    measure_reads   = 1'b0;
+    measure_window  = WINDOW;
     measure_seen    = 0;
     measure_count   = 0;
     measure_start   = 0;
+    gate_armed      = 1'b0;
+    gate_budget     = 0;
+    gate_reads      = 0;
+    gate_dry_since  = -1;
+    last_walk_done  = 0;
     reads_seen      = 0;
     reads_expected  = 0;
     records_seen    = 0;
