@@ -36,7 +36,8 @@ early-check: $(LANE_PLACED_DEF) $(SYNTH_TOP_NETLIST)
 	signoff run signoff/nce_lane.toml --early $(LANE_PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/lane-early
 	signoff run signoff/nce_top.toml --early $(SYNTH_TOP_NETLIST) -j $(THREADS) --out $(BUILD)/ci/top-early
 
-test: lock function-check place-lane equiv-lane early-check floorplan-check check-mix-bad check-scan-bad check-d5 check-d5-bad
+test: lock function-check place-lane equiv-lane early-check floorplan-check check-mix-bad check-scan-bad check-d5 check-d5-bad \
+      check-fields check-fields-bad
 
 # ------------------------------------------------------------------------------
 # Sign-off

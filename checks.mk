@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# checks.mk : simulation, cell mix, clock and flat timing checks
+# checks.mk : simulation, proof, cell mix, clock and flat timing checks
 # ------------------------------------------------------------------------------
 
 ifndef pnr_run
@@ -77,7 +77,7 @@ define expect_failure
 	@echo "$(1): bad input caught"
 endef
 
-.PHONY: checks checks-bad check-scan check-xprop check-d5 check-mix check-clock check-flat \
+.PHONY: checks checks-bad check-scan check-xprop check-d5 check-fields check-fields-bad check-mix check-clock check-flat \
         check-scan-bad check-xprop-bad check-d5-bad check-mix-bad check-clock-bad check-flat-bad
 
 checks: check-scan check-xprop check-d5 check-mix check-clock check-flat
@@ -132,6 +132,60 @@ check-d5:
 check-d5-bad:
 	$(call expect_failure,parked_close,$(call parked_close,parked_close_ops,ops,$(CHECKS)/bad/parked_close), \
 	  FAIL no cycle of CLOSE mode behind a parked read)
+
+# ------------------------------------------------------------------------------
+# Completion record fields, equivalence of the mutant that loads them always
+# ------------------------------------------------------------------------------
+
+# Each invariant of the proof is one induction task, and the two queue
+# invariants one task per entry. Three cover tasks reach a written record
+# under the assumptions of the tasks. The bad input is the mutant that never
+# loads the fields, which must fail from reset.
+FIELDS         := $(CHECKS)/record_fields
+FIELD_THREADS  ?= 4
+FIELD_SOURCES  := formal/record_fields.sby formal/record_fields.sv formal/models.sv rtl/top/nce_top_pkg.sv \
+                  rtl/top/nce_dq_seq.sv rtl/top/nce_order_lines.sv rtl/top/nce_cpl.sv
+FIELD_TASKS    := $(addprefix lemma,$(shell seq 0 17) 20) $(addprefix line,$(shell seq 0 31)) \
+                  $(addprefix token,$(shell seq 0 31)) reach0 reach1 reach20
+FIELD_PASSED   := $(addprefix $(FIELDS)/,$(addsuffix .passed,$(FIELD_TASKS)))
+
+field_defines = $(strip $(if $(filter lemma%,$(1)),-D LEMMA=$(patsubst lemma%,%,$(1))) \
+	$(if $(filter line%,$(1)),-D LEMMA=18 -D ENTRY=$(patsubst line%,%,$(1))) \
+	$(if $(filter token%,$(1)),-D LEMMA=19 -D ENTRY=$(patsubst token%,%,$(1))) \
+	$(if $(filter reach%,$(1)),-D LEMMA=$(patsubst reach%,%,$(1)) -D REACH) \
+	$(if $(filter load_never,$(1)),-D LEMMA=0 -D LOAD_NEVER))
+
+# $(call field_task,TASK,MODE,DEPTH): one proof task in its own folder
+define field_task
+	@mkdir -p $(FIELDS)
+	@sed -e 's|@MODE@|$(2)|' -e 's|@DEPTH@|$(3)|' -e 's|@DEFINES@|$(call field_defines,$(1))|' \
+	  -e 's|@ROOT@|$(CURDIR)|' formal/record_fields.sby > $(FIELDS)/$(1).sby
+	@status=0; sby -f $(FIELDS)/$(1).sby > $(FIELDS)/$(1).log 2>&1 || status=$$?; \
+	  echo "$(1): $$(grep -o 'DONE ([A-Z]*' $(FIELDS)/$(1).log | tail -n 1 | cut -c 7-)"; exit $$status
+endef
+
+$(FIELDS)/%.passed: $(FIELD_SOURCES)
+	$(call field_task,$*,prove,1)
+	@touch $@
+
+# Covers show that the assumptions of a task leave written records reachable
+$(FIELDS)/reach%.passed: $(FIELD_SOURCES)
+	$(call field_task,reach$*,cover,20)
+	@touch $@
+
+check-fields:
+	@mkdir -p $(FIELDS)
+	@$(MAKE) --no-print-directory -s -k -j $(FIELD_THREADS) $(FIELD_PASSED) > $(CHECKS)/record_fields.txt 2>&1 || true
+	@passed=0; for task in $(FIELD_PASSED); do if [ -e $$task ]; then passed=$$((passed + 1)); fi; done; \
+	  echo "record_fields_tasks_passed $$passed of $(words $(FIELD_TASKS))" >> $(CHECKS)/record_fields.txt; \
+	  cat $(CHECKS)/record_fields.txt; test $$passed -eq $(words $(FIELD_TASKS))
+
+check-fields-bad:
+	$(call expect_failure,record_fields,$(MAKE) --no-print-directory field-load-never,load_never: FAIL)
+
+.PHONY: field-load-never
+field-load-never:
+	$(call field_task,load_never,bmc,24)
 
 # ------------------------------------------------------------------------------
 # Cell mix, utilization and channels
