@@ -79,6 +79,11 @@ D3   After a one-cycle reset pulse a lane still shows a result     high     The 
 D4   Copies at different line offsets fell to 881 to 972 lines per high     Four translations per operand, and the extra read of a  Run workload: two measured phases of
      1,000 cycles                                                           copy's last step parked while the next descriptor       such copies, each failing below 1,000
                                                                             starts (run r12)
-D5   A descriptor that ends in CLOSE mode while a parked read is   medium   The CLOSE-mode read waits until the parked read has     None: no run reaches the case, so it
-     still waiting could reach the slice ahead of it                        gone out                                                remains untested
+D5   A descriptor that ends in CLOSE mode while a parked read is   medium   The CLOSE-mode read waits until the parked read has     Run order, phase 0x904: read credits
+     still waiting could reach the slice ahead of it                        gone out (no RTL change)                                are held back until the next COPY
+                                                                                                                                    has met a write fault in CLOSE mode.
+                                                                                                                                    A checker bound into the sequencer
+                                                                                                                                    counts 274 cycles in the state, and
+                                                                                                                                    the parked line is read one cycle
+                                                                                                                                    before the CLOSE-mode line (r15)
 ==== ============================================================= ======== ======================================================= ====================================

@@ -4,22 +4,171 @@ Ascona-NCE integration notes
 
 Ascona-NCE is delivered as one hard macro, ``nce_top``, that contains four placements of the hardened lane
 ``nce_lane``. It sits between the slice's data arrays (north) and its tag pipeline and mesh stop (south). Its
-outline is 767.45 x 127.98 um (98,218 um2, 6.0 to 1), fixed at RTL freeze (specification, sections 8.1 and
-15). It routes on M1 to M7 with its power mesh on M7 to M9, and offers its supplies as M9 straps of 1.6 um at
-a 6 um pitch. Port functions and timing are given in the interface specification. These notes list
-what the chip must provide.
+outline is 767.448 x 127.98 um (98,218 um2, 6.0 to 1), fixed at RTL freeze (specification, sections 8.1 and
+15). Port functions and handshakes are given in the interface specification. These notes give what the chip
+must provide and what it may rely on. Every figure comes from release run r17 (``runs/``), and every figure
+that includes the SRAMs rests on their abstract, typical-only models and is an estimate.
 
-1 Clock
+1 Views
 =======
 
-The engine takes one clock, ``clk``, at the centre of its south edge. It runs at 1.125 GHz (0.889 ns) in
-functional mode and at 100 MHz for scan shift on the same pin. Insertion delay from the ``clk`` pin to every
-flip-flop and SRAM clock pin is at most 595 ps, with 100 ps of skew at most across both levels. The measured
-figures are given in the specification, section 9. The chip tree should drive ``clk``
-with the same arrival as the slice's port registers, because every port is budgeted from the mean clock
-arrival at the port registers on both sides.
+``make handoff`` writes the views of both levels into ``build/handoff``, with a manifest that names the commit
+and the sign-off run of every file. The views of the engine are listed in the following table.
 
-2 Reset
+================================= ==========================================================================
+File                              Content
+================================= ==========================================================================
+``nce_top.lef``                   Abstract: pins, supply straps on M9, M1 to M9 obstructed over the outline
+``nce_top.gds``                   Layout with the four lanes merged
+``nce_top.v``                     Netlist, the lanes as instances of ``nce_lane``
+``nce_top.spef``                  Parasitics of the top, from sign-off's extraction
+``u_lane0.spef`` to ``u_lane3``   Parasitics of each lane copy, by instance
+``nce_top_{ss,tt,ff}.lib``        Timing views at the SS, TT and FF corners
+``nce_top.sdc``                   Constraints of both modes as the project uses them
+``nce_top.{ss,ff}.sdc``           Stand-alone constraints per corner, clock arrivals resolved (section 6)
+``nce_top_budgets.csv``           Port budgets by port group and mode
+``clock/``                        Insertion delay and skew per lane copy, top registers and interfaces
+================================= ==========================================================================
+
+The timing views are written one corner per session. Sign-off's extraction has one set of RC rules, so the
+same parasitics serve every corner.
+
+2 Clock
+=======
+
+The engine takes one clock, ``clk``, on M5 at the centre of its south edge (x = 361.7 um). It runs at
+1.125 GHz (0.889 ns) in functional mode and at 100 MHz for scan shift on the same pin. The engine's own tree
+delivers every flip-flop and SRAM clock pin within 595 ps of the pin with at most 100 ps of skew, and each
+lane copy meets one lane latency. The flat figures are given in the following table.
+
+=================================== ==================== ====================
+Figure                              SS                   FF
+=================================== ==================== ====================
+Insertion delay, earliest to latest 375.6 to 420.5 ps    220.9 to 249.3 ps
+Skew, flat                          45.0 ps              28.4 ps
+Top registers and SRAM clock pins   379.0 to 420.5 ps    220.9 to 249.3 ps
+Arrival at the lane clock pins      205.5 to 208.3 ps    123.1 to 132.3 ps
+Lane latency met by every copy      189.6 ps             109.4 ps
+=================================== ==================== ====================
+
+Every port is budgeted from the mean clock arrival at the engine's port registers of its interface, and the
+chip's tree must give the registers on the other side (slice, mesh stop and walker) the same arrival. The
+arrivals from ``clk`` to the engine's port registers are given in the following table, by interface, as
+registers, range and mean.
+
+================ ================================= ========= ====================== ======================
+Interface        Ports                             Registers SS, ps (mean)          FF, ps (mean)
+================ ================================= ========= ====================== ======================
+Slice inputs     srd_rsp_*, srd_credit, swr_credit 515       385.6 to 416.0 (407.8) 231.6 to 244.8 (241.4)
+Slice outputs    srd_req_*, swr_*                  658       395.0 to 417.7 (398.8) 234.6 to 245.3 (238.4)
+Coherence inputs cwr_*                             41        386.0 to 407.1 (402.6) 230.1 to 239.9 (236.9)
+Mesh inputs      reg_*, ptw_*, cpl_ready           119       387.3 to 400.8 (392.1) 231.6 to 237.8 (234.6)
+Mesh outputs     reg_*, ptw_*, cpl_*               169       379.8 to 400.5 (390.4) 228.3 to 237.8 (234.0)
+Spine inputs     rst_n, scan_en, scan_in           41        382.5 to 399.5 (389.3) 225.2 to 239.0 (232.3)
+Spine outputs    scan_out                          40        382.3 to 408.0 (388.9) 227.3 to 243.1 (232.1)
+================ ================================= ========= ====================== ======================
+
+The stand-alone constraints resolve these to the arrival at one reference register per corner, which the
+sign-off's helper picks nearest the mean: 369.7 ps early and 426.8 ps late at SS (mean of all registers
+398.2 ps), 221.7 ps early and 253.4 ps late at FF (mean 237.5 ps), as section 6 describes.
+
+3 Supply
+========
+
+The engine offers VDD and VSS as straps on M9, 1.6 um wide, which run north to south over the whole height
+of the outline. They alternate at a 6 um pitch per net: VDD from x = 3.2 + 6k to 4.8 + 6k um and VSS from
+x = 5.8 + 6k to 7.4 + 6k um, k = 0 to 127, so 128 straps of each net. The chip connects them from above
+(V9 to its own supply layer), or continues them at the north and south edges. Under them lie M8 straps of the
+same width and pitch, M7 straps at a 10 um pitch and the lower grids of the lanes and the centre.
+
+The power at the workload run is given in the following table (estimate, SRAMs on their typical-only
+models). The current is drawn in full through VDD and returned through VSS.
+
+============================= ========== ================
+Figure                        Value      Current at 0.7 V
+============================= ========== ================
+Engine, workload              187.4 mW   268 mA
+One lane                      30.5 mW    44 mA
+Static IR drop, top, VDD      0.93%
+Static IR drop, top, VSS      1.02%
+Static IR drop, lane          0.34%
+============================= ========== ================
+
+The IR-drop limit of 3% is shared as 2.0% in the top and 1.0% in a lane, so the chip's grid must keep its
+own drop to the M9 straps within the remaining budget of the chip's plan.
+
+4 Routing over the engine
+=========================
+
+The abstract obstructs M1 to M9 over the whole outline, so the chip routes no signal across the engine. The
+engine's own wires use M1 to M7 and its mesh uses M7 to M9. Signals between the slice's arrays and the tag
+pipeline pass around the ends of the strip.
+
+5 Pins
+======
+
+The pins are placed on the north and south edges as the following table gives (x from the west edge). Every
+signal pin keeps clear of the M5 and M7 supply straps, and none lies on the east or west edge.
+
+========================== ==== ===== ====== ==============
+Interface                  Pins Edge  Layers x (um)
+========================== ==== ===== ====== ==============
+``srd_``                   555  North M5, M7 317.3 to 389.7
+``swr_``                   618  North M5, M7 320.0 to 457.3
+``cwr_``                   41   South M5, M7 314.5 to 348.4
+``reg_``                   147  South M5, M7 310.1 to 406.5
+``ptw_``                   77   South M5, M7 311.5 to 344.5
+``cpl_``                   66   South M5, M7 410.4 to 444.6
+``clk``                    1    South M5     361.7
+``rst_n``                  1    South M7     360.4
+``scan_en``                1    South M5     396.7
+Top scan chains [7:0]      16   South M5, M7 310.3 to 457.3
+Lane 0 scan chains [15:8]  16   South M5, M7 77.8 to 81.0
+Lane 1 scan chains [23:16] 16   South M5, M7 228.4 to 231.6
+Lane 2 scan chains [31:24] 16   South M5     535.6 to 538.9
+Lane 3 scan chains [39:32] 16   South M5, M7 685.8 to 689.6
+========================== ==== ===== ====== ==============
+
+Inputs are driven through the equivalent of BUFx4_ASAP7_75t_L. Outputs see 5 fF on ``srd_``, ``swr_`` and
+``cwr_`` and 10 fF elsewhere. The 40 scan chains are stitched after synthesis and run at 100 MHz.
+
+6 Port budgets and constraints
+==============================
+
+The environment's input and output delays are those of the specification, section 11, counted from the mean
+clock arrival at the port registers. They are summarised in the following table and given by port in
+``nce_top_budgets.csv``.
+
+============================ ======== ===========================================
+Ports                        Delay    Registers on the chip side
+============================ ======== ===========================================
+``srd_``, ``swr_``           0.360 ns Slice read and write port registers
+``cwr_``                     0.400 ns Tag pipeline report register
+``reg_``, ``ptw_``, ``cpl_`` 0.480 ns Mesh stop and walker registers
+``rst_n``, scan ports        0.480 ns Reset controller and test controller
+All ports, shift mode        3.0 ns
+All ports, hold              0
+============================ ======== ===========================================
+
+The project's constraints take the mean arrival from a helper of the sign-off installation. The stand-alone
+files ``nce_top.ss.sdc`` and ``nce_top.ff.sdc`` carry it as numbers: each input delay is raised and each
+output delay lowered by the arrival at the reference register that sign-off's helper picks, the late
+arrival for the maximum and the early one for the minimum. Read back in a fresh timing session with the
+hand-off netlist and parasitics, they give the top's slacks in the following table, next to sign-off's.
+
+========== ================ ================ ================ ================
+Corner     Setup, read-back Setup, sign-off  Hold, read-back  Hold, sign-off
+========== ================ ================ ================ ================
+SS         +35.1 ps         +35.1 ps         +25.3 ps         +25.3 ps
+FF         +219.9 ps        +220.7 ps        +8.0 ps          +8.0 ps
+========== ================ ================ ================ ================
+
+The lane's read-back equals its sign-off to 0.1 ps at both corners, and the flat read-back of the whole engine
+gives +35.1 ps setup at SS and +7.9 ps hold at FF. A session with the project's own constraints on the same views
+also gives +219.9 ps at FF, so the 0.9 ps lies between sign-off's timing session and a plain one, not in the
+stand-alone constraints.
+
+7 Reset
 =======
 
 ``rst_n`` is synchronous and active low, and the engine registers it twice before use. Counting the first
@@ -41,7 +190,7 @@ The following must then hold at those ends:
   held by every read that the engine requests after the release.
 - A register request that is high in the first cycle after ``rst_n`` rises is held until it is acknowledged.
 
-3 Slice and walker contract
+8 Slice and walker contract
 ===========================
 
 The slice ports rely on the rules in the following table. The testbench's slice and walker models keep to
@@ -64,66 +213,38 @@ Whether the slice reports the engine's own writes on ``cwr_`` is left to the sli
 write to a line that the engine has in flight causes a re-read, which costs time but does not change a
 result.
 
-4 Pins and budgets
-==================
+9 Lane
+======
 
-The pins are placed as the following table gives. The environment's input and output delays are those of
-the specification, section 11.
-
-============================ ============================================== ==========
-Group                        Edge                                           Delay
-============================ ============================================== ==========
-``srd_``, ``swr_``           North, over the centre, M5 and M7              0.360 ns
-``cwr_``                     South, centre                                  0.400 ns
-``reg_``, ``ptw_``, ``cpl_`` South, centre                                  0.480 ns
-``clk``                      South, centre
-``rst_n``, ``scan_en``       South, centre                                  0.480 ns
-Lane scan chains             South, under each lane (within 20 um of its    0.480 ns
-                             middle), 16 ports a lane
-Top scan chains              South, centre                                  0.480 ns
-============================ ============================================== ==========
-
-Inputs are driven through the equivalent of BUFx4_ASAP7_75t_L. Outputs see 5 fF on ``srd_``, ``swr_`` and
-``cwr_`` and 10 fF elsewhere. The 40 scan chains are stitched after synthesis and run at 100 MHz.
-
-5 Lane abstract
-===============
-
-The lane ``nce_lane`` is a block of 142.074 x 119.340 um (16,955 um2). It is handed over as LEF, Liberty, GDS, netlist and
-SPEF with its own sign-off configuration and port budgets (specification, section 11). It is placed four
-times: ``u_lane0`` and ``u_lane1`` west of the centre in R0, ``u_lane2`` and ``u_lane3`` east of it mirrored
-(MY), so that each inner edge faces the centre. Its pins are on three edges:
+The lane ``nce_lane`` is a block of 142.074 x 119.340 um (16,955 um2) with three 64x256 SRAMs, signed off on
+its own. It is handed over as LEF, GDS, netlist, parasitics, Liberty at SS, TT and FF, its constraints of
+both modes, stand-alone constraints per corner and its port budgets (``nce_lane_budgets.csv``, specification,
+section 11). It is placed four times: ``u_lane0`` and ``u_lane1`` west of the centre in R0, ``u_lane2`` and
+``u_lane3`` east of it mirrored (MY), so that each inner edge faces the centre. Its pins are on three edges:
 
 - The inner edge carries the lane's own buses and the ``fti_`` feedthrough ports on M4 and M6.
 - The outer edge carries the ``fto_`` feedthrough ports at the heights of the matching inner pins.
-- The south edge carries ``clk``, ``rst_n``, ``scan_en`` and the 8 scan chains.
+- The south edge carries ``clk``, ``rst_n``, ``scan_en`` and the 8 scan chains on M5.
 
-The lane routes on M1 to M6 and has its supply pins on M6, which the top's M7 straps reach. Its clock tree is
-balanced to one latency from its clock pin, which all four placements meet. That latency is L = 199.8 ps at
-SS in the lane's sign-off, and the top balances against it.
+The lane routes on M1 to M6 and has its supply pins on M6, which a parent's M7 straps must reach. Its tree
+is balanced to one latency from its clock pin. In the lane's own sign-off that latency is 199.8 ps at
+SS and 117.6 ps at FF (mean arrival at its registers). A parent balances its own registers against the
+lane's latency: in this engine every copy meets 189.6 ps at SS and 109.4 ps at FF, timed flat.
 
-The lane's views are built in ``build/lane`` (``make final-lane``), as the following table lists.
+10 Weaknesses and estimates
+===========================
 
-============================== ======================================
-File                           View
-============================== ======================================
-``nce_lane.lef``               Abstract for the top's floorplan
-``nce_lane_{ss,tt,ff}.lib``    Timing at the SS, TT and FF corners
-``6_final.gds``                Layout
-``6_final.v``                  Netlist
-``6_final.spef``               Parasitics
-============================== ======================================
+The following are known and not closed:
 
-6 What the top needs
-====================
-
-The engine's outline is 767.45 x 127.98 um, fixed at RTL freeze. Its views are built in ``build/top``
-(``make abstract-top``, ``make handoff``): ``nce_top.lef``, ``nce_top_{ss,tt,ff}.lib``, the assembled
-``6_final.gds``, ``6_final.v`` and ``6_final.spef``. For the engine to close, the chip must provide the
-following:
-
-- A clock at the south centre pin with an arrival that matches the slice's port registers.
-- M8 and M9 power straps that connect to the engine's mesh, with no chip routing over the engine below M8.
-- Drivers and loads on the ports within the figures above, and port registers in the slice, the mesh stop
-  and the walker, because the budgets assume registers on both sides.
-- The reset sequencing of section 2 in the slice and the walker.
+- Every power, IR-drop and SRAM timing figure rests on the kit's abstract, typical-only SRAM models and is an
+  estimate. The SRAM timing arcs are derated by 10% either way in the constraints.
+- The sign-off DRC ran the kit's deck on a random sample of the top's windows (201 of 1,001 windows of 10 um), and on every
+  window of the lane.
+- The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no
+  device.
+- The kit has no antenna rules, so no antenna check was made.
+- One mutant of the testbench's sign-off survives: a descriptor that starts one cycle later, which no stated
+  figure bounds. The specification gives no start latency and no descriptor rate, so a chip that relies on
+  either must measure it.
+- The mutant that loads the completion record's fields in every cycle is proved equivalent outside sign-off,
+  with ``scan_en`` at 0.

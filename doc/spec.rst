@@ -496,7 +496,7 @@ engine.
 The pin counts and densities at the partition edges are given in the following table for the fixed
 outline. A lane's own buses take 333 input and 335 output pins, and its feedthroughs copy each of them once.
 The top's slice, register, walker and completion pins are placed over the centre. Each lane's 16 scan ports
-lie on the south edge under that lane's own scan pins, within 40 um of its middle, and every top pin keeps
+lie on the south edge under that lane's own scan pins, within 20 um of its middle, and every top pin keeps
 clear of the M5 and M7 supply straps. Tracks are counted at the pitches of the kit's technology LEF (M4 and M5
 0.048 um, M6 and M7 0.064 um).
 
@@ -527,24 +527,37 @@ arrival T to the four lane pins and balances its own flip-flops and SRAM clock p
 hang on the register tree and are balanced with it. The short lane-to-top paths are held by hold buffers
 placed after the trees are balanced, within 10% of cell area.
 
-The measured figures are given in the following table, at the SS corner unless marked. The lane's figures
-come from its sign-off of run r13 and the top's from run r14. L is the lane's sign-off figure. The flat
-figures come from the project's clock check across both levels, which gives each lane copy a latency of
-186.6 ps from its clock pin, with the lane's SS timing view written without the port driver.
+The measured figures are given in the following table for the SS and FF corners (hold-buffer shares and the TT
+slews in the SS column). The lane's own figures come from its sign-off in run r17. The flat figures come from
+the project's clock check across both levels in the same run, which times each corner in a session of its own
+with the sign-off parasitics of the routed layouts. The lane's timing views are written without the port
+driver.
 
-================================ ========== ======== ============ =====================
-Figure                           Limit      Plan     Lane (r13)   Top (r14)
-================================ ========== ======== ============ =====================
-Lane latency L                   one figure          199.8 ps     186.6 ps in each copy
-Arrival T at the lane clock pins                                  220.2 to 231.6 ps
-Top registers, flat                                               382.0 to 427.3 ps
-Insertion delay, longest, flat   595 ps     520 ps                427.3 ps
-Skew within the lane                                 16.4 ps
-Skew at the top's registers      100 ps     70 ps                 38.2 ps
-Skew, flat                       100 ps     70 ps                 45.3 ps
-Clock slew (TT)                                      33.9 ps      28.4 ps
-Hold buffers, share of cell area 10%        4%       4.33%        4.03%, flat 4.21%
-================================ ========== ======== ============ =====================
+============================== ========== ====== ================= =================
+Figure                         Limit      Plan   SS                FF
+============================== ========== ====== ================= =================
+Lane latency L, lane sign-off  one figure        199.8 ps          117.6 ps
+Lane latency, every copy, flat one figure        189.6 ps          109.4 ps
+Latest register, u_lane0                         186.5 ps          108.5 ps
+Latest register, u_lane1                         189.6 ps          109.4 ps
+Latest register, u_lane2                         189.5 ps          109.4 ps
+Latest register, u_lane3                         186.6 ps          108.5 ps
+Arrival at the lane clock pins                   205.5 to 208.3 ps 123.1 to 132.3 ps
+Top registers and SRAMs, flat                    379.0 to 420.5 ps 220.9 to 249.3 ps
+Insertion delay, longest, flat 595 ps     520 ps 420.5 ps          249.3 ps
+Skew, flat                     100 ps     70 ps  45.0 ps           28.4 ps
+Skew within the lane, sign-off                   16.4 ps
+Skew at the top, sign-off      100 ps     70 ps  43.3 ps
+Clock slew (TT), lane                            33.9 ps
+Clock slew (TT), top                             34.8 ps
+Hold buffers, lane                        4%     4.33%
+Hold buffers, top                         4%     4.90%
+Hold buffers, flat             10%        4%     4.57%
+============================== ========== ====== ================= =================
+
+The sign-off's lane latency is the mean arrival at the lane's registers, and the flat figure the latest
+register of each copy. The arrival at each interface's port registers is given in the integration notes,
+section 2.
 
 The top's scan chains take the registers of one clock net together in each strip, because registers behind
 a clock gate are clocked about 50 ps after free ones. Stitched by location alone, the chains needed hold cells
@@ -555,30 +568,41 @@ on 10.7% of the top's cell area (run r14).
 
 Lanes have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top uses the same lower
 grid in its own regions and an M7 to M9 mesh over the whole die: M7 straps of 0.544 um at a 10 um pitch,
-which reach the lanes' M6 pins and the centre's M6 straps, under M8 and M9 straps of 1.6 um at a 20 um
-pitch. The M7 straps replace direct M6 to M9 via stacks, whose M7 pads would be wider than the 640 nm that
-the rules allow, and the V6 and V7 arrays stand at a 78 nm cut pitch for the rules' 45 nm cut spacing. Every
-SRAM in the centre is covered by M5 straps at a 1.08 um pitch, because the narrow register files would
-otherwise reach only one or two of the core straps. The drop analysis draws a block's current at the pin
-point nearest its centre, so one more pair of M7 straps straddles the middle of each lane. The drops of the
-two levels add, so the 3% static IR-drop limit is shared as 1.0% inside a lane and 2.0% in the top. Each SRAM macro is taken at 3 mW at full rate, which is 9 mW per lane and 12 mW in the
-centre. The workload run gives the switching activity for the cells.
+which reach the lanes' M6 pins and the centre's M6 straps, under M8 and M9 straps of 1.6 um at a 6 um pitch.
+The M7 straps replace direct M6 to M9 via stacks, whose M7 pads would be wider than the 640 nm that the rules
+allow, and the V6 and V7 arrays stand at a 78 nm cut pitch for the rules' 45 nm cut spacing. Every SRAM in the
+centre is covered by M5 straps at a 1.08 um pitch, because the narrow register files would otherwise reach
+only one or two of the core straps. The drop analysis draws a block's current at the pin point nearest its
+centre, so one more pair of M7 straps straddles the middle of each lane and each SRAM. The drops of the two
+levels add, so the 3% static IR-drop limit is shared as 1.0% inside a lane and 2.0% in the top. Each SRAM
+macro is taken at 3 mW at full rate, which is 9 mW per lane and 12 mW in the centre. The workload run gives
+the switching activity for the cells.
 
-The measured figures are given in the following table. The lane's come from run r13 and the top's from run
-r14. Every figure in it includes the SRAMs' power, which rests on their typical-only models, so each is an
-estimate.
+The core's M5 straps end at each SRAM grid's halo. Where a strap ends within a via's reach of the next M2 rail,
+the grid generator leaves out the via, and the rail is fed only from its ends. With a full halo this left
+43 um of the VDD rail north of the translator's SRAM and 22 um of a VSS rail north of the descriptor register
+files unfed, which made the worst drop of run r14 (1.76% on VDD, at 346.5, 57.51 um) and the difference
+between the rails. The halo north and south of each SRAM now ends midway between two rails, so every strap
+end meets a rail.
 
-============================= ========= ========================================
-Figure                        Limit     Measured
-============================= ========= ========================================
-Static IR drop, lane          1.0%      0.37%
-Static IR drop, top           2.0%      1.76% on VDD, 1.02% on VSS
-Lane power                              31.4 mW, 18.9 mW of it in the 3 SRAMs
-Engine power                            192.3 mW at the workload
-============================= ========= ========================================
+The measured figures are given in the following table. Every figure in it includes the SRAMs' power, which
+rests on their typical-only models, so each is an estimate.
 
-The top's worst drop lies on the rails just north of the translator's SRAM, whose grid cuts the core's M5
-straps over a stretch of about 40 um of those rows.
+============================= ========= ================================ ================================
+Figure                        Limit     Run r14                          Run r17
+============================= ========= ================================ ================================
+Static IR drop, lane          1.0%      0.37%                            0.34%
+Static IR drop, top, VDD      2.0%      1.76%, rail north of the TLB     0.93%, completion register file
+Static IR drop, top, VSS      2.0%      1.02%, completion register file  1.02%, completion register file
+Lane power                              31.4 mW                          30.5 mW, 18.9 mW in the 3 SRAMs
+Engine power                            192.3 mW                         187.4 mW, 155.7 mW in the SRAMs
+============================= ========= ================================ ================================
+
+Both rails now have their worst point at the supply pin of the completion register file (437.4, 22.56 um),
+where the analysis draws the whole macro's current.
+
+The power of run r17 is lower than run r14's because the workload run gained two CRC32C phases behind long
+FILLs, which lengthen it from 18.8 to 22.6 us at a lower mean activity.
 
 11 Port budgets
 ===============
@@ -640,7 +664,13 @@ number of lines written to the slice per 1,000 cycles over 4,096 steady-state cy
 nearest integer. The run prints it as ``FIGURE single_lines_per_kcycle``, ``FIGURE dual_lines_per_kcycle``
 or ``FIGURE unaligned_lines_per_kcycle``, and fails when a figure is below its goal.
 
-The measured figures are given in the following table, from the bench run of commit ae663bc.
+A CRC32C writes nothing, so its rate is counted in reads. The same run places a 64 KB CRC32C behind a
+64 KB FILL, twice (source offsets 13 and 21), and counts the reads of each CRC32C over 900 cycles after its
+first 100. It prints the result as ``crc_lines_per_kcycle``, without the ``FIGURE`` prefix because the
+sign-off figures count writes, and fails below 1,000.
+
+The measured figures are given in the following table, from the bench run of commit ae663bc, and the CRC32C
+figure from run r15.
 
 ================================ ====== ==================
 Figure                           Goal   Measured
@@ -648,6 +678,7 @@ Figure                           Goal   Measured
 single_lines_per_kcycle          1,000  1,000
 dual_lines_per_kcycle            500    500
 unaligned_lines_per_kcycle       1,000  1,000 (both streams)
+crc_lines_per_kcycle             1,000  1,000 (both offsets)
 ================================ ====== ==================
 
 Two causes held unaligned copies at 881 to 972 lines per 1,000 cycles in earlier RTL. A descriptor that
@@ -680,17 +711,22 @@ reset      Reset alone in mid-traffic with reads, writes and a walk outstanding,
            reset, then a COPY and a register access in the first cycle after reset
 queue      128 descriptors of each kind behind a stalled completion port, DESC_HI acknowledge withheld
 stall      Write credits withheld for 8 and for 200 cycles during long COPY and FILL descriptors
-order      Fenced and unfenced descriptors on overlapping buffers, record posting after write order
+order      Fenced and unfenced descriptors on overlapping buffers, record posting after write order, a
+           descriptor that ends in CLOSE mode while a parked read waits for a read credit
 tlb        Misses, faults, write faults, invalidate during a walk, set conflicts
-workload   Sustained copy and delta streams, copies at different line offsets, throughput figures
-           and activity for power
+workload   Sustained copy and delta streams, copies at different line offsets, CRC32C behind a long
+           FILL, throughput figures and activity for power
 random     Random descriptor mixes with random slice latency, credits and reports
 ========== =====================================================================================
 
-Every run ends with a line 'N passed, N failed'. Two assertions in the top's read distribution are active in
-every run. One checks the cycles from port capture to staging write of every half, and the other that no
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. Two assertions in the top's read distribution are active
+in every run. One checks the cycles from port capture to staging write of every half, and the other that no
 response brings two halves to a lane bus with a half waiting (R5). A short four-state simulation
 shows that no control output is unknown after reset, and a scan shift simulation passes through every chain.
+The order run is repeated on the RTL with a checker bound into the sequencer, outside the sign-off bench. It
+counts the cycles in which a descriptor is in CLOSE mode while a parked read waits, and fails when there are
+none or when the sequencer issues a read of its own while the parked read waits (design review D5). The ops
+run, which never reaches that state, must fail the same check.
 
 14 Sign-off
 ===========
@@ -703,9 +739,10 @@ project's own scripts cover flat timing across both levels, the scan shift simul
 simulation, and the targets that the sign-off command does not measure (insertion delay, skew of each
 placement, hold-buffer share and Vt mix). A figure that rests on the SRAM models is marked as an estimate.
 
-Both levels pass their whole sign-off: the lane in run r13 and the top in run r14, each ending ``SIGNOFF
-PASS``. The command's DRC item ran the kit's deck on 201 of the top's 1,001 windows, which it draws at
-random, and on every window of the lane. The flat checks of run r14 pass on the same layouts.
+Both levels pass their whole sign-off in release run r17, from a clean checkout, each ending ``SIGNOFF PASS``
+with the outline goals met, and the project's checks pass on the same layouts. The command's DRC item runs the
+kit's deck on a fifth of the windows of 10 um, which it draws at random: 201 of the top's 1,001 and 36 of the
+lane's 180. The other windows were not checked.
 
 15 RTL freeze
 =============

@@ -24,12 +24,16 @@ r11     Top sign-off, flat checks   sign-off (FAIL)   -76.7    -1,891    +8.2   
 r12     RTL timing and copies       function          -        -         -       -          -      -
 r13     Lane narrowed, sign-off     SIGNOFF PASS      +40.6    0         +7.9    0          0      16,955 die
 r14     Top rework, sign-off        SIGNOFF PASS      +56.6    0         +9.2    0          0      98,218 die
+r15     Verification, D5, mutants   function          -        -         -       -          -      -
+r16     Grid fix, clean checkout    SIGNOFF PASS      +35.1    0         +8.0    0          0      98,218 die
+r17     Release 1.0                 SIGNOFF PASS      +35.1    0         +8.0    0          0      98,218 die
 ======  ==========================  ================  =======  ========  ======  =========  =====  ==========
 
 Each run has a short record: ``r01_trial_synthesis.rst``, ``r04_first_placement.rst``, ``r05_lane_routability.rst``,
 ``r06_lane_signoff.rst``, ``r07_top_function.rst``, ``r08_lane_at_target.rst``, ``r09_top_first_layout.rst``,
-``r10_lane_signoff_pass.rst``, ``r11_top_signoff.rst``, ``r12_rtl_closure.rst``, ``r13_lane_narrowed.rst`` and
-``r14_top_rework.rst``. Runs r02 and r03 are described in
+``r10_lane_signoff_pass.rst``, ``r11_top_signoff.rst``, ``r12_rtl_closure.rst``, ``r13_lane_narrowed.rst``,
+``r14_top_rework.rst``, ``r15_verification.rst``, ``r16_clean_checkout.rst`` and ``r17_release.rst``. Runs r02
+and r03 are described in
 ``r01_trial_synthesis.rst``. The overflow column counts edges over the real track capacity at global route, and
-DRC counts the router's violations. Short excerpts of the sign-off reports and of the project's checks are in
+DRC counts the router's violations. From r16 on, slack and area are the top's, and the lane repeats run r13. Short excerpts of the sign-off reports and of the project's checks are in
 ``excerpts/``.

@@ -9,7 +9,7 @@ nce_lane,excepted_endpoints,0
 nce_lane,exceptions,1
 nce_lane,hold_slack_ns,0.00792
 nce_lane,period_ns,0.889
-nce_lane,power_mw,31.3757
+nce_lane,power_mw,30.5112
 nce_lane,setup_slack_ns,0.040566
 nce_lane,synth_cells,18927
 nce_lane,timed_endpoints,22570
@@ -17,15 +17,15 @@ nce_lane,wire_length_um,400054
 nce_top,bench_dual_lines_per_kcycle,500
 nce_top,bench_single_lines_per_kcycle,1000
 nce_top,bench_unaligned_lines_per_kcycle,1000
-nce_top,cell_area_um2,10320.9
+nce_top,cell_area_um2,10311.2
 nce_top,core_area_um2,98218
 nce_top,die_area_um2,98218
 nce_top,excepted_endpoints,0
 nce_top,exceptions,1
-nce_top,hold_slack_ns,0.009154
+nce_top,hold_slack_ns,0.007971
 nce_top,period_ns,0.889
-nce_top,power_mw,192.341
-nce_top,setup_slack_ns,0.056639
+nce_top,power_mw,187.439
+nce_top,setup_slack_ns,0.035117
 nce_top,synth_cells,44568
 nce_top,timed_endpoints,69634
-nce_top,wire_length_um,732673
+nce_top,wire_length_um,739886
