@@ -14,3 +14,8 @@ pnr_run = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1 
 # sign-off limit asks for; at global route that added 14,000 buffers and
 # overflowed the top.
 PNR_TOP_SETTINGS ?= set_signoff_parts -noise_cures 0
+
+# Repair options of the ECO on the routed top. By default the router's
+# timing repair also moves cells for shorter wires, places a crowded die again
+# and changes the clock tree a little, which a frozen start forbids.
+PNR_ECO_REPAIR ?= -skip_cell_moves -skip_placing_again -skip_last_gasp

@@ -136,7 +136,7 @@ $(SYNTH_DIR)/nce_lane/eqcheck/inputs.sha256: $(EQCHECK_LANE_NETLIST) $(SYNTH_LAN
 
 $(SYNTH_DIR)/nce_top/eqcheck/inputs.sha256: $(EQCHECK_TOP_NETLIST) $(SYNTH_TOP_NETLIST) synth-recheck
 	$(call synth_stamp,$(EQCHECK_TOP_NETLIST) $(SYNTH_DIR)/nce_top/stages/hints.lec $(SYNTH_DIR)/nce_top/rtl/* $(LANE_LIB) \
-	  tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.py,$(EQCHECK_SETTINGS) vt=$(SYNTH_TOP_VT) lane=$(LANE_LIB))
+	  tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.py,$(EQCHECK_SETTINGS) vt=$(EQCHECK_VT) lane=$(LANE_LIB))
 
 # The reference is read from the sources that synthesis copied.
 
@@ -170,4 +170,4 @@ $(SYNTH_DIR)/nce_lane/eqcheck/passed: $(SYNTH_DIR)/nce_lane/eqcheck/inputs.sha25
 
 $(SYNTH_DIR)/nce_top/eqcheck/passed: $(SYNTH_DIR)/nce_top/eqcheck/inputs.sha256
 	$(call eqcheck_run,nce_top,$(EQCHECK_TOP_NETLIST),$(if $(LANE_LIB),,--blackbox nce_lane), \
-	  $(call synth_cell_libs,$(SYNTH_TOP_VT)) $(SYNTH_MACRO_LIBS) $(LANE_LIB))
+	  $(call synth_cell_libs,$(EQCHECK_VT)) $(call eqcheck_seq_libs,$(EQCHECK_VT)) $(SYNTH_MACRO_LIBS) $(LANE_LIB))
