@@ -12,9 +12,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
 STA          ?= sta
 
-CHECKS       := build/checks
-CHECK_LANE   := build/lane
-CHECK_TOP    := build/top
+CHECKS       ?= build/checks
+CHECK_LANE   ?= build/lane
+CHECK_TOP    ?= build/top
+CHECK_DESIGN ?= designs/nce_top.json
 KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
@@ -32,7 +33,8 @@ CHECK_LEFS   := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
 LANE_STAGE ?= $(if $(wildcard $(CHECK_LANE)/6_final.def),6_final,4_place)
 TOP_STAGE  ?= $(if $(wildcard $(CHECK_TOP)/6_final.def),6_final,4_place)
 
-check_spef = $(if $(filter 4_place,$(2)),$(CHECKS)/layout/$(1)_4_place.estimate.spef,build/$(1)/$(2).spef)
+check_dir  = $(if $(filter top,$(1)),$(CHECK_TOP),$(CHECK_LANE))
+check_spef = $(if $(filter 4_place,$(2)),$(CHECKS)/layout/$(1)_4_place.estimate.spef,$(call check_dir,$(1))/$(2).spef)
 
 CHECK_LANE_DEF     := $(CHECK_LANE)/$(LANE_STAGE).def
 CHECK_TOP_DEF      := $(CHECK_TOP)/$(TOP_STAGE).def
@@ -45,7 +47,7 @@ CHECK_TOP_SPEF     ?= $(call check_spef,top,$(TOP_STAGE))
 define layout_netlist
 	@mkdir -p $(@D)
 	@echo "netlist: $(1) $(2)"
-	@FLOW_DIR=flow LEVEL=$(1) LANE_BUILD=$(CHECK_LANE) PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/$(1)/$(2).def \
+	@FLOW_DIR=flow LEVEL=$(1) LANE_BUILD=$(CHECK_LANE) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(call check_dir,$(1))/$(2).def \
 	  VERILOG=$(CHECKS)/layout/$(1)_$(2).v SPEF=$(CHECKS)/layout/$(1)_$(2).estimate.spef \
 	  $(call pnr_run,scripts/layout_netlist.tcl,$(CHECKS)/layout/$(1)_$(2).log)
 endef
@@ -106,9 +108,9 @@ check-scan-bad:
 # ------------------------------------------------------------------------------
 
 check-xprop: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
-	$(call run_check,xprop_rtl,$(PYTHON) scripts/four_state.py --name xprop_rtl --design designs/nce_top.json \
+	$(call run_check,xprop_rtl,$(PYTHON) scripts/four_state.py --name xprop_rtl --design $(CHECK_DESIGN) \
 	  --cells $(KIT_MODELS) --simulator '$(SIM_RTL)' --work $(CHECKS)/xprop_rtl)
-	$(call run_check,xprop_netlist,$(PYTHON) scripts/four_state.py --name xprop_netlist --design designs/nce_top.json \
+	$(call run_check,xprop_netlist,$(PYTHON) scripts/four_state.py --name xprop_netlist --design $(CHECK_DESIGN) \
 	  --source $(CHECK_TOP_NETLIST) --source $(CHECK_LANE_NETLIST) --cells $(KIT_MODELS) \
 	  --simulator '$(SIM_GATE)' --work $(CHECKS)/xprop_netlist)
 
@@ -248,3 +250,48 @@ check-clock-bad:
 check-flat-bad:
 	$(call expect_failure,flat_timing,$(call flat_session,flat_timing,slow,func,$(CASE_LAYOUT), \
 	  tests/cases/clock_case.sdc,$(CHECKS)/bad/flat_timing),flat_func_slow_setup_wns_ps -)
+
+# ------------------------------------------------------------------------------
+# Lane port rules
+# ------------------------------------------------------------------------------
+
+# A checker holds the lane's port rules. The lane testbench drives one lane at
+# its own ports, and a case of the top testbench runs with the checker bound
+# into every lane. The bad inputs are three lanes with one fault each, made
+# from the RTL by one sed expression.
+LANE_PORTS   := $(CHECKS)/lane_ports
+LANE_MUTANTS := $(CHECKS)/bad/lane_ports
+LANE_BENCH   := --design designs/nce_lane.json --bench nce_lane_tb
+LANE_TOP     := --design designs/nce_top.json --bench nce_tb --case tests/cases/random_1.hex
+
+MUTANT_CRC   := /assign event_crc/s/(event_op == OP_CRC)/1'b1/
+MUTANT_OUT   := /u_out_gate (/{n;n;s/(out_load)/(1'b1)/}
+MUTANT_SLOT  := s/command_valid \&\& command_slot == 4'(s)/command_valid \&\& ((s == 14) ? command_slot | 4'd2 : command_slot) == 4'(s)/
+
+lane_ports = $(PYTHON) tb/lane_ports.py --name $(1) $(2) --cells $(KIT_MODELS) --simulator '$(SIM_RTL)' --work $(3)
+
+# $(call lane_mutant,NAME,FILE,EXPRESSION): a lane file with one fault
+define lane_mutant
+	@mkdir -p $(LANE_MUTANTS)/$(1)
+	@sed -e "$(3)" rtl/lane/$(2) > $(LANE_MUTANTS)/$(1)/$(2)
+	@if cmp -s rtl/lane/$(2) $(LANE_MUTANTS)/$(1)/$(2); then echo "$(1): the fault does not apply to $(2)"; exit 1; fi
+endef
+
+.PHONY: check-lane-ports check-lane-ports-bad
+
+check-lane-ports:
+	$(call run_check,lane_ports_lane,$(call lane_ports,lane_ports_lane,$(LANE_BENCH),$(LANE_PORTS)/lane))
+	$(call run_check,lane_ports_top,$(call lane_ports,lane_ports_top,$(LANE_TOP),$(LANE_PORTS)/top))
+
+# CRC result of every line, output registers loaded every cycle, and slot 12's
+# command also written into slot 14
+check-lane-ports-bad:
+	$(call lane_mutant,crc,nce_lane.sv,$(MUTANT_CRC))
+	$(call expect_failure,lane_ports_crc,$(call lane_ports,lane_ports_crc,$(LANE_BENCH) \
+	  --source $(LANE_MUTANTS)/crc/nce_lane.sv,$(LANE_MUTANTS)/crc),lane_port_check [^:]+: lres_crc [0-9a-fx]+ for slot)
+	$(call lane_mutant,out,lane_out.sv,$(MUTANT_OUT))
+	$(call expect_failure,lane_ports_out,$(call lane_ports,lane_ports_out,$(LANE_BENCH) \
+	  --source $(LANE_MUTANTS)/out/lane_out.sv,$(LANE_MUTANTS)/out),lane_port_check [^:]+: lout_data or lout_be changed)
+	$(call lane_mutant,slot,lane_seq.sv,$(MUTANT_SLOT))
+	$(call expect_failure,lane_ports_slot,$(call lane_ports,lane_ports_slot,$(LANE_BENCH) \
+	  --source $(LANE_MUTANTS)/slot/lane_seq.sv,$(LANE_MUTANTS)/slot),lane_port_check [^:]+: lres_crc [0-9a-f]+ for slot 14)

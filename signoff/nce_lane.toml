@@ -31,6 +31,14 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The lane at its own ports, where the top bench cannot reach: a line command
+# into a slot while a later slot still waits, result fields of non-CRC lines
+# and the hold of the output registers between beats
+[[extra_bench]]
+top      = "nce_lane_tb"
+files    = ["tb/lane_port_check.sv", "tb/nce_lane_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -17,6 +17,8 @@ module nce_tb;
   localparam int          HANG_CYCLES   = 5000;
   localparam int          SAME_SLOTS    = 64;
   localparam int          WINDOW        = 4096;
+  localparam int          START_CYCLES  = 10;
+  localparam int          LOOKUP_CYCLES = 4;
   localparam logic [63:0] GOLDEN        = 64'h9E3779B97F4A7C15;
   localparam logic [63:0] MAP_MULT      = 64'h2545F4914F6CDD1D;
 
@@ -463,6 +465,16 @@ module nce_tb;
   logic        reg_pending;
   bit          first_after_reset;
 
+  // start latency of a descriptor written to an idle engine
+  bit          engine_quiet;
+  bit          start_pending;
+  bit          start_armed;
+  bit          start_exact;
+  int          start_cycles;
+  int          start_seq;
+  longint      start_ack;
+  int          starts_timed;
+
   // ------------------------------------------------------------------------------
   // Per-edge models and checks
   // ------------------------------------------------------------------------------
@@ -496,6 +508,9 @@ module nce_tb;
     ptw_req_stall  = 1'b0;
     cpl_stall      = 1'b0;
     cpl_checked    = 1'b0;
+    engine_quiet   = 1'b0;
+    start_pending  = 1'b0;
+    start_armed    = 1'b0;
     if (desc_seq > 0) begin
       reads_exact  = 1'b0;
     end
@@ -596,6 +611,35 @@ module nce_tb;
   task automatic register_monitor();
     if (reg_ack === 1'b1 && !reg_pending) begin
       report("reg_ack without a request");
+    end
+  endtask
+
+  // A walk before the first read means a TLB miss, and the start is not timed
+  task automatic start_monitor();
+    longint latency;
+    if (start_pending && reg_ack === 1'b1) begin
+      start_pending = 1'b0;
+      start_armed   = 1'b1;
+      start_ack     = cycle;
+    end else if (start_armed) begin
+      latency = cycle - start_ack;
+      if (ptw_req_valid === 1'b1) begin
+        start_armed = 1'b0;
+      end else if (srd_req_valid === 1'b1) begin
+        start_armed = 1'b0;
+        starts_timed++;
+        if (start_exact && latency != start_cycles) begin
+          report($sformatf("descriptor %0d read first %0d cycles after its DESC_HI acknowledge, expected %0d",
+                           start_seq, latency, start_cycles));
+        end else if (latency < start_cycles) begin
+          report($sformatf("descriptor %0d read first %0d cycles after its DESC_HI acknowledge, at least %0d",
+                           start_seq, latency, start_cycles));
+        end
+      end else if (start_exact && latency > start_cycles) begin
+        start_armed = 1'b0;
+        report($sformatf("descriptor %0d made no read in the %0d cycles after its DESC_HI acknowledge", start_seq,
+                         start_cycles));
+      end
     end
   endtask
 
@@ -1038,6 +1082,7 @@ module nce_tb;
       quiet_models();
     end else begin
       register_monitor();
+      start_monitor();
       read_port();
       write_port();
       walker();
@@ -1236,6 +1281,18 @@ module nce_tb;
     desc_seq++;
 
     reg_access(1'b1, REG_DESC_LO, low, unused);
+
+    // timed start on an idle engine
+    // A second operand's page is looked up after the first, and the
+    // start of an unaligned one also depends on its window.
+    if (engine_quiet && !desc_invalid(desc) && opcode != 3'd0 && !gate_armed && rd_avail > 0 &&
+        (record[10:8] == 3'd0 || record[10:8] == 3'd4)) begin
+      start_pending = 1'b1;
+      start_seq     = desc_seq - 1;
+      start_cycles  = opcode == 3'd2 ? START_CYCLES : START_CYCLES + LOOKUP_CYCLES;
+      start_exact   = opcode == 3'd2 || addr_a[5:0] == addr_b[5:0];
+    end
+    engine_quiet = 1'b0;
     reg_access(1'b1, REG_DESC_HI, high, unused);
     desc_accepted++;
   endtask
@@ -1265,6 +1322,7 @@ module nce_tb;
     if (!idle) begin
       report($sformatf("engine not idle after its last record: status %h", status));
     end
+    engine_quiet = idle;
     if (wr_granted != SWR_CREDITS || wr_avail != SWR_CREDITS) begin
       report($sformatf("bench: %0d write credits granted since reset, %0d held at idle", wr_granted, wr_avail));
     end
@@ -1565,6 +1623,7 @@ module nce_tb;
           final_checks();
           $display("%0d descriptors, %0d records, %0d writes, %0d coherent-write reports, %0d cycles", desc_seq,
                    records_seen, writes_total, reports_sent, cycle);
+          $display("%0d descriptor starts timed on an idle engine", starts_timed);
           return;
         end
         default: begin
@@ -1623,6 +1682,14 @@ module nce_tb;
     cpl_release_after = 0;
     cpl_stall_base    = 0;
     first_after_reset = 1'b0;
+    engine_quiet    = 1'b0;
+    start_pending   = 1'b0;
+    start_armed     = 1'b0;
+    start_exact     = 1'b0;
+    start_cycles    = 0;
+    start_seq       = 0;
+    start_ack       = 0;
+    starts_timed    = 0;
     measure_armed   = 1'b0;
     measure_running = 1'b0;
     measure_done    = 1'b0;
