@@ -15,6 +15,7 @@ EQUIV_LANE_NETLIST ?= build/lane/4_place.v
 include tools/synth.mk
 include tools/pnr.mk
 include flow/flow.mk
+include flow/eco.mk
 include checks.mk
 include model/murphi/model.mk
 
@@ -22,44 +23,63 @@ include model/murphi/model.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: test lock function-check early-check
+.PHONY: test lock function-check early-check function-check-1.0
 
 lock:
 	signoff lock
 
-# Testbench, coverage and mutants run on the top, where the lanes stand
-function-check:
-	signoff run signoff/nce_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/top-function
+# Testbench, coverage and mutants run on the top, where the lanes stand. The
+# product is the patched RTL, whose testbench holds every run of release 1.0.
+function-check: eco-source
+	signoff run signoff/nce_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/top-function
 	signoff run signoff/nce_lane.toml --only lock,design -j $(THREADS) --out $(BUILD)/ci/lane-function
 
-early-check: $(LANE_PLACED_DEF) $(SYNTH_TOP_NETLIST)
+# The released RTL and its own testbench, for the 1.0 target
+function-check-1.0:
+	signoff run signoff/nce_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/top-function-1.0
+
+early-check: $(LANE_PLACED_DEF) $(ECO_NETLIST)
 	signoff run signoff/nce_lane.toml --early $(LANE_PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/lane-early
-	signoff run signoff/nce_top.toml --early $(SYNTH_TOP_NETLIST) -j $(THREADS) --out $(BUILD)/ci/top-early
+	signoff run signoff/nce_top_eco.toml --early $(ECO_NETLIST) -j $(THREADS) --out $(BUILD)/ci/top-early
 
 test: lock function-check place-lane equiv-lane early-check floorplan-check check-mix-bad check-scan-bad check-d5 check-d5-bad \
-      check-fields check-fields-bad
+      check-fields check-fields-bad check-lane-ports check-lane-ports-bad
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-lane signoff-top signoff-checks
+.PHONY: signoff signoff-lane signoff-top signoff-eco signoff-checks signoff-1.0 signoff-checks-1.0
 
 # Whole runs in both modes, their figures written to runs/signoff.csv
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ECO  := $(BUILD)/signoff-eco
 
 signoff-lane: final-lane
 	signoff run signoff/nce_lane.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff-lane
 
-signoff-top: signoff-lane final-top
-	signoff run signoff/nce_top.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff-top
+# The top after the REPLAY_COUNT ECO, whose frozen start is the routed top of
+# release 1.0
+signoff-eco: signoff-lane eco-final eco-except eco-except-bad
+	signoff run signoff/nce_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_ECO)
 
 # The checks read the routed layouts, which a clean build does not have when
 # make reads checks.mk, so they run in a make of their own once both exist.
-signoff-checks: final-lane final-top
+ECO_CHECKS := LANE_STAGE=6_final TOP_STAGE=6_final CHECK_TOP=$(ECO_TOP) CHECKS=$(BUILD)/eco/checks \
+              CHECK_DESIGN=designs/nce_top_eco.json
+signoff-checks: final-lane eco-final
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+signoff: signoff-eco signoff-checks eco-abstract
+
+# Release 1.0 as it was signed off, with its own testbench and checks
+signoff-top: signoff-lane final-top
+	signoff run signoff/nce_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-top
+
+signoff-checks-1.0: final-lane final-top
 	$(MAKE) --no-print-directory checks LANE_STAGE=6_final TOP_STAGE=6_final
 
-signoff: signoff-top signoff-checks abstract-top
+signoff-1.0: signoff-top signoff-checks-1.0 abstract-top
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -70,7 +90,8 @@ HANDOFF_JOBS    ?= 4
 HANDOFF_LANE    := $(HANDOFF)/nce_lane
 HANDOFF_TOP     := $(HANDOFF)/nce_top
 SIGNOFF_LANE    := $(BUILD)/signoff-lane
-SIGNOFF_TOP     := $(BUILD)/signoff-top
+SIGNOFF_TOP     := $(BUILD)/signoff-eco
+HANDOFF_BUILD   := $(ECO_TOP)
 LANE_COPIES     := u_lane0 u_lane1 u_lane2 u_lane3
 HANDOFF_CORNERS := ss ff
 VIEW_LIBS        = $(foreach corner,ss tt ff,$(1)_$(corner).lib)
@@ -110,10 +131,10 @@ handoff-copy:
 	install -C -m 644 $(LANE_BUILD)/6_final.gds $(HANDOFF_LANE)/nce_lane.gds
 	install -C -m 644 $(LANE_BUILD)/6_final.v $(HANDOFF_LANE)/nce_lane.v
 	install -C -m 644 $(SIGNOFF_LANE)/parasitics/SS.spef $(HANDOFF_LANE)/nce_lane.spef
-	install -C -m 644 $(TOP_BUILD)/nce_top.lef $(TOP_BUILD)/nce_top_ss.lib $(TOP_BUILD)/nce_top_tt.lib \
-	  $(TOP_BUILD)/nce_top_ff.lib constraints/nce_top.sdc $(HANDOFF_TOP)/
-	install -C -m 644 $(TOP_BUILD)/6_final.gds $(HANDOFF_TOP)/nce_top.gds
-	install -C -m 644 $(TOP_BUILD)/6_final.v $(HANDOFF_TOP)/nce_top.v
+	install -C -m 644 $(HANDOFF_BUILD)/nce_top.lef $(HANDOFF_BUILD)/nce_top_ss.lib $(HANDOFF_BUILD)/nce_top_tt.lib \
+	  $(HANDOFF_BUILD)/nce_top_ff.lib constraints/nce_top.sdc $(HANDOFF_TOP)/
+	install -C -m 644 $(HANDOFF_BUILD)/6_final.gds $(HANDOFF_TOP)/nce_top.gds
+	install -C -m 644 $(HANDOFF_BUILD)/6_final.v $(HANDOFF_TOP)/nce_top.v
 	install -C -m 644 $(SIGNOFF_TOP)/parasitics/SS.spef $(HANDOFF_TOP)/nce_top.spef
 	for copy in $(LANE_COPIES); do install -C -m 644 $(SIGNOFF_LANE)/parasitics/SS.spef $(HANDOFF_TOP)/$$copy.spef; done
 
