@@ -5,10 +5,14 @@ Ascona-NCE design review
 The architecture plan was reviewed against the requirements before design work (rows R1 to R8), the later
 changes of the lane reservation, the fence and the completion rule were reviewed the same way (A1 to A3), and
 the changed plan was reviewed again after the second round of RTL (C1 to C8). Rows D1 to D5 were found in the
-RTL by reading it against the specification, by the testbench and by throughput measurements. Each finding below was
-shown with a concrete failing case and fixed in the plan or the specification. Severity is high where the
-engine would give a wrong result or miss a target, and medium where a stated capacity or figure would not
-hold. The counterexamples of the protocol models are listed in the specification, section 6.5.
+RTL by reading it against the specification, by the testbench and by throughput measurements. The register
+REPLAY_COUNT, added after the RTL freeze (specification, section 16), was reviewed before its patch was made.
+Rows F1 to F5 give the hazards of the change worked through then, row F6 one that the first trial of the ECO
+showed, and rows E1 to E4 the findings on its change request. Each
+finding below was shown with a concrete failing case and fixed in the plan, the specification, the RTL patch
+or the settings of the ECO's sign-off. Severity is high where the engine would give a wrong result or miss a
+target, and medium where a stated capacity or figure would not hold. The counterexamples of the protocol
+models are listed in the specification, section 6.5.
 
 ==== ============================================================= ======== ======================================================= ====================================
 No.  Failing case                                                  Severity Fix                                                     Covered by
@@ -86,4 +90,45 @@ D5   A descriptor that ends in CLOSE mode while a parked read is   medium   The 
                                                                                                                                     counts 274 cycles in the state, and
                                                                                                                                     the parked line is read one cycle
                                                                                                                                     before the CLOSE-mode line (r15)
+F1   A re-read at the ``srd_`` pins in the cycle in which a        high     The clear loads that cycle's strobe, so the count is 1  Run replay, phase replay_count: a
+     clearing write of REPLAY_COUNT takes effect is lost if the             (interface specification, section 9)                    re-read forced into the cycle of the
+     clear wins, and is added to the old count if the increment                                                                     clear
+     wins
+F2   After a one-cycle reset pulse, a strobe flip-flop without     high     The strobe flip-flop and the counter both take the      Run replay, phase count_reset: reset
+     reset carries a re-read chosen in the reset cycle, which               top's synchronous reset                                 in mid-count, an access held from
+     never reaches the pins, into the cleared count, and a read                                                                     the first cycle after reset
+     returns 1
+F3   A read acknowledged in cycle a with a re-read at the pins in  medium   The cycle rule is given at the ports: a read returns    Run replay, phase replay_count: a
+     cycle a - 1 returns one less than the re-reads seen at the             the re-reads at the pins up to cycle a - 2 (interface   read racing a re-read, checked by
+     port by then, so a check that counts up to the acknowledge             specification, section 9)                               the cycle rule
+     fails a correct count, and one that allows any lag passes a
+     count one short
+F4   Left out of the chains, the 33 new flip-flops go untested by  medium   They are stitched into a chain of their own clock net.  Clock check and scan shift on the
+     scan. In a chain, scan shift leaves shifted data in the                After shift the count, like every register, is          ECO layout
+     count, which a read would return as re-reads                           undefined until the engine is reset (interface
+                                                                            specification, section 5)
+F5   Counting ``replay_go`` directly hangs the counter's 32-bit    medium   The ordering check registers the condition into a       ECO sign-off; run replay, phase
+     increment on the re-read issue condition, a wide cone that             strobe (``reread``) that is 1 in the cycle of the       replay_count: count against the
+     already selects the request address, route and entry, and              request at the pins, and the counter takes only that    re-reads at the port
+     lengthens a path of the routed top                                     flip-flop
+F6   In a first trial of the ECO the new multiplexer input of      medium   The read data register is loaded under a term equal     ECO sign-off, equivalence and
+     bits 31 to 0, placed behind the full-queue compare of                  to ``done && !we_q`` that leaves out the full-queue     slack; run replay
+     ``done``, missed setup by 75 ps at placement                           compare, which only a DESC_HI write needs
+E1   Goals on ``cells_added`` and ``nets_rerouted`` set from the   high     ``cells_moved`` is bound at 0. ``cells_added`` and      ECO sign-off, frozen item; run
+     synthesis of the patched RTL fail, because copied gates get            ``nets_rerouted`` are recorded without a bound, with    record
+     new names, and repair, hold and scan cells and the router's            plan against result in the run record
+     moves of neighbouring wires add to both
+E2   32 or more new clock pins on an existing leaf net slow that   medium   The new flip-flops take their RTL clock net through a   ECO sign-off, clocks and slew,
+     leaf's clock edges past the slew limit, as one SRAM clock pin          copy of its nearest leaf driver, as the SRAM clock pins equivalence; clock check and scan
+     did in release 1.0. On a gated net of the ordering check the           do in release 1.0, and are stitched into a chain of the shift on the ECO layout
+     counter would be clocked only with that entry                          same clock net
+E3   An except pattern for the new flip-flops under the clock tree medium   The clock tree is added to the kept kinds, and every    ECO sign-off, frozen item
+     matches no change when the clock tree is not among the kept            except pattern must match a change
+     kinds, and the frozen item fails
+E4   With REPLAY_LIMIT = 1 and two hits the RTL makes one re-read, medium   Interface specification, sections 8 and 9, brought into Run replay, phase replay_limit01
+     while the interface specification, section 9, ended the                line with section 6.3 of the specification. No RTL
+     descriptor only after more than REPLAY_LIMIT re-reads. Two             change
+     reports while a re-read waits give one re-read where the
+     interface implied two. The counter makes the difference
+     visible
 ==== ============================================================= ======== ======================================================= ====================================

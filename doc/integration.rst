@@ -76,10 +76,21 @@ sign-off's helper picks nearest the mean: 369.7 ps early and 426.8 ps late at SS
 ========
 
 The engine offers VDD and VSS as straps on M9, 1.6 um wide, which run north to south over the whole height
-of the outline. They alternate at a 6 um pitch per net: VDD from x = 3.2 + 6k to 4.8 + 6k um and VSS from
-x = 5.8 + 6k to 7.4 + 6k um, k = 0 to 127, so 128 straps of each net. The chip connects them from above
-(V9 to its own supply layer), or continues them at the north and south edges. Under them lie M8 straps of the
-same width and pitch, M7 straps at a 10 um pitch and the lower grids of the lanes and the centre.
+of the outline. They alternate at a 6 um pitch per net, as the abstract gives them in the following table
+(x from the west edge).
+
+===== ====== ======================================= ===============
+Net   Straps Strap k (um)                            Last strap (um)
+===== ====== ======================================= ===============
+VDD   128    x = 3.2 + 6k to 4.8 + 6k, k = 0 to 127  765.2 to 766.8
+VSS   127    x = 5.8 + 6k to 7.4 + 6k, k = 0 to 126  761.8 to 763.4
+===== ====== ======================================= ===============
+
+VSS has one strap fewer because a 128th would start at 767.8 um, beyond the 767.448 um outline. Every strap
+spans y = -0.009 to 127.989 um, so its pin shape reaches 9 nm past the north and south edges. The chip
+connects the straps from above (V9 to its own supply layer), or continues them at the north and south edges.
+Under them lie M8 straps of the same width and pitch, M7 straps at a 10 um pitch and the lower grids of the
+lanes and the centre.
 
 The power at the workload run is given in the following table (estimate, SRAMs on their typical-only
 models). The current is drawn in full through VDD and returned through VSS.

@@ -138,6 +138,20 @@ but a lookup that the translator had already taken completes, and its walk may f
 ``cpl_valid`` and ``cpl_ready`` form a valid/ready pair. ``cpl_record`` is stable while ``cpl_valid`` waits
 for ready. Records leave in descriptor order, one per descriptor.
 
+3.7 Descriptor start
+--------------------
+
+A descriptor written to an idle engine (STATUS bit 16 set) starts after a fixed time when every page that its
+first line needs is held in the TLB. For a CRC32C, whose first line needs one translation, the start latency
+is 10 cycles: with the DESC_HI ``reg_ack`` in cycle c, the descriptor's first ``srd_req_valid`` is in cycle
+c + 10. The fence bit, the length and the buffer's offsets do not change it.
+
+The other reading operations also translate the page of B before their first line, and each TLB lookup takes
+4 cycles. They therefore start in cycle c + 14 when B[5:0] equals A[5:0]. Otherwise the start can be later,
+and never earlier. A COPY whose B[5:0] is below A[5:0] reads nothing in its first line step, and a first line
+whose window of B runs into the next page also waits for the lookup of that page. FILL makes no read. A page
+that misses in the TLB adds its walk, which is seen as a ``ptw_req_valid`` before the first read.
+
 4 Credit and capacity rules
 ===========================
 
@@ -159,8 +173,8 @@ Walks outstanding                   1
 5 Registers
 ===========
 
-Registers are 64 bits wide and addressed in bytes. Reads of write-only or unused addresses return 0,
-and writes to read-only or unused addresses are ignored. Every access is acknowledged.
+Registers are 64 bits wide and addressed in bytes. Reads of write-only or unused addresses (0x30 and above)
+return 0, and writes to read-only or unused addresses are ignored. Every access is acknowledged.
 
 ====== ============ ====== ================================================================================
 Offset Name         Access Fields
@@ -171,6 +185,8 @@ Offset Name         Access Fields
                            [16] idle, [17] walk outstanding
 0x18   CONTROL      W      [0] invalidate every TLB entry. Reads return 0
 0x20   REPLAY_LIMIT RW     [7:0] replay limit, reset value 8
+0x28   REPLAY_COUNT RW     [31:0] re-reads issued on ``srd_`` since reset or the last write, modulo 2^32,
+                           [63:32] 0. A write of any value clears it
 ====== ============ ====== ================================================================================
 
 STATUS bit 16 (idle) is 1 when the queue is empty, nothing is in flight and no record is held. The records
@@ -178,6 +194,11 @@ held (bits [14:8]) are those written and not yet taken on ``cpl_``, including re
 their writes to be ordered. A write of CONTROL bit 0 is acknowledged after every TLB valid bit has been
 cleared. A DESC_HI write enqueues the descriptor in the tail slot, and its acknowledge is withheld while the
 queue holds 128 descriptors. A new REPLAY_LIMIT value applies to hits registered after its acknowledge.
+
+REPLAY_COUNT counts the re-reads that the ordering check requests on ``srd_`` after coherent-write hits,
+over every descriptor. The cycles in which a re-read meets a read or a write of the register, and its value
+after reset, are given in section 9. After scan shift REPLAY_COUNT, like every register, holds no defined
+value until the engine is reset.
 
 6 Descriptor
 ============
@@ -253,14 +274,14 @@ Code   Status        Cause
 1      INVALID       Descriptor fields (section 6)
 2      XLAT_FAULT    The walker reported a fault for a page of any operand
 3      WRITE_FAULT   The destination page is not writable (no re-walk is made)
-4      REPLAY_LIMIT  A line was hit by coherent writes more than REPLAY_LIMIT times while in flight
+4      REPLAY_LIMIT  A coherent write hit a line in flight after REPLAY_LIMIT re-reads of it (section 9)
 ====== ============= ======================================================================================
 
 Lines are processed in order. For XLAT_FAULT, WRITE_FAULT and REPLAY_LIMIT every destination line before
 the failing line is written and no line from the failing line on is written. The failing line is the first
-leading line that needs the faulting translation or that holds the source or reference line replayed too
-often. A record is posted only after every write of its descriptor has been ordered (section 3.2) and every
-read of it released.
+leading line that needs the faulting translation or that holds the failed source or reference line. A
+record is posted only after every write of its descriptor has been ordered (section 3.2) and every read of
+it released.
 
 9 Requests that meet
 ====================
@@ -272,11 +293,24 @@ Where the order is free, both outcomes are correct and the testbench accepts eit
 Case                                                  Outcome
 ===================================================== ===========================================================
 Coherent write to a line in flight (from its request  The line is re-read into the same staging slots and the
-to its release)                                       older response is discarded. The result holds the write,
-                                                      or the descriptor ends with REPLAY_LIMIT after more than
-                                                      REPLAY_LIMIT re-reads of that line
+to its release)                                       older response is discarded, so the result holds the write.
+                                                      A line is re-read at most REPLAY_LIMIT times. A hit on a
+                                                      line that has had REPLAY_LIMIT re-reads or more fails the
+                                                      line, and the descriptor ends with REPLAY_LIMIT. With
+                                                      REPLAY_LIMIT = 0 the first hit fails the line and no
+                                                      re-read is made. With REPLAY_LIMIT = 1 the first hit gives
+                                                      one re-read, a second hit before that re-read is requested
+                                                      adds nothing, and a hit after it is requested fails the
+                                                      line
 Coherent write reported in the cycle of the line's    Treated as a write to a line in flight (re-read)
 read request
+Coherent write to a line whose re-read waits          No re-read is added and nothing is counted, because the
+                                                      waiting re-read holds the write. This applies to a report
+                                                      at least 3 cycles before the cycle in which the re-read's
+                                                      request is at the pins. A later report is a hit on a line
+                                                      in flight
+Coherent write to a line that has failed              No re-read is added and nothing is counted. The descriptor
+                                                      ends with REPLAY_LIMIT
 Coherent write to a line already released             Not seen. The result holds the line as read, which is
                                                       correct because the write was ordered after that read
 Engine write and core write to one destination line   Order is free and decided by the tag pipeline. Bytes with
@@ -300,7 +334,21 @@ Two accesses that miss on one page                    One walk at a time. The se
                                                       the first walk is installed
 Completion port stalled                               Up to 64 records are held. With 64 held, no descriptor
                                                       retires and no line is issued
+Read of REPLAY_COUNT while re-reads are requested     A register access takes effect in the cycle before its
+                                                      ``reg_ack``. A read acknowledged in cycle a returns the
+                                                      re-reads whose requests were at the ``srd_`` pins up to
+                                                      cycle a - 2, since the last clear. A re-read at the pins in
+                                                      cycle a - 1 or later is returned by the next read
+Write of REPLAY_COUNT and a re-read in one cycle      A write acknowledged in cycle a discards the re-reads at
+                                                      the ``srd_`` pins up to cycle a - 2. A re-read at the pins
+                                                      in cycle a - 1, in which the write takes effect, is counted
+                                                      after the clear, so the count is 1 plus the re-reads that
+                                                      follow
 Reset in mid-traffic                                  Section 10
+Reset in mid-count                                    REPLAY_COUNT is 0 after reset. A REPLAY_COUNT access held
+                                                      from the first cycle after ``rst_n`` rises is acknowledged
+                                                      once the engine has left reset (section 10), and a read
+                                                      then returns 0
 ===================================================== ===========================================================
 
 10 Reset
@@ -398,9 +446,16 @@ and ``fti_lout_credit`` enter at the inner edge and leave as ``fto_lcmd_*``, ``f
 feedthrough inputs are tied to 0.
 
 A line command always arrives before the beats of its slot. A beat may rewrite a staged half (a re-read) until
-the slot is released. Slots are processed in release order, and the top releases at most four slots of a lane
-whose results have not returned on ``lres_``. The lane sends a line only with two beat credits in hand and an
-empty destination SRAM, and then sends both beats in consecutive cycles. Otherwise the line is staged in the
-destination SRAM (32 lines), from which lines leave in order, also back to back. A credit that reaches the pin
-in cycle c can be spent in cycle c + 1 on a line whose first beat is at the pins in cycle c + 2. The top
-never has more than 32 writing lines of one lane outstanding, so the destination SRAM cannot overflow.
+the slot is released. A slot is commanded again only after its result has returned on ``lres_``, and every
+other slot may still hold a line then. Slots are processed in release order, and the top releases at most four
+slots of a lane whose results have not returned on ``lres_``. The lane sends a line only with two beat credits
+in hand and an empty destination SRAM, and then sends both beats in consecutive cycles. Otherwise the line is
+staged in the destination SRAM (32 lines), from which lines leave in order, also back to back. A credit that
+reaches the pin in cycle c can be spent in cycle c + 1 on a line whose first beat is at the pins in cycle
+c + 2. The top never has more than 32 writing lines of one lane outstanding, so the destination SRAM cannot
+overflow.
+
+``lout_data`` and ``lout_be`` change only in cycles of ``lout_valid`` and hold the last beat in between. The
+result fields ``lres_slot``, ``lres_discard``, ``lres_equal``, ``lres_mismatch`` and ``lres_crc`` likewise
+change only with ``lres_valid``. Both rules apply from the third cycle after ``rst_n`` was last low, because a
+line in the last pipeline stages can still load the port registers while the lane enters reset.

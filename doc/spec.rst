@@ -315,7 +315,8 @@ made. The entry waits for its outstanding data and is released in its turn, so r
 first leading line that holds its data is released to its lane with ``lrel_discard``, and so is every later
 line of the descriptor that was already issued, once its reads have returned. Those lines are read and then
 discarded. The sequencer issues no further line of the descriptor, and the descriptor ends with
-REPLAY_LIMIT.
+REPLAY_LIMIT. Every re-read issued is counted in the REPLAY_COUNT register (interface specification,
+section 5).
 
 6.4 Aborts
 ----------
@@ -766,4 +767,33 @@ Ordering check: completion-side token head        Setup -95.5 ps at SS on ``u_li
 registered                                        after routing (run r14)
 ================================================= ==================================================================
 
-No RTL change has been made since the freeze.
+The frozen RTL has not changed since. Changes after release 1.0 are made as patches and listed in section 16.
+
+16 Changes after the RTL freeze
+===============================
+
+Release 1.0 is the layout of run r17, built from the frozen RTL. The changes made after it are given in the
+following table.
+
+============================== ====================================================== ==============================
+Change                         Reason                                                 Made as
+============================== ====================================================== ==============================
+Register REPLAY_COUNT (0x28),  Software must see how often coherent writes force line Functional change, made as an
+counting the re-reads of the   replays, to tune REPLAY_LIMIT under real traffic       ECO on the routed top of
+ordering check                                                                        release 1.0. The lanes are
+                                                                                      untouched
+Interface specification,       They implied REPLAY_LIMIT + 1 re-reads before a line   Documents only, no RTL change
+sections 8 and 9, brought into fails, and two re-reads for two reports while a
+line with section 6.3          re-read waits. The counter makes the difference
+                               visible (design review E4)
+============================== ====================================================== ==============================
+
+The ordering check registers its re-read issue condition into a strobe that is 1 in the cycle in which the
+re-read's request is at the ``srd_`` pins, and the register file counts the strobe in 32 bits. The 33 new
+flip-flops are ungated scan flip-flops of the top. The read data register of the register port is now
+loaded under a term equal to ``done && !we_q`` that leaves out the full-queue compare of ``done``, which
+only a DESC_HI write needs. In a first trial of the ECO the new multiplexer input behind that compare missed
+setup by 75 ps at placement. The RTL and testbench of release 1.0 stay as they are,
+and the change to both is kept as a patch (``eco/replay_count.patch``) that is applied to a copy of the tree.
+How the ECO is made on the layout is given in the integration notes, section 9. The register is specified in the
+interface specification, sections 5 and 9.

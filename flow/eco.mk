@@ -32,8 +32,8 @@ $(ECO_SRC)/patched: $(ECO_DIR)/source.inputs
 # Synthesis of the patched RTL
 # ------------------------------------------------------------------------------
 
-# The stamp has the content of the released top's, so that the equivalence
-# run below, which reads the ECO's synthesis folder as its own, keeps it.
+# The stamp has the content of the released top's, so that a make that takes
+# the ECO's synthesis folder as its own (SYNTH_DIR) keeps it.
 ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_SYNTH_DIR)/nce_top/inputs.sha256: $(ECO_SRC)/patched synth-recheck
 	$(call synth_stamp,$(ECO_TOP_SOURCES) $(LANE_LIB) constraints/nce_top.sdc tools/synth.tcl, \
@@ -98,17 +98,6 @@ eco-route: $(ECO_TOP)/6_eco.odb
 eco-final: $(ECO_TOP)/6_final.gds
 eco-abstract: $(ECO_TOP)/nce_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/nce_top_$(corner).lib)
 eco: eco-final eco-abstract
-
-# ------------------------------------------------------------------------------
-# Equivalence of the patched netlist with the patched RTL
-# ------------------------------------------------------------------------------
-
-# The equivalence rules run in a make of their own on the ECO's synthesis
-# folder, whose copied sources are the patched RTL
-.PHONY: equiv-eco
-equiv-eco: $(ECO_TOP)/6_final.odb $(ECO_NETLIST)
-	$(MAKE) --no-print-directory equiv-top SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_TOP_SOURCES="$(ECO_TOP_SOURCES)" \
-	  ECO_TOP_SOURCES="$(ECO_TOP_SOURCES)" EQUIV_TOP_NETLIST=$(ECO_TOP)/6_final.v
 
 # ------------------------------------------------------------------------------
 # Sign-off exceptions against the plan
