@@ -10,14 +10,19 @@ Nets of both netlists are numbered by structure: a register, macro or port
 output is named by its instance and pin, and a gate's output by its function
 and the numbers of its inputs. Buffers pass their input's number on, and two
 inverters in a row cancel. A net of the new netlist whose number exists in the
-routed one is taken from there; every other gate of a changed cone is copied.
-Registers keep their names across synthesis and layout, which makes the match
-possible. Equivalence of the patched netlist with the new one is proved by
-sign-off, not here.
+routed one is taken from there. A net that structure does not pair may be
+paired with a routed net of the same value on shared random sources, and the
+pair stands only if the two agree on the whole truth table of their sources
+(20 at most). Every other gate of a changed cone is copied. Registers keep
+their names across synthesis and layout, which makes the match possible.
+Sign-off proves the patched netlist equal to the new one.
 """
 
 import argparse
 import collections
+import os
+import subprocess
+import tempfile
 import re
 import sys
 
@@ -237,6 +242,81 @@ class Design:
         result = eval(expression, {"__builtins__": {}}, values)
         return result & source_value(("MASK",))
 
+    def truth_table(self, net, functions, sources):
+        """Value of a net over every assignment of its sources, which are
+        given in order; source i is bit i of the assignment's index."""
+        size = 1 << len(sources)
+        mask = (1 << size) - 1
+        columns = {}
+        for index, key in enumerate(sources):
+            block = 1 << index
+            pattern = ((1 << block) - 1) << block
+            value = 0
+            for start in range(0, size, 2 * block):
+                value |= pattern << start
+            columns[key] = value & mask
+
+        def source_value(key):
+            if key == ("MASK",):
+                return mask
+            if key[0] == "CONST":
+                return mask if key[1] == "1'b1" else 0
+            return columns[key]
+
+        memo = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key, children = self.key_of(current)
+            if key[0] in ("GATE", "ALIAS"):
+                waiting = [child for child in children if child not in memo]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+            stack.pop()
+            memo[current] = self.evaluate(current, key, children, functions, source_value, memo)
+        return memo[net]
+
+    def write_cone(self, net, functions, sources, path):
+        """The cone of a net as a BLIF model over its sources, for a proof"""
+        source_names = {key: "s%d" % index for index, key in enumerate(sources)}
+        names = {}
+        lines = [".model cone", ".inputs " + " ".join(source_names[key] for key in sources), ".outputs o"]
+        stack = [net]
+        order = []
+        while stack:
+            current = stack.pop()
+            if current in names:
+                continue
+            key, children = self.key_of(current)
+            if key[0] == "CONST":
+                names[current] = "c_" + ("1" if key[1] == "1'b1" else "0")
+            elif key[0] in ("PORT", "FLOAT", "Q"):
+                names[current] = source_names[key]
+            else:
+                names[current] = "n%d" % len(names)
+                order.append((current, key, children))
+                stack.extend(children)
+        lines += [".names c_1", "1", ".names c_0"]
+        for current, key, children in order:
+            inputs = [names[child] for child in children]
+            if key[0] == "ALIAS":
+                lines += [".names %s %s" % (inputs[0], names[current]), "1 1"]
+                continue
+            _, kind, out_pin, pins = key
+            expression = functions[kind][out_pin]
+            lines.append(".names %s %s" % (" ".join(inputs), names[current]))
+            for row in range(1 << len(pins)):
+                values = {pin: (row >> index) & 1 for index, pin in enumerate(pins)}
+                if eval(expression, {"__builtins__": {}}, values) & 1:
+                    lines.append("".join(str((row >> index) & 1) for index in range(len(pins))) + " 1")
+        lines += [".names %s o" % names[net], "1 1", ".end"]
+        with open(path, "w") as out:
+            out.write("\n".join(lines) + "\n")
+
     def support(self, net, memo):
         stack = [net]
         while stack:
@@ -332,6 +412,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--liberty", action="append", default=[], help="cell functions")
     parser.add_argument("--patterns", type=int, default=4096, help="random patterns of the net match")
+    parser.add_argument("--proof-sources", type=int, default=20,
+                        help="most sources of a pair whose truth tables are compared; wider pairs are proved by ABC")
+    parser.add_argument("--abc", default="yosys-abc", help="ABC, for the proofs of wide pairs")
     parser.add_argument("--macro", action="append", default=[], help="masters taken as boundaries")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R", help="master of an inverter on a routed net")
@@ -365,7 +448,9 @@ def main():
 
     # Nets that structure does not pair are paired by value: both designs are
     # simulated on the same random source values, a quarter of them at each
-    # of four densities, and a pair must also read the same sources.
+    # of four densities, and a pair must read the same sources and agree on
+    # their whole truth table. Random values alone once paired a decode with
+    # another function of its sources that differs in a few assignments.
     import hashlib
     import random
     functions = read_liberty_functions(args.liberty)
@@ -398,7 +483,34 @@ def main():
         routed_by_value[value].append(net)
     routed_support = {}
     new_support = {}
+    proof_dir = tempfile.mkdtemp(prefix="eco_patch_")
+    proofs = [0]
+
+    def prove_pair(net, candidate, sources, complement):
+        """Combinational equivalence of the two cones by ABC's cec"""
+        left = os.path.join(proof_dir, "new.blif")
+        right = os.path.join(proof_dir, "routed.blif")
+        new.write_cone(net, functions, sources, left)
+        routed.write_cone(candidate, functions, sources, right)
+        if complement:
+            with open(right) as cone:
+                text = cone.read()
+            text = text.replace(".names %s o\n1 1" % text.split(".names ")[-1].split()[0],
+                                ".names %s o\n0 1" % text.split(".names ")[-1].split()[0])
+            with open(right, "w") as cone:
+                cone.write(text)
+        try:
+            result = subprocess.run([args.abc, "-c", "cec %s %s" % (left, right)], capture_output=True,
+                                    text=True, timeout=120)
+        except subprocess.TimeoutExpired:
+            return False
+        if "Networks are equivalent" not in result.stdout:
+            return False
+        proofs[0] += 1
+        return True
     value_pairs = [0]
+    refuted = [0]
+    pair_log = []
 
     # A value with few ones or few zeros (a wide decode, say) says little, since
     # other functions of the same sources share it; such nets are copied.
@@ -415,9 +527,24 @@ def main():
         wanted = new.support(net, new_support)
         if not wanted:
             return None
+        sources = sorted(wanted)
+        small = len(sources) <= args.proof_sources
+        if small:
+            table = new.truth_table(net, functions, sources)
+            if value is not None:
+                table ^= (1 << (1 << len(sources))) - 1
         best = None
         for candidate in candidates:
             if routed.support(candidate, routed_support) != wanted:
+                continue
+            # A pair stands only on the whole truth table of its sources, or on
+            # a proof where they are too many to list
+            if small:
+                proved = routed.truth_table(candidate, functions, sources) == table
+            else:
+                proved = prove_pair(net, candidate, sources, value is not None)
+            if not proved:
+                refuted[0] += 1
                 continue
             driver = routed.driver.get(candidate)
             through_buffer = driver and function(routed.insts[driver[0]].master) in BUFFERS
@@ -427,6 +554,7 @@ def main():
                     break
         if best is not None:
             value_pairs[0] += 1
+            pair_log.append((net, best, len(wanted), ones))
         return best
 
     # Registers and macros of the new netlist that the routed one lacks
@@ -766,9 +894,14 @@ def main():
         out.write("sinks_differing_unchanged %d\n" % differing)
         out.write("nets_reused         %d\n" % len(reused))
         out.write("nets_paired_by_value %d\n" % value_pairs[0])
+        out.write("pairs_refuted       %d\n" % refuted[0])
+        out.write("pairs_proved_by_abc %d\n" % proofs[0])
         out.write("\n# registers added\n")
         for name in added_registers:
             out.write("%s %s\n" % (name, new.insts[name].master))
+        out.write("\n# nets paired by value: new net, routed net, sources, ones\n")
+        for net, paired, sources, ones in pair_log:
+            out.write("%s %s %d %d\n" % (net, paired, sources, ones))
         out.write("\n# copied gates behind each changed register input\n")
         for sink, size in cone_sizes:
             out.write("%-48s %d\n" % (sink, size))

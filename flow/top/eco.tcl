@@ -475,6 +475,16 @@ foreach inst $new_cells {
 set repair_cells {}
 
 proc repair_new {stage setup_margin slew_margin} {
+  # The new cells as they stand, so that the wires of any that this round
+  # moves or sizes are routed again
+  set before [dict create]
+  foreach name [dict keys $::known_cells] {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set before $name [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+  }
+
   # Sized cells are legalized inside the repair, which would push the start's
   # cells aside unless they are fixed
   foreach inst [$::block getInsts] {
@@ -512,6 +522,24 @@ proc repair_new {stage setup_margin slew_margin} {
   legalize_new
   check_placement -verbose
 
+  set changed 0
+  dict for {name state} $before {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne $state} {
+      incr changed
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  puts "eco: $stage repair moved or sized $changed new cells"
+
   foreach inst [$::block getInsts] {
     $inst setDoNotTouch 0
   }
@@ -532,7 +560,12 @@ repair_new placed 10 10
 # Routed nets whose pins changed lose their wires and are routed again
 set rerouted [dict create]
 set touched [concat $eco_touched_nets $clock_nets_touched $scan_nets_touched]
-foreach inst $new_cells {
+# Repair may have removed a new cell, so they are found by name
+foreach name [dict keys $known_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
   foreach term [$inst getITerms] {
     if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
       lappend touched [$term getNet]
