@@ -769,15 +769,22 @@ def main():
     def tcl_name(name):
         return "{%s}" % name
 
+    # The database keeps the brackets of an escaped Verilog name escaped, so
+    # that they read as part of the name and not as a bus index
+    def database_name(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
     touched = set()
     lines = ["set eco_block [ord::get_db_block]", "set eco_db    [ord::get_db]", ""]
     lines.append("proc eco_old_net {name} {")
     lines.append("  set net [$::eco_block findNet $name]")
+    lines.append("  if {$net eq \"NULL\"} { set net [$::eco_block findNet [string map {\\[ \\\\\\[ \\] \\\\\\]} $name]] }")
     lines.append("  if {$net eq \"NULL\"} { error \"eco: no net $name in the database\" }")
     lines.append("  return $net")
     lines.append("}")
     lines.append("proc eco_old_inst {name} {")
     lines.append("  set inst [$::eco_block findInst $name]")
+    lines.append("  if {$inst eq \"NULL\"} { set inst [$::eco_block findInst [string map {\\[ \\\\\\[ \\] \\\\\\]} $name]] }")
     lines.append("  if {$inst eq \"NULL\"} { error \"eco: no instance $name in the database\" }")
     lines.append("  return $inst")
     lines.append("}")
@@ -815,7 +822,8 @@ def main():
     lines.append("# Added registers, which keep their names")
     for name in added_registers:
         inst = new.insts[name]
-        lines.append("set inst [odb::dbInst_create $eco_block [$eco_db findMaster %s] %s]" % (inst.master, tcl_name(name)))
+        lines.append("set inst [odb::dbInst_create $eco_block [$eco_db findMaster %s] %s]" % (inst.master,
+                                                                                            tcl_name(database_name(name))))
         lines.append("lappend eco_added_registers $inst")
         for pin, net in sorted(inst.pins.items()):
             if pin in CLOCK_PINS:
