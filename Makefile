@@ -92,6 +92,7 @@ HANDOFF_TOP     := $(HANDOFF)/nce_top
 SIGNOFF_LANE    := $(BUILD)/signoff-lane
 SIGNOFF_TOP     := $(BUILD)/signoff-eco
 HANDOFF_BUILD   := $(ECO_TOP)
+HANDOFF_VIEWS   := release 1.1, the routed top of release 1.0 with the REPLAY_COUNT ECO (signoff/nce_top_eco.toml)
 LANE_COPIES     := u_lane0 u_lane1 u_lane2 u_lane3
 HANDOFF_CORNERS := ss ff
 VIEW_LIBS        = $(foreach corner,ss tt ff,$(1)_$(corner).lib)
@@ -122,7 +123,8 @@ handoff:
 	$(PYTHON) scripts/handoff_compare.py --readback $(HANDOFF)/readback --arrivals $(HANDOFF)/arrivals \
 	  --signoff-lane $(SIGNOFF_LANE)/report.json --signoff-top $(SIGNOFF_TOP)/report.json | tee $(HANDOFF)/readback.txt
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff-lane $(SIGNOFF_LANE) \
-	  --signoff-top $(SIGNOFF_TOP) --out $(HANDOFF)/MANIFEST.txt $(HANDOFF_FILES)
+	  --signoff-top $(SIGNOFF_TOP) --top-build $(HANDOFF_BUILD) --top-views "$(HANDOFF_VIEWS)" \
+	  --out $(HANDOFF)/MANIFEST.txt $(HANDOFF_FILES)
 
 handoff-copy:
 	@mkdir -p $(HANDOFF_LANE) $(HANDOFF_TOP)/clock $(HANDOFF)/arrivals $(HANDOFF)/readback $(HANDOFF)/logs
@@ -216,7 +218,8 @@ handoff-bad:
 	@for name in $(filter-out nce_top/u_lane3.spef,$(HANDOFF_FILES)); do \
 	  mkdir -p $(BAD_HANDOFF)/$$(dirname $$name); echo stand-in > $(BAD_HANDOFF)/$$name; done
 	$(call expect_failure,handoff_manifest,$(PYTHON) scripts/handoff_manifest.py --handoff $(BAD_HANDOFF) \
-	  --signoff-lane $(SIGNOFF_LANE) --signoff-top $(SIGNOFF_TOP) --out $(BAD_HANDOFF)/MANIFEST.txt $(HANDOFF_FILES), \
+	  --signoff-lane $(SIGNOFF_LANE) --signoff-top $(SIGNOFF_TOP) --top-build $(HANDOFF_BUILD) \
+	  --out $(BAD_HANDOFF)/MANIFEST.txt $(HANDOFF_FILES), \
 	  FAIL missing nce_top/u_lane3.spef)
 
 # ------------------------------------------------------------------------------

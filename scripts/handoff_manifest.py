@@ -44,20 +44,24 @@ KINDS = [
     ("logs/*", "session log", ""),
 ]
 
-# Hand-off files whose source sign-off hashed, by run
-SIGNED = {
-    "nce_lane/nce_lane.gds": ("top", "build/lane/6_final.gds"),
-    "nce_lane/nce_lane.lef": ("top", "build/lane/nce_lane.lef"),
-    "nce_lane/nce_lane_ss.lib": ("top", "build/lane/nce_lane_ss.lib"),
-    "nce_lane/nce_lane_tt.lib": ("top", "build/lane/nce_lane_tt.lib"),
-    "nce_lane/nce_lane_ff.lib": ("top", "build/lane/nce_lane_ff.lib"),
-    "nce_lane/nce_lane.sdc": ("lane", "constraints/nce_lane.sdc"),
-    "nce_top/nce_top.gds": ("top", "build/top/6_final.gds"),
-    "nce_top/nce_top.sdc": ("top", "constraints/nce_top.sdc"),
-}
+# Hand-off files whose source sign-off hashed, by run. The top's layout is
+# that of the build folder given by --top-build.
+def signed(top_build):
+    return {
+        "nce_lane/nce_lane.gds": ("top", "build/lane/6_final.gds"),
+        "nce_lane/nce_lane.lef": ("top", "build/lane/nce_lane.lef"),
+        "nce_lane/nce_lane_ss.lib": ("top", "build/lane/nce_lane_ss.lib"),
+        "nce_lane/nce_lane_tt.lib": ("top", "build/lane/nce_lane_tt.lib"),
+        "nce_lane/nce_lane_ff.lib": ("top", "build/lane/nce_lane_ff.lib"),
+        "nce_lane/nce_lane.sdc": ("lane", "constraints/nce_lane.sdc"),
+        "nce_top/nce_top.gds": ("top", f"{top_build}/6_final.gds"),
+        "nce_top/nce_top.sdc": ("top", "constraints/nce_top.sdc"),
+    }
+
 
 # Layouts that the netlists, SPEFs and GDS were written from
-LAYOUTS = {"lane": "build/lane/6_final.def", "top": "build/top/6_final.def"}
+def layouts(top_build):
+    return {"lane": "build/lane/6_final.def", "top": f"{top_build}/6_final.def"}
 
 
 def sha256(path):
@@ -92,6 +96,8 @@ def main():
     parser.add_argument("--handoff", type=Path, required=True)
     parser.add_argument("--signoff-lane", type=Path, required=True, help="sign-off run folder of the lane")
     parser.add_argument("--signoff-top", type=Path, required=True, help="sign-off run folder of the top")
+    parser.add_argument("--top-build", default="build/top", help="build folder of the top's views, from the project's root")
+    parser.add_argument("--top-views", default="", help="what the top's views are, for the manifest's head")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("expected", nargs="+", help="files the hand-off must hold, relative to it")
     args = parser.parse_args()
@@ -133,7 +139,7 @@ def main():
 
     # Provenance against the hashes that sign-off recorded
     notes = {}
-    for name, (level, source) in SIGNED.items():
+    for name, (level, source) in signed(args.top_build).items():
         recorded = runs[level][2].get("inputs", {}).get(source)
         if recorded is None:
             failures.append(f"sign-off of the {level} recorded no {source}")
@@ -146,7 +152,7 @@ def main():
             notes[name] = f"FLAG: not the bytes sign-off hashed ({recorded[:12]})"
         else:
             failures.append(f"{name} differs from the {source} that sign-off hashed")
-    for level, layout in LAYOUTS.items():
+    for level, layout in layouts(args.top_build).items():
         recorded = {**runs["lane"][2].get("inputs", {}), **runs["top"][2].get("inputs", {})}.get(layout)
         if recorded is not None and sha256(layout) != recorded:
             failures.append(f"{layout} differs from the layout that sign-off hashed")
@@ -166,6 +172,7 @@ def main():
         lines.append(f"             {path}")
     for level, (folder, report, data) in runs.items():
         lines.append(f"Sign-off     {level:5} {folder}, verdict {data.get('verdict')}, report.json {sha256(report)[:16]}")
+    lines.append(f"Engine views {args.top_build}" + (f": {args.top_views}" if args.top_views else ""))
     lines.append(f"Written      {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC by make handoff")
     lines.append("")
     lines.append("Timing figures that rest on the SRAM and register-file views (fakeram7_64x256,")
