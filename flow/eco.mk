@@ -99,6 +99,16 @@ eco-final: $(ECO_TOP)/6_final.gds
 eco-abstract: $(ECO_TOP)/nce_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/nce_top_$(corner).lib)
 eco: eco-final eco-abstract
 
+# The changed top's floorplan, with the cells that the ECO added marked
+.PHONY: eco-pictures
+pictures: eco-pictures
+eco-pictures:
+	@if [ -f $(ECO_TOP)/6_final.def ] && [ -f $(TOP_BUILD)/6_final.def ]; then \
+	  $(PYTHON) scripts/floorplan_picture.py --def $(ECO_TOP)/6_final.def --new-since $(TOP_BUILD)/6_final.def \
+	    --new-label "cells added by the REPLAY_COUNT ECO" $(addprefix --lef ,$(TOP_LEFS)) \
+	    --width 1600 --out $(ECO_TOP)/top_floorplan.png; \
+	else echo "no $(ECO_TOP)/6_final.def, so no picture of the changed top"; fi
+
 # ------------------------------------------------------------------------------
 # Sign-off exceptions against the plan
 # ------------------------------------------------------------------------------

@@ -25,6 +25,23 @@ def die_size(def_path):
     return (x1 - x0) / units, (y1 - y0) / units
 
 
+def placements(def_path):
+    """Placed cells of a DEF, by name: (x, y) in um of the origin."""
+    text = Path(def_path).read_text(errors="replace")
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise SystemExit("drc_windows: no COMPONENTS in %s" % def_path)
+    found = {}
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             section.group(2)):
+        found[match.group(1)] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units)
+    if len(found) != int(section.group(1)):
+        raise SystemExit("drc_windows: %s declares %s components, %d placed ones read"
+                         % (def_path, section.group(1), len(found)))
+    return found
+
+
 def window_of(clip, columns, rows, width, height):
     """Centre of the window. The grid's M5 straps run the die's height and its
     M6 straps its width, so their clips give the window's columns and rows.
@@ -69,6 +86,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the level's final DEF, for its die")
     parser.add_argument("--level", required=True)
     parser.add_argument("--json", help="windows of every draw, written here")
+    parser.add_argument("--changed-since", metavar="DEF",
+                        help="also count the windows that hold a cell added or moved since this earlier DEF")
     parser.add_argument("draws", nargs="+", help="drc folders of sign-off runs, as SEED=FOLDER")
     args = parser.parse_args()
 
@@ -91,9 +110,22 @@ def main():
         record[seed] = sorted(windows)
         print("%-5s seed %-6s windows %4d  new %4d  checked %4d of %d" % (args.level, seed, len(windows), len(new), len(checked), total))
     print("%s: %d of %d windows checked, %d unchecked" % (args.level, len(checked), total, total - len(checked)))
+    changed = set()
+    if args.changed_since:
+        before = placements(args.changed_since)
+        after = placements(args.def_path)
+        moved = [name for name, place in after.items() if before.get(name) != place]
+        if not moved:
+            raise SystemExit("drc_windows: no cell of %s is new or moved since %s" % (args.def_path, args.changed_since))
+        for name in moved:
+            _, x, y = after[name]
+            changed.add((min(columns - 1, int(x // (width / columns))), min(rows - 1, int(y // (height / rows)))))
+        print("%s: %d cells added or moved since %s, in %d windows, %d of them checked"
+              % (args.level, len(moved), args.changed_since, len(changed), len(changed & checked)))
     if args.json:
         Path(args.json).write_text(json.dumps({"level": args.level, "columns": columns, "rows": rows,
-                                               "draws": record, "checked": sorted(checked)}, indent=1))
+                                               "draws": record, "checked": sorted(checked),
+                                               "changed": sorted(changed)}, indent=1))
 
 
 if __name__ == "__main__":

@@ -20,6 +20,7 @@ INK = (0, 0, 0)
 CELL_INK = (90, 90, 90)
 CLOCK_COLOUR = (235, 120, 0)
 HOLD_COLOUR = (215, 0, 95)
+NEW_COLOUR = (0, 185, 200)
 
 MACRO_STYLES = {
     "nce_lane":           ((95, 135, 190), "lane"),
@@ -560,6 +561,10 @@ def main() -> int:
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("--new-since", metavar="DEF",
+                        help="mark the cells that this earlier DEF of the same design does not hold")
+    parser.add_argument("--new-label", default="cells added since the earlier layout",
+                        help="legend of the cells that --new-since marks")
     parser.add_argument("--text-scale", type=int, default=0,
                         help="font scale, 0 for 3 from 1200 pixels wide and 2 below")
     args = parser.parse_args()
@@ -568,6 +573,12 @@ def main() -> int:
         masters = read_lef(args.lef)
         layout = read_def(args.def_file)
         kinds = sort_components(layout, masters)
+        new_cells = []
+        if args.new_since:
+            earlier = {component["name"] for component in read_def(args.new_since)["components"]}
+            new_cells = [cell for cell in kinds["cells"] if cell["name"] not in earlier]
+            if not new_cells:
+                raise InputError(f"{args.def_file} holds no cell that {args.new_since} does not")
 
         units = layout["units"]
         die = tuple(value / units for value in layout["die"])
@@ -631,6 +642,9 @@ def main() -> int:
         if kinds["hold"]:
             items.append({"kind": "dot", "colour": HOLD_COLOUR, "words": "hold buffers",
                           "swatch_width": swatch, "count": len(kinds["hold"])})
+        if new_cells:
+            items.append({"kind": "dot", "colour": NEW_COLOUR, "words": args.new_label,
+                          "swatch_width": swatch, "count": len(new_cells)})
         for layer in pin_layers:
             items.append({"kind": "tick", "colour": PIN_COLOURS[layer], "words": f"pins on {layer}",
                           "swatch_width": swatch, "count": sum(1 for pin in pins if pin[0] == layer)})
@@ -650,6 +664,7 @@ def main() -> int:
         mark = max(1, round(MARK_SIZE * plot.scale))
         draw_marks(canvas, plot, kinds["hold"], HOLD_COLOUR, mark)
         draw_marks(canvas, plot, kinds["clock"], CLOCK_COLOUR, mark + 1)
+        draw_marks(canvas, plot, new_cells, NEW_COLOUR, mark + 2)
         for macro in kinds["macros"]:
             colour = macro_colours[macro["master"]][0]
             left, top, right, bottom = plot.box(macro["box"])
