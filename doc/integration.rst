@@ -6,7 +6,7 @@ Ascona-NCE is delivered as one hard macro, ``nce_top``, that contains four place
 ``nce_lane``. It sits between the slice's data arrays (north) and its tag pipeline and mesh stop (south). Its
 outline is 767.448 x 127.98 um (98,218 um2, 6.0 to 1), fixed at RTL freeze (specification, sections 8.1 and
 15). Port functions and handshakes are given in the interface specification. These notes give what the chip
-must provide and what it may rely on. Every figure comes from release run r17 (``runs/``), and every figure
+must provide and what it may rely on. Every figure comes from release run r19 of release 1.1 (``runs/``), and every figure
 that includes the SRAMs rests on their abstract, typical-only models and is an estimate.
 
 1 Views
@@ -62,15 +62,15 @@ Interface        Ports                             Registers SS, ps (mean)      
 Slice inputs     srd_rsp_*, srd_credit, swr_credit 515       385.6 to 416.0 (407.8) 231.6 to 244.8 (241.4)
 Slice outputs    srd_req_*, swr_*                  658       395.0 to 417.7 (398.8) 234.6 to 245.3 (238.4)
 Coherence inputs cwr_*                             41        386.0 to 407.1 (402.6) 230.1 to 239.9 (236.9)
-Mesh inputs      reg_*, ptw_*, cpl_ready           119       387.3 to 400.8 (392.1) 231.6 to 237.8 (234.6)
-Mesh outputs     reg_*, ptw_*, cpl_*               169       379.8 to 400.5 (390.4) 228.3 to 237.8 (234.0)
+Mesh inputs      reg_*, ptw_*, cpl_ready           119       387.4 to 400.8 (392.9) 231.6 to 237.9 (235.0)
+Mesh outputs     reg_*, ptw_*, cpl_*               169       379.9 to 400.5 (390.7) 228.4 to 237.9 (234.2)
 Spine inputs     rst_n, scan_en, scan_in           41        382.5 to 399.5 (389.3) 225.2 to 239.0 (232.3)
-Spine outputs    scan_out                          40        382.3 to 408.0 (388.9) 227.3 to 243.1 (232.1)
+Spine outputs    scan_out                          40        382.3 to 408.0 (389.0) 227.3 to 243.1 (232.2)
 ================ ================================= ========= ====================== ======================
 
 The stand-alone constraints resolve these to the arrival at one reference register per corner, which the
-sign-off's helper picks nearest the mean: 369.7 ps early and 426.8 ps late at SS (mean of all registers
-398.2 ps), 221.7 ps early and 253.4 ps late at FF (mean 237.5 ps), as section 6 describes.
+sign-off's helper picks nearest the mean: 369.8 ps early and 426.8 ps late at SS (mean of all registers
+398.3 ps), 222.1 ps early and 253.1 ps late at FF (mean 237.6 ps), as section 6 describes.
 
 3 Supply
 ========
@@ -98,7 +98,7 @@ models). The current is drawn in full through VDD and returned through VSS.
 ============================= ========== ================
 Figure                        Value      Current at 0.7 V
 ============================= ========== ================
-Engine, workload              187.4 mW   268 mA
+Engine, workload              187.5 mW   268 mA
 One lane                      30.5 mW    44 mA
 Static IR drop, top, VDD      0.93%
 Static IR drop, top, VSS      1.02%
@@ -170,14 +170,15 @@ hand-off netlist and parasitics, they give the top's slacks in the following tab
 ========== ================ ================ ================ ================
 Corner     Setup, read-back Setup, sign-off  Hold, read-back  Hold, sign-off
 ========== ================ ================ ================ ================
-SS         +35.1 ps         +35.1 ps         +25.3 ps         +25.3 ps
-FF         +219.9 ps        +220.7 ps        +8.0 ps          +8.0 ps
+SS         +25.2 ps         +25.2 ps         +25.3 ps         +25.3 ps
+FF         +220.2 ps        +218.6 ps        +8.0 ps          +7.1 ps
 ========== ================ ================ ================ ================
 
 The lane's read-back equals its sign-off to 0.1 ps at both corners, and the flat read-back of the whole engine
-gives +35.1 ps setup at SS and +7.9 ps hold at FF. A session with the project's own constraints on the same views
-also gives +219.9 ps at FF, so the 0.9 ps lies between sign-off's timing session and a plain one, not in the
-stand-alone constraints.
+gives +25.2 ps setup at SS and +7.9 ps hold at FF. A session with the project's own constraints on the same views
+also gives +220.2 ps setup and +8.0 ps hold at FF, and so does one with sign-off's extraction, so the 1.6 and
+0.9 ps lie between sign-off's timing session and a plain one, not in the stand-alone constraints or the
+parasitics. Sign-off's figures are the lower ones.
 
 7 Reset
 =======
@@ -221,8 +222,9 @@ Walks                            One outstanding, valid/ready in both directions
 ================================ ===============================================================
 
 Whether the slice reports the engine's own writes on ``cwr_`` is left to the slice. A report of an engine
-write to a line that the engine has in flight causes a re-read, which costs time but does not change a
-result.
+write to a line that the engine has in flight is treated as any coherent write (interface specification,
+section 9): it can cause a re-read, which costs time and counts in REPLAY_COUNT, and a line that already has
+REPLAY_LIMIT re-reads fails and ends its descriptor with REPLAY_LIMIT.
 
 9 Lane
 ======
@@ -242,20 +244,64 @@ is balanced to one latency from its clock pin. In the lane's own sign-off that l
 SS and 117.6 ps at FF (mean arrival at its registers). A parent balances its own registers against the
 lane's latency: in this engine every copy meets 189.6 ps at SS and 109.4 ps at FF, timed flat.
 
-10 Weaknesses and estimates
+10 Release 1.1: the REPLAY_COUNT ECO
+=====================================
+
+Release 1.1 adds the register REPLAY_COUNT at offset 0x28 (interface specification, sections 5 and 9;
+specification, section 16). It was made as a functional ECO on the routed top of release 1.0, and the views
+of the engine that ``make handoff`` writes are those of the ECO'd top (``build/eco/top``), which the
+manifest names. The lane's views are those of release 1.0.
+
+What the chip sees is unchanged but for the new register: the outline, the pins and their order, the ports,
+the placement of every cell of release 1.0, the clock tree and the M8 and M9 supply mesh are those of release
+1.0, as sign-off's frozen item holds them against the routed 1.0 top. The port budgets, the constraints and
+the lane's placements are the same. The insertion delay, skew, lane latency and arrivals at the port
+registers of section 2 are those of the ECO'd top and equal release 1.0's. The timing views and the netlist
+are new, and a chip that integrated release 1.0 takes them in place of the old ones.
+
+The ECO copied the fan-in cones of the changed registers from the synthesis of the patched RTL into the routed
+database, placed only the new cells, between the descriptor register files next to the register logic and
+the ordering check, and routed the changed nets incrementally. Its size, planned before the layout and
+measured by sign-off in run r19, is given in the following table.
+
+============================== ======== ==========================================================
+Figure                         Plan     Result
+============================== ======== ==========================================================
+Cells added                    222      227: 33 scan flip-flops, 189 gates, 3 clock-buffer copies,
+                                        1 scan-enable buffer copy and 1 repair buffer
+Cells removed                  54       54 gates of the old read-data multiplexer
+Cells of release 1.0 moved     0        0
+Cells of release 1.0 resized   0        0
+Nets rerouted                  354      506, with the router's moves of neighbouring wires
+============================== ======== ==========================================================
+
+The 33 new flip-flops (``u_dq.u_regs.replay_count[31:0]`` and the strobe ``u_order.reread``) are ungated scan
+flip-flops. They take the clock through three copies of the nearest leaf drivers, each driven from the input
+of the driver that it copies, so that no leaf of release 1.0 gains a clock pin. They are stitched into top
+chain 3 after ``u_dq.u_regs.desc_hi[3]``, which grew from 1,994 to 2,027 flip-flops, and the scan ports and
+chain count are unchanged. A tester's pattern set for release 1.0 must be regenerated for chain 3. After
+scan shift REPLAY_COUNT, like every register, is undefined until the engine is reset.
+
+The worst setup path of the ECO'd top is the counter's increment, from the strobe to
+``replay_count[30]``: +25.2 ps in sign-off at SS, against +35.1 ps for release 1.0's worst path, and +9.0 ps
+flat with the flow's extraction. Hold at FF is +7.1 ps in sign-off. The static drop (0.93% on VDD, 1.02% on
+VSS) and the power (187.5 mW) are those of release 1.0 to within 0.1 mW (estimates).
+
+11 Weaknesses and estimates
 ===========================
 
 The following are known and not closed:
 
 - Every power, IR-drop and SRAM timing figure rests on the kit's abstract, typical-only SRAM models and is an
   estimate. The SRAM timing arcs are derated by 10% either way in the constraints.
-- The sign-off DRC ran the kit's deck on a random sample of the top's windows (201 of 1,001 windows of 10 um), and on every
-  window of the lane.
+- The sign-off DRC runs the kit's deck on a random fifth of the windows of 10 um in each draw. The windows
+  that the draws run to their end have checked are counted in the run record of release 1.1 (``runs/``), and
+  the other windows were not checked.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no
   device.
 - The kit has no antenna rules, so no antenna check was made.
-- One mutant of the testbench's sign-off survives: a descriptor that starts one cycle later, which no stated
-  figure bounds. The specification gives no start latency and no descriptor rate, so a chip that relies on
-  either must measure it.
+- The start latency of a descriptor is stated only for an idle engine whose translations hit (interface
+  specification, section 3.7). Under load, and for the descriptor rate, no figure is given, so a chip that
+  relies on either must measure it.
 - The mutant that loads the completion record's fields in every cycle is proved equivalent outside sign-off,
   with ``scan_en`` at 0.

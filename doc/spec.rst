@@ -795,5 +795,5 @@ loaded under a term equal to ``done && !we_q`` that leaves out the full-queue co
 only a DESC_HI write needs. In a first trial of the ECO the new multiplexer input behind that compare missed
 setup by 75 ps at placement. The RTL and testbench of release 1.0 stay as they are,
 and the change to both is kept as a patch (``eco/replay_count.patch``) that is applied to a copy of the tree.
-How the ECO is made on the layout is given in the integration notes, section 9. The register is specified in the
+How the ECO is made on the layout is given in the integration notes, section 10. The register is specified in the
 interface specification, sections 5 and 9.
