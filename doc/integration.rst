@@ -294,9 +294,9 @@ The following are known and not closed:
 
 - Every power, IR-drop and SRAM timing figure rests on the kit's abstract, typical-only SRAM models and is an
   estimate. The SRAM timing arcs are derated by 10% either way in the constraints.
-- The sign-off DRC runs the kit's deck on a random fifth of the windows of 10 um in each draw. The windows
-  that the draws run to their end have checked are counted in the run record of release 1.1 (``runs/``), and
-  the other windows were not checked.
+- The sign-off DRC runs the kit's deck on a random fifth of the windows of 10 um in each draw. The draws of
+  release 1.1 checked all 180 windows of the lane and 465 of the top's 1,001, among them the 17 that hold
+  cells the ECO added or moved (run r19). The other 536 windows of the top were not checked.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no
   device.
 - The kit has no antenna rules, so no antenna check was made.

@@ -29,7 +29,8 @@ checks in ``runs/excerpts/r19/nce_top_eco_items.txt``:
             note: nets_rerouted = 506, with no bound
     SIGNOFF PASS nce_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The lane's layout and figures repeat those of run r17 (+40.6 ps setup at SS, +7.9 ps hold at FF, 30.5 mW).
+The lane's figures repeat those of run r17 (+40.6 ps setup at SS, +7.9 ps hold at FF, 30.5 mW), and
+``--record`` left its rows of ``runs/signoff.csv`` unchanged.
 Its mutants item caught 30 of 30 mutants, and 20 of 20 in control logic, with the lane's second bench; the
 design's own bench alone catches 27 of 30 (90.0%) and 20 of 20, which is the figure that would bind at a
 release. The ECO'd top's mutants item caught 30 of 30 over all modules and 19 of 20 in control logic on the
@@ -222,11 +223,11 @@ DRC draws
 
 The sign-off DRC item runs the kit's deck on a fifth of the windows of 10 um that it draws at random, and
 ``--seed`` draws others. The draws were run with ``signoff run --only drc --seed N``, each with its own
-``--out``, on the final layouts of this build, and each ended ``PASS`` with 0 violations. The windows that a
+``--out``, on the final layouts of this build, and each ended ``PASS``. The windows that a
 draw checked are those of the clips left in its folder, which ``scripts/drc_windows.py`` reads
 (``runs/excerpts/r19/drc_lane.txt`` and ``drc_top.txt``).
 
-The draw favours dense windows: over 24 draws of the lane, some windows came once and others a dozen times.
+The draw favours dense windows: over 25 draws of the lane, some windows came once and others a dozen times.
 The seeds were therefore chosen before they were run: for each seed, a run was started and stopped as soon as
 its window clips were written, before the deck ran, and the next seed run to its end was the one that added
 most windows not yet checked. Only draws that ran to their end count as checked.
@@ -234,21 +235,21 @@ most windows not yet checked. Only draws that ran to their end count as checked.
 Lane
 ----
 
-The sign-off run's draw and 23 further seeds (13, 41, 322, 55, 608, 75, 326, 333, 321, 86, 24, 38, 97, 4, 50,
-57, 349, 17, 18, 45, 87, 601 and 603) ran to their end, each in 6.5 to 9 minutes on 4 cores, and all passed.
-Together they checked 179 of the lane's 180 windows. The remaining window, column 1 and row 10 (x = 9.5 to
-18.9 um, y = 99.5 to 109.4 um from the lane's origin), came in none of the 245 seeds whose windows were listed,
-and was not checked.
+The sign-off run's draw and 24 further seeds (13, 41, 322, 55, 608, 75, 326, 333, 321, 86, 24, 38, 97, 4, 50,
+57, 349, 17, 18, 45, 87, 601, 603 and 212) ran to their end, each in 4 to 9 minutes on 4 to 12 cores, and
+all passed. Together they checked all 180 windows of the lane. The last window, column 1 and row 10 (x = 9.5
+to 18.9 um, y = 99.5 to 109.4 um from the lane's origin), came only in seed 212 of the 320 seeds whose
+windows were listed.
 
 Top
 ---
 
-The top has 1,001 windows, and a draw takes 201 of them in about 47 minutes on 4 cores. The windows that
-matter most after the ECO are those that hold a cell added or moved since the 1.0 DEF: the ECO's cells and the
-fill that replaced the removed fill lie in 17 windows, 13 of which the sign-off run's draw checked. Seed 5
-was run first, because its listed windows held the other four, and then seed 8, which added most of the rest.
-Together with the sign-off run's draw they checked 319 of the 1,001 windows, all 17 windows of changed
-cells among them, and every draw passed:
+The top has 1,001 windows, and a draw takes 201 of them in 27 to 47 minutes on 4 to 7 cores. The windows
+that matter most after the ECO are those that hold a cell added or moved since the 1.0 DEF: the ECO's cells
+and the new fill lie in 17 windows, 13 of which the sign-off run's draw checked. Seed 5 was run first,
+because its listed windows held the other four, and then the seeds that added most of the rest. Together
+with the sign-off run's draw they checked 465 of the 1,001 windows, all 17 windows of changed cells among
+them, and every draw passed:
 
 =========  =======  ====  =========  =========
 Draw       Windows  New   Checked    Verdict
@@ -256,9 +257,13 @@ Draw       Windows  New   Checked    Verdict
 sign-off   201      201   201        PASS
 seed 5     201      68    269        PASS
 seed 8     201      50    319        PASS
+seed 3     201      43    362        PASS
+seed 9     201      40    402        PASS
+seed 2     201      34    436        PASS
+seed 10    201      29    465        PASS
 =========  =======  ====  =========  =========
 
-The other 682 windows of the top were not checked in this release. Windows where the router moved wires of
+The other 536 windows of the top were not checked in this release. Windows where the router moved wires of
 neighbouring nets without moving a cell are not told apart by this count.
 
 Continuous integration
