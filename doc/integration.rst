@@ -4,10 +4,10 @@ Ascona-NCE integration notes
 
 Ascona-NCE is delivered as one hard macro, ``nce_top``, that contains four placements of the hardened lane
 ``nce_lane``. It sits between the slice's data arrays (north) and its tag pipeline and mesh stop (south). Its
-outline is 767.448 x 127.98 um (98,218 um2, 6.0 to 1), fixed at RTL freeze (specification, sections 8.1 and
-15). Port functions and handshakes are given in the interface specification. These notes give what the chip
-must provide and what it may rely on. Every figure comes from release run r19 of release 1.1 (``runs/``), and every figure
-that includes the SRAMs rests on their abstract, typical-only models and is an estimate.
+outline is 767.448 x 127.98 um (98,218 um2, 6.0 to 1), fixed at RTL freeze (specification, sections 8.1 and 15).
+Port functions and handshakes are given in the interface specification. These notes give what the chip must
+provide and what it may rely on. Every figure comes from release run r19 of release 1.1 (``runs/``), and every
+figure that includes the SRAMs rests on their abstract, typical-only models and is an estimate.
 
 1 Views
 =======

@@ -147,9 +147,9 @@ Unknown control outputs            0 cycles of 601              0
 Case D5, cycles in the state       274, read order held         at least 1
 =================================  ===========================  ===========================
 
-The clock figures equal those of run r17: the 33 new registers lie within the top's insertion range (379.0
-to 420.5 ps at SS), and the top's sinks are 15,991, 33 more than in run r17. Chain 3 grew from 1,994 to 2,027 flip-flops, with the new
-registers stitched after ``u_dq.u_regs.desc_hi[3]``.
+The clock figures equal those of run r17: the 33 new registers lie within the top's insertion range (379.0 to
+420.5 ps at SS), and the top's sinks are 15,991, 33 more than in run r17. Chain 3 grew from 1,994 to 2,027
+flip-flops, with the new registers stitched after ``u_dq.u_regs.desc_hi[3]``.
 
 Hand-off
 ========
@@ -200,9 +200,10 @@ Release 1.0 in the same build
 =============================
 
 After the hand-off, ``make -o signoff-lane signoff-1.0`` ran in the same build folder from 14:38 to 15:59,
-beside the DRC draws below. ``-o signoff-lane`` kept the lane's sign-off, which had just passed in this
-build, from running a second time; the 1.0 top's GDS, sign-off, checks and views took the 81 minutes. The 1.0 top's sign-off used its own configuration (``signoff/nce_top.toml``),
-the released RTL and the 1.0 testbench, which now holds the start-latency check:
+beside the DRC draws below. ``-o signoff-lane`` kept the lane's sign-off, which had just passed in this build,
+from running a second time; the 1.0 top's GDS, sign-off, checks and views took the 81 minutes. The 1.0 top's
+sign-off used its own configuration (``signoff/nce_top.toml``), the released RTL and the 1.0 testbench, which
+now holds the start-latency check:
 
 ::
 
