@@ -14,6 +14,8 @@ SYNTH_EFFORT         ?= medium
 SYNTH_THREADS        ?= 4
 SLVT_LIMIT           ?= 28
 LANE_LIB             ?=
+SYNTH_LANE_SDC       ?= constraints/nce_lane.sdc
+SYNTH_TOP_SDC        ?= constraints/nce_top.sdc
 EQCHECK_THREADS      ?= 8
 EQCHECK_BUDGET       ?= 3600
 # Layout repair adds SLVT cells and scan flops of every flavour, so placed and
@@ -81,37 +83,45 @@ synth-top: $(SYNTH_TOP_NETLIST)
 SYNTH_SETTINGS = $(SYNTH_TOOL_VERSIONS) effort=$(SYNTH_EFFORT) slvt=$(SLVT_LIMIT) threads=$(SYNTH_THREADS) flow=$(FLOW_HOME)
 
 $(SYNTH_DIR)/nce_lane/inputs.sha256: synth-recheck
-	$(call synth_stamp,$(SYNTH_LANE_SOURCES) constraints/nce_lane.sdc tools/synth.tcl, \
+	$(call synth_stamp,$(SYNTH_LANE_SOURCES) $(SYNTH_LANE_SDC) tools/synth.tcl, \
 	  $(SYNTH_SETTINGS) vt=$(SYNTH_LANE_VT))
 
 $(SYNTH_DIR)/nce_top/inputs.sha256: synth-recheck
-	$(call synth_stamp,$(SYNTH_TOP_SOURCES) $(LANE_LIB) constraints/nce_top.sdc tools/synth.tcl, \
+	$(call synth_stamp,$(SYNTH_TOP_SOURCES) $(LANE_LIB) $(SYNTH_TOP_SDC) tools/synth.tcl, \
 	  $(SYNTH_SETTINGS) vt=$(SYNTH_TOP_VT) lane=$(LANE_LIB))
 
 # The sources are copied first, so that the netlist and its equivalence
 # reference come from the same text while the RTL is being edited.
 
-# $(call synth_run,LEVEL,SOURCES,FLAVOURS)
+# The script reads constraints/LEVEL.sdc from the folder it runs in. With
+# other constraints (a speed grade's), it runs in run/ beside the netlist,
+# where a copy of them stands under that name.
+synth_folder = $(if $(2),$(if $(filter constraints/$(1).sdc,$(2)),,$(@D)/run))
+
+# $(call synth_run,LEVEL,SOURCES,FLAVOURS,SDC)
 define synth_run
 	@echo "synthesis: $(1)"
-	@rm -rf $(@D)/stages $(@D)/rtl
+	@rm -rf $(@D)/stages $(@D)/rtl $(@D)/run
 	@mkdir -p $(@D)/rtl
 	@cp $(2) $(@D)/rtl/
 	@test $$(ls $(@D)/rtl | wc -l) -eq $(words $(2)) || { echo "synthesis: two sources share a name"; exit 1; }
 	@printf '%s\n' $(addprefix $(@D)/rtl/,$(notdir $(2))) > $(@D)/sources.f
-	@SYNTH_VT='$(3)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(SYNTH_THREADS)' \
-	  SLVT_LIMIT='$(SLVT_LIMIT)' LANE_LIB='$(LANE_LIB)' \
-	  gatesyn tools/synth.tcl $(1) $(@D) $$(cat $(@D)/sources.f) > $(@D)/synth.log 2>&1 \
-	  || { rm -f $@; tail -n 30 $(@D)/synth.log; exit 1; }
+	@$(if $(call synth_folder,$(1),$(4)),mkdir -p $(@D)/run/constraints && cp $(4) $(@D)/run/constraints/$(1).sdc && cd $(@D)/run &&) \
+	  SYNTH_VT='$(3)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+	  SLVT_LIMIT='$(SLVT_LIMIT)' LANE_LIB='$(LANE_LIB)' $(if $(call synth_folder,$(1),$(4)), \
+	  gatesyn $(CURDIR)/tools/synth.tcl $(1) $(CURDIR)/$(@D) $(addprefix $(CURDIR)/$(@D)/rtl/,$(notdir $(2))) \
+	  > $(CURDIR)/$(@D)/synth.log 2>&1, \
+	  gatesyn tools/synth.tcl $(1) $(@D) $$(cat $(@D)/sources.f) > $(@D)/synth.log 2>&1) \
+	  || { rm -f $(CURDIR)/$@; tail -n 30 $(CURDIR)/$(@D)/synth.log; exit 1; }
 	@grep -h '^Note: \[FLOW-040\]' $(@D)/synth.log
 	@cat $(@D)/vt.txt
 endef
 
 $(SYNTH_LANE_NETLIST): $(SYNTH_DIR)/nce_lane/inputs.sha256
-	$(call synth_run,nce_lane,$(SYNTH_LANE_SOURCES),$(SYNTH_LANE_VT))
+	$(call synth_run,nce_lane,$(SYNTH_LANE_SOURCES),$(SYNTH_LANE_VT),$(SYNTH_LANE_SDC))
 
 $(SYNTH_TOP_NETLIST): $(SYNTH_DIR)/nce_top/inputs.sha256
-	$(call synth_run,nce_top,$(SYNTH_TOP_SOURCES),$(SYNTH_TOP_VT))
+	$(call synth_run,nce_top,$(SYNTH_TOP_SOURCES),$(SYNTH_TOP_VT),$(SYNTH_TOP_SDC))
 
 # ------------------------------------------------------------------------------
 # Equivalence
