@@ -12,6 +12,10 @@ THREADS ?= 4
 # Equivalence proves the last netlist of the CI flow, the placed lane
 EQUIV_LANE_NETLIST ?= build/lane/4_place.v
 
+SIGNOFF_LANE_CONFIG ?= signoff/nce_lane.toml
+SIGNOFF_TOP_CONFIG  ?= signoff/nce_top.toml
+
+include flow/grade.mk
 include tools/synth.mk
 include tools/pnr.mk
 include flow/flow.mk
@@ -49,14 +53,15 @@ test: lock function-check place-lane equiv-lane early-check floorplan-check chec
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-lane signoff-top signoff-eco signoff-checks signoff-1.0 signoff-checks-1.0
+.PHONY: signoff signoff-lane signoff-top signoff-eco signoff-checks signoff-1.0 signoff-checks-1.0 signoff-levels \
+        signoff-checks-levels signoff-1250
 
 # Whole runs in both modes, their figures written to runs/signoff.csv
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ECO  := $(BUILD)/signoff-eco
 
 signoff-lane: final-lane
-	signoff run signoff/nce_lane.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff-lane
+	signoff run $(SIGNOFF_LANE_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff-lane
 
 # The top after the REPLAY_COUNT ECO, whose frozen start is the routed top of
 # release 1.0
@@ -70,16 +75,27 @@ ECO_CHECKS := LANE_STAGE=6_final TOP_STAGE=6_final CHECK_TOP=$(ECO_TOP) CHECKS=$
 signoff-checks: final-lane eco-final
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
-signoff: signoff-eco signoff-checks eco-abstract
+signoff: signoff-eco signoff-checks eco-abstract signoff-1250
 
-# Release 1.0 as it was signed off, with its own testbench and checks
+# Both levels laid out afresh: release 1.0 as it was signed off, with its own
+# testbench and checks, or the speed grade in a make of its own
+SIGNOFF_TOP_RECORD ?=
 signoff-top: signoff-lane final-top
-	signoff run signoff/nce_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-top
+	signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_TOP_RECORD) --out $(BUILD)/signoff-top
 
-signoff-checks-1.0: final-lane final-top
+signoff-checks-levels: final-lane final-top
 	$(MAKE) --no-print-directory checks LANE_STAGE=6_final TOP_STAGE=6_final
 
-signoff-1.0: signoff-top signoff-checks-1.0 abstract-top
+signoff-levels: signoff-top signoff-checks-levels abstract-top
+signoff-1.0: signoff-levels
+signoff-checks-1.0: signoff-checks-levels
+
+# The 1.25 GHz grade reads the patched sources, and its frozen item the
+# routed top of release 1.0
+GRADE_MAKE := $(MAKE) --no-print-directory GRADE=1250
+
+signoff-1250: eco-source final-top
+	$(GRADE_MAKE) signoff-levels
 
 # ------------------------------------------------------------------------------
 # Hand-off views

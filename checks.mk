@@ -16,6 +16,7 @@ CHECKS       ?= build/checks
 CHECK_LANE   ?= build/lane
 CHECK_TOP    ?= build/top
 CHECK_DESIGN ?= designs/nce_top.json
+CHECK_SDC    ?= constraints/nce_top.sdc
 KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
@@ -222,7 +223,7 @@ check-clock: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS)/clock
 	@status=0; \
 	  for corner in slow fast; do \
-	    ( $(call flat_session,clock_report,$$corner,func,$(CHECK_LAYOUT),constraints/nce_top.sdc,$(CHECKS)/clock) \
+	    ( $(call flat_session,clock_report,$$corner,func,$(CHECK_LAYOUT),$(CHECK_SDC),$(CHECKS)/clock) \
 	      > $(CHECKS)/clock/$$corner.log 2>&1 ) & \
 	  done; \
 	  for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -234,7 +235,7 @@ check-flat: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
 	  for mode in func shift; do for corner in slow fast; do \
-	    ( $(call flat_session,flat_timing,$$corner,$$mode,$(CHECK_LAYOUT),constraints/nce_top.sdc,$(CHECKS)/flat) \
+	    ( $(call flat_session,flat_timing,$$corner,$$mode,$(CHECK_LAYOUT),$(CHECK_SDC),$(CHECKS)/flat) \
 	      > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 ) & \
 	  done; done; \
 	  for job in $$(jobs -p); do wait $$job || status=1; done; \

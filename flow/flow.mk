@@ -22,6 +22,14 @@ REPAIR_CORNERS ?= ss ff
 
 COMMON_TCL     := flow/common/kit.tcl flow/common/setup.tcl
 
+# Settings of each level, by folder under flow/; a speed grade's settings
+# read those of release 1.0 and change some
+FLOW_LEVEL_lane ?= lane
+FLOW_LEVEL_top  ?= top
+LANE_SETTINGS   ?= flow/lane/settings.tcl
+TOP_SETTINGS    ?= flow/top/settings.tcl
+TOP_ANCHORS     ?= flow/top/anchors.tcl
+
 LANE_PLACED_DEF := $(LANE_BUILD)/4_place.def
 TOP_PLACED_DEF  := $(TOP_BUILD)/4_place.def
 
@@ -45,7 +53,7 @@ endef
 define stage_run
 	@echo "$(1): $(4)"
 	@mkdir -p $(2)/logs
-	@FLOW_DIR=flow LEVEL=$(1) BUILD_DIR=$(2) DESIGN=nce_$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@FLOW_DIR=flow LEVEL=$(FLOW_LEVEL_$(1)) BUILD_DIR=$(2) DESIGN=nce_$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  NETLIST=$(6) SDC_FILE=$(7) $(if $(5),INPUT_DB=$(5)) $(if $(8),CORNER=$(8)) $(if $(9),CORNERS="$(9)") \
 	  LANE_BUILD=$(LANE_BUILD) $(call pnr_run,$(3),$(2)/logs/$(4).log)
 endef
@@ -57,37 +65,37 @@ endef
 LANE_ENV := $(PLATFORM_DIR)
 
 $(LANE_BUILD)/1_floorplan.inputs: FORCE
-	$(call stage_inputs,$(LANE_NETLIST) $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/lane/floorplan.tcl,$(LANE_ENV))
+	$(call stage_inputs,$(LANE_NETLIST) $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/lane/floorplan.tcl,$(LANE_ENV))
 $(LANE_BUILD)/1_floorplan.odb: $(LANE_BUILD)/1_floorplan.inputs
 	$(call stage_run,lane,$(LANE_BUILD),flow/lane/floorplan.tcl,1_floorplan,,$(LANE_NETLIST),$(LANE_SDC))
 
 $(LANE_BUILD)/2_pdn.inputs: $(LANE_BUILD)/1_floorplan.odb FORCE
-	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/grid.tcl flow/lane/pdn.tcl,$(LANE_ENV))
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/grid.tcl flow/lane/pdn.tcl,$(LANE_ENV))
 $(LANE_BUILD)/2_pdn.odb: $(LANE_BUILD)/2_pdn.inputs
 	$(call stage_run,lane,$(LANE_BUILD),flow/lane/pdn.tcl,2_pdn,$(LANE_BUILD)/1_floorplan.odb,,$(LANE_SDC))
 
 $(LANE_BUILD)/3_scan.inputs: $(LANE_BUILD)/2_pdn.odb FORCE
-	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/scan.tcl,$(LANE_ENV))
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/scan.tcl,$(LANE_ENV))
 $(LANE_BUILD)/3_scan.odb: $(LANE_BUILD)/3_scan.inputs
 	$(call stage_run,lane,$(LANE_BUILD),flow/common/scan.tcl,3_scan,$(LANE_BUILD)/2_pdn.odb,,$(LANE_SDC))
 
 $(LANE_BUILD)/4_place.inputs: $(LANE_BUILD)/3_scan.odb FORCE
-	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/place.tcl flow/common/scan_stitch.tcl,$(LANE_ENV))
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/place.tcl flow/common/scan_stitch.tcl,$(LANE_ENV))
 $(LANE_BUILD)/4_place.odb: $(LANE_BUILD)/4_place.inputs
 	$(call stage_run,lane,$(LANE_BUILD),flow/common/place.tcl,4_place,$(LANE_BUILD)/3_scan.odb,,$(LANE_SDC))
 
 $(LANE_BUILD)/5_cts.inputs: $(LANE_BUILD)/4_place.odb FORCE
-	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/report.tcl flow/common/cts.tcl,$(LANE_ENV) $(REPAIR_CORNERS))
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/report.tcl flow/common/cts.tcl,$(LANE_ENV) $(REPAIR_CORNERS))
 $(LANE_BUILD)/5_cts.odb: $(LANE_BUILD)/5_cts.inputs
 	$(call stage_run,lane,$(LANE_BUILD),flow/common/cts.tcl,5_cts,$(LANE_BUILD)/4_place.odb,,$(LANE_SDC),,$(REPAIR_CORNERS))
 
 $(LANE_BUILD)/6_route.inputs: $(LANE_BUILD)/5_cts.odb FORCE
-	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/report.tcl flow/common/route.tcl,$(LANE_ENV) $(REPAIR_CORNERS))
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/report.tcl flow/common/route.tcl,$(LANE_ENV) $(REPAIR_CORNERS))
 $(LANE_BUILD)/6_route.odb: $(LANE_BUILD)/6_route.inputs
 	$(call stage_run,lane,$(LANE_BUILD),flow/common/route.tcl,6_route,$(LANE_BUILD)/5_cts.odb,,$(LANE_SDC),,$(REPAIR_CORNERS))
 
 $(LANE_BUILD)/6_final.inputs: $(LANE_BUILD)/6_route.odb FORCE
-	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/report.tcl flow/common/final.tcl,$(LANE_ENV) $(REPAIR_CORNERS))
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/report.tcl flow/common/final.tcl,$(LANE_ENV) $(REPAIR_CORNERS))
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.inputs
 	$(call stage_run,lane,$(LANE_BUILD),flow/common/final.tcl,6_final,$(LANE_BUILD)/6_route.odb,,$(LANE_SDC),,$(REPAIR_CORNERS))
 
@@ -104,7 +112,7 @@ $(LANE_BUILD)/4_place.v: $(LANE_BUILD)/4_place.odb flow/common/netlist.tcl
 
 # Block views for the top, one corner a session, without the port drivers
 $(LANE_BUILD)/7_abstract.inputs: $(LANE_BUILD)/6_final.odb FORCE
-	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) flow/lane/settings.tcl flow/common/abstract.tcl,$(LANE_ENV) $(VIEW_CORNERS))
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/abstract.tcl,$(LANE_ENV) $(VIEW_CORNERS))
 $(LANE_BUILD)/nce_lane_%.lib: $(LANE_BUILD)/7_abstract.inputs
 	$(call stage_run,lane,$(LANE_BUILD),flow/common/abstract.tcl,7_abstract_$*,$(LANE_BUILD)/6_final.odb,,$(LANE_SDC),$*)
 $(LANE_BUILD)/nce_lane.lef: $(LANE_BUILD)/nce_lane_ss.lib
@@ -118,39 +126,39 @@ LANE_VIEW        := $(LANE_BUILD)/nce_lane.lef $(LANE_BUILD)/nce_lane_ss.lib
 LANE_REPAIR_VIEW := $(LANE_BUILD)/nce_lane.lef $(foreach corner,$(REPAIR_CORNERS),$(LANE_BUILD)/nce_lane_$(corner).lib)
 
 $(TOP_BUILD)/1_floorplan.inputs: $(LANE_VIEW) FORCE
-	$(call stage_inputs,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/top/floorplan.tcl,$(TOP_ENV) $(PNR_TOP_SETTINGS))
+	$(call stage_inputs,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/top/floorplan.tcl,$(TOP_ENV) $(PNR_TOP_SETTINGS))
 $(TOP_BUILD)/1_floorplan.odb: export ROUTER_SETTINGS = $(PNR_TOP_SETTINGS)
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/top/floorplan.tcl,1_floorplan,,$(TOP_NETLIST),$(TOP_SDC))
 
 $(TOP_BUILD)/2_pdn.inputs: $(TOP_BUILD)/1_floorplan.odb $(LANE_VIEW) FORCE
-	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/grid.tcl flow/top/pdn.tcl,$(TOP_ENV))
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/grid.tcl flow/top/pdn.tcl,$(TOP_ENV))
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_pdn.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/top/pdn.tcl,2_pdn,$(TOP_BUILD)/1_floorplan.odb,,$(TOP_SDC))
 
 $(TOP_BUILD)/3_scan.inputs: $(TOP_BUILD)/2_pdn.odb $(LANE_VIEW) FORCE
-	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/scan.tcl,$(TOP_ENV))
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/scan.tcl,$(TOP_ENV))
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_scan.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/common/scan.tcl,3_scan,$(TOP_BUILD)/2_pdn.odb,,$(TOP_SDC))
 
 $(TOP_BUILD)/4_place.inputs: $(TOP_BUILD)/3_scan.odb $(LANE_VIEW) FORCE
-	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/place.tcl flow/common/scan_stitch.tcl flow/top/anchors.tcl,$(TOP_ENV))
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/place.tcl flow/common/scan_stitch.tcl $(TOP_ANCHORS),$(TOP_ENV))
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/common/place.tcl,4_place,$(TOP_BUILD)/3_scan.odb,,$(TOP_SDC))
 
 # Repair stages time the lanes at both repair corners
 $(TOP_BUILD)/5_cts.inputs: $(TOP_BUILD)/4_place.odb $(LANE_REPAIR_VIEW) FORCE
-	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/report.tcl flow/common/cts.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/report.tcl flow/common/cts.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/common/cts.tcl,5_cts,$(TOP_BUILD)/4_place.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
 
 $(TOP_BUILD)/6_route.inputs: $(TOP_BUILD)/5_cts.odb $(LANE_REPAIR_VIEW) FORCE
-	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/report.tcl flow/common/route.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/report.tcl flow/common/route.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/common/route.tcl,6_route,$(TOP_BUILD)/5_cts.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
 
 $(TOP_BUILD)/6_final.inputs: $(TOP_BUILD)/6_route.odb $(LANE_REPAIR_VIEW) FORCE
-	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) flow/top/settings.tcl flow/common/report.tcl flow/common/final.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/report.tcl flow/common/final.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/common/final.tcl,6_final,$(TOP_BUILD)/6_route.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
 
@@ -164,7 +172,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flo
 # Engine views for the chip, one corner a session, without the port drivers
 LANE_ALL_VIEWS := $(LANE_BUILD)/nce_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/nce_lane_$(corner).lib)
 $(TOP_BUILD)/7_abstract.inputs: $(TOP_BUILD)/6_final.odb $(LANE_ALL_VIEWS) FORCE
-	$(call stage_inputs,$< $(TOP_SDC) $(LANE_ALL_VIEWS) $(COMMON_TCL) flow/top/settings.tcl flow/common/abstract.tcl,$(TOP_ENV) $(VIEW_CORNERS))
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_ALL_VIEWS) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/abstract.tcl,$(TOP_ENV) $(VIEW_CORNERS))
 $(TOP_BUILD)/nce_top_%.lib: $(TOP_BUILD)/7_abstract.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/common/abstract.tcl,7_abstract_$*,$(TOP_BUILD)/6_final.odb,,$(TOP_SDC),$*)
 $(TOP_BUILD)/nce_top.lef: $(TOP_BUILD)/nce_top_ss.lib

@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--lane-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--lane-utilization-max", type=float,
+                        help="percent that the lane's utilization must not pass, in place of the target's band")
     args = parser.parse_args()
 
     try:
@@ -88,7 +90,10 @@ def main():
     lane_used = levels["lane"]["area"] + levels["lane"]["tap_area"] + levels["lane"]["macro_area"]
     utilization = lane_used / core_area
     print(f"lane_utilization_pct {100 * utilization:.2f}")
-    if abs(utilization - LANE_UTILIZATION) > UTILIZATION_TOLERANCE:
+    if args.lane_utilization_max is not None:
+        if 100 * utilization > args.lane_utilization_max:
+            failures.append(f"lane utilization {100 * utilization:.2f}%, at most {args.lane_utilization_max:.1f}%")
+    elif abs(utilization - LANE_UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append(f"lane utilization {100 * utilization:.2f}%, target {100 * LANE_UTILIZATION:.0f}%")
 
     # Channels between the lanes of each side and the south spine below them
