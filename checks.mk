@@ -191,6 +191,42 @@ field-load-never:
 	$(call field_task,load_never,bmc,24)
 
 # ------------------------------------------------------------------------------
+# Replay count of the ECO, wrap modulo 2^32
+# ------------------------------------------------------------------------------
+
+# The harness holds the resets inactive and gives the patched register no
+# initial value, so one induction task covers every count and a cover task
+# reaches all ones followed by zero. The bad input is a mutant that saturates
+# at all ones, made from the patched register by one expression.
+WRAP        := $(CHECKS)/replay_wrap
+WRAP_RTL    := $(ECO_SRC)/rtl/top
+WRAP_MUTANT := $(WRAP)/saturate_rtl
+
+# $(call replay_wrap,TASK,MODE,DEPTH,RTL): one task in its own folder, with its verdict
+replay_wrap = (mkdir -p $(WRAP) && sed -e 's|@MODE@|$(2)|' -e 's|@DEPTH@|$(3)|' -e 's|@RTL@|$(abspath $(4))|' \
+	-e 's|@ROOT@|$(CURDIR)|' formal/replay_wrap.sby > $(WRAP)/$(1).sby || exit 1; \
+	status=0; sby -f $(WRAP)/$(1).sby > $(WRAP)/$(1).log 2>&1 || status=$$?; \
+	echo "$(1): $$(grep -o 'DONE ([A-Z]*' $(WRAP)/$(1).log | tail -n 1 | cut -c 7-)"; \
+	grep -o 'failed assertion [^ ]*' $(WRAP)/$(1).log | sort -u; exit $$status)
+
+.PHONY: check-replay-wrap check-replay-wrap-bad
+check-replay-wrap: $(ECO_SRC)/patched
+	@mkdir -p $(WRAP)
+	@passed=0; { \
+	  if $(call replay_wrap,prove,prove,3,$(WRAP_RTL)); then passed=$$((passed + 1)); fi; \
+	  if $(call replay_wrap,reach,cover,6,$(WRAP_RTL)); then passed=$$((passed + 1)); fi; \
+	  echo "replay_wrap_tasks_passed $$passed of 2"; } > $(CHECKS)/replay_wrap.txt 2>&1; \
+	  cat $(CHECKS)/replay_wrap.txt; test $$passed -eq 2
+
+check-replay-wrap-bad: $(ECO_SRC)/patched
+	@mkdir -p $(WRAP_MUTANT)
+	@cp $(WRAP_RTL)/nce_top_pkg.sv $(WRAP_MUTANT)/
+	@sed -e 's/<= replay_count + /<= (\&replay_count) ? replay_count : replay_count + /' \
+	  $(WRAP_RTL)/nce_dq_regs.sv > $(WRAP_MUTANT)/nce_dq_regs.sv
+	$(call expect_failure,replay_wrap,$(call replay_wrap,saturate,prove,3,$(WRAP_MUTANT)), \
+	  failed assertion replay_wrap.wrap_to_zero)
+
+# ------------------------------------------------------------------------------
 # Cell mix, utilization and channels
 # ------------------------------------------------------------------------------
 
