@@ -289,6 +289,34 @@ check-flat-bad:
 	  tests/cases/clock_case.sdc,$(CHECKS)/bad/flat_timing),flat_func_slow_setup_wns_ps -)
 
 # ------------------------------------------------------------------------------
+# Port-register clock arrival against release 1.1
+# ------------------------------------------------------------------------------
+
+# The mean arrival of each interface's port registers, at both corners, stays
+# within 10 ps of release 1.1. The check reads the reports that check-clock
+# leaves and never starts it. The bad input is the reference written back as
+# reports, with the slow mean of the spine outputs moved 10.1 ps late.
+ARRIVAL_REFERENCE  ?= flow/top_1250/clock_arrival.csv
+ARRIVAL_BAD_SOURCE ?= $(ARRIVAL_REFERENCE)
+ARRIVAL_BAD        := $(CHECKS)/bad/clock_arrival
+
+clock_arrival = $(PYTHON) scripts/clock_arrival.py --reports $(1) --reference $(ARRIVAL_REFERENCE)
+
+.PHONY: check-arrival check-arrival-bad
+check-arrival:
+	$(call run_check,clock_arrival,$(call clock_arrival,$(CHECKS)/clock))
+
+check-arrival-bad:
+	@mkdir -p $(ARRIVAL_BAD)
+	@rm -f $(ARRIVAL_BAD)/clock_*_interfaces.rpt
+	@awk -F, -v folder=$(ARRIVAL_BAD) '/^#/ || $$1 == "corner" { next } \
+	  { report = folder "/clock_" $$1 "_interfaces.rpt"; mean = $$4 + ($$1 == "slow" && $$2 == "spine_outputs") * 10.1; \
+	    if (!(report in started)) printf "%-18s %9s %10s %10s %10s\n", "group", "registers", "min_ps", "max_ps", "mean_ps" > report; \
+	    started[report] = 1; printf "%-18s %9d %10.1f %10.1f %10.1f\n", $$2, $$3, mean, mean, mean > report }' \
+	  $(ARRIVAL_BAD_SOURCE)
+	$(call expect_failure,clock_arrival,$(call clock_arrival,$(ARRIVAL_BAD)),FAIL slow spine_outputs)
+
+# ------------------------------------------------------------------------------
 # Lane port rules
 # ------------------------------------------------------------------------------
 
