@@ -27,7 +27,7 @@ include model/murphi/model.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: test lock function-check early-check function-check-1.0
+.PHONY: test lock function-check early-check function-check-1.0 early-check-grade test-1250
 
 lock:
 	signoff lock
@@ -42,12 +42,23 @@ function-check: eco-source
 function-check-1.0:
 	signoff run signoff/nce_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/top-function-1.0
 
-early-check: $(LANE_PLACED_DEF) $(ECO_NETLIST)
-	signoff run signoff/nce_lane.toml --early $(LANE_PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/lane-early
+# Release 1.1 is laid out by make signoff alone, so its early checks read the
+# synthesized netlists
+early-check: $(SYNTH_LANE_NETLIST) $(ECO_NETLIST)
+	signoff run signoff/nce_lane.toml --early $(SYNTH_LANE_NETLIST) -j $(THREADS) --out $(BUILD)/ci/lane-early
 	signoff run signoff/nce_top_eco.toml --early $(ECO_NETLIST) -j $(THREADS) --out $(BUILD)/ci/top-early
 
-test: lock function-check place-lane equiv-lane early-check floorplan-check check-mix-bad check-scan-bad check-d5 check-d5-bad \
-      check-fields check-fields-bad check-lane-ports check-lane-ports-bad
+# The 1.25 GHz grade's lane is placed and proved, and both grade levels get
+# their early checks
+early-check-grade: $(LANE_PLACED_DEF) $(SYNTH_TOP_NETLIST)
+	signoff run $(SIGNOFF_LANE_CONFIG) --early $(LANE_PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/lane-early
+	signoff run $(SIGNOFF_TOP_CONFIG) --early $(SYNTH_TOP_NETLIST) -j $(THREADS) --out $(BUILD)/ci/top-early
+
+test-1250: eco-source
+	$(GRADE_MAKE) place-lane equiv-lane floorplan-check early-check-grade
+
+test: lock function-check early-check test-1250 check-mix-bad check-scan-bad check-d5 check-d5-bad check-fields \
+      check-fields-bad check-lane-ports check-lane-ports-bad check-replay-wrap check-replay-wrap-bad check-arrival-bad
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -83,8 +94,10 @@ SIGNOFF_TOP_RECORD ?=
 signoff-top: signoff-lane final-top
 	signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_TOP_RECORD) --out $(BUILD)/signoff-top
 
+CHECKS_AFTER ?=
 signoff-checks-levels: final-lane final-top
 	$(MAKE) --no-print-directory checks LANE_STAGE=6_final TOP_STAGE=6_final
+	$(if $(CHECKS_AFTER),$(MAKE) --no-print-directory $(CHECKS_AFTER) LANE_STAGE=6_final TOP_STAGE=6_final)
 
 signoff-levels: signoff-top signoff-checks-levels abstract-top
 signoff-1.0: signoff-levels
@@ -97,6 +110,9 @@ GRADE_MAKE := $(MAKE) --no-print-directory GRADE=1250
 signoff-1250: eco-source final-top
 	$(GRADE_MAKE) signoff-levels
 
+handoff-1250:
+	$(GRADE_MAKE) handoff
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -106,9 +122,9 @@ HANDOFF_JOBS    ?= 4
 HANDOFF_LANE    := $(HANDOFF)/nce_lane
 HANDOFF_TOP     := $(HANDOFF)/nce_top
 SIGNOFF_LANE    := $(BUILD)/signoff-lane
-SIGNOFF_TOP     := $(BUILD)/signoff-eco
-HANDOFF_BUILD   := $(ECO_TOP)
-HANDOFF_VIEWS   := release 1.1, the routed top of release 1.0 with the REPLAY_COUNT ECO (signoff/nce_top_eco.toml)
+SIGNOFF_TOP     ?= $(BUILD)/signoff-eco
+HANDOFF_BUILD   ?= $(ECO_TOP)
+HANDOFF_VIEWS   ?= release 1.1, the routed top of release 1.0 with the REPLAY_COUNT ECO (signoff/nce_top_eco.toml)
 LANE_COPIES     := u_lane0 u_lane1 u_lane2 u_lane3
 HANDOFF_CORNERS := ss ff
 VIEW_LIBS        = $(foreach corner,ss tt ff,$(1)_$(corner).lib)
@@ -127,7 +143,7 @@ HANDOFF_FILES := $(addprefix nce_lane/,nce_lane.lef nce_lane.gds nce_lane.v nce_
 HANDOFF_SESSIONS := $(addprefix $(HANDOFF)/,$(filter %.sdc %.csv readback/% arrivals/% nce_top/clock/clock_slow.txt \
                       nce_top/clock/clock_fast.txt,$(filter-out nce_lane/nce_lane.sdc nce_top/nce_top.sdc,$(HANDOFF_FILES))))
 
-.PHONY: handoff handoff-copy handoff-sessions handoff-bad
+.PHONY: handoff handoff-copy handoff-sessions handoff-bad handoff-1250
 
 # Views are taken as the last layout run left them, which sign-off passed; the
 # layout stages are never started from here. The parasitics are sign-off's own
@@ -145,12 +161,14 @@ handoff:
 handoff-copy:
 	@mkdir -p $(HANDOFF_LANE) $(HANDOFF_TOP)/clock $(HANDOFF)/arrivals $(HANDOFF)/readback $(HANDOFF)/logs
 	install -C -m 644 $(LANE_BUILD)/nce_lane.lef $(LANE_BUILD)/nce_lane_ss.lib $(LANE_BUILD)/nce_lane_tt.lib \
-	  $(LANE_BUILD)/nce_lane_ff.lib constraints/nce_lane.sdc $(HANDOFF_LANE)/
+	  $(LANE_BUILD)/nce_lane_ff.lib $(HANDOFF_LANE)/
+	install -C -m 644 $(LANE_SDC) $(HANDOFF_LANE)/nce_lane.sdc
 	install -C -m 644 $(LANE_BUILD)/6_final.gds $(HANDOFF_LANE)/nce_lane.gds
 	install -C -m 644 $(LANE_BUILD)/6_final.v $(HANDOFF_LANE)/nce_lane.v
 	install -C -m 644 $(SIGNOFF_LANE)/parasitics/SS.spef $(HANDOFF_LANE)/nce_lane.spef
 	install -C -m 644 $(HANDOFF_BUILD)/nce_top.lef $(HANDOFF_BUILD)/nce_top_ss.lib $(HANDOFF_BUILD)/nce_top_tt.lib \
-	  $(HANDOFF_BUILD)/nce_top_ff.lib constraints/nce_top.sdc $(HANDOFF_TOP)/
+	  $(HANDOFF_BUILD)/nce_top_ff.lib $(HANDOFF_TOP)/
+	install -C -m 644 $(TOP_SDC) $(HANDOFF_TOP)/nce_top.sdc
 	install -C -m 644 $(HANDOFF_BUILD)/6_final.gds $(HANDOFF_TOP)/nce_top.gds
 	install -C -m 644 $(HANDOFF_BUILD)/6_final.v $(HANDOFF_TOP)/nce_top.v
 	install -C -m 644 $(SIGNOFF_TOP)/parasitics/SS.spef $(HANDOFF_TOP)/nce_top.spef
@@ -174,23 +192,23 @@ INSTANCE_SPEFS    := $(foreach copy,$(LANE_COPIES),$(copy)=$(HANDOFF_TOP)/$(copy
 HANDOFF_TCL       := scripts/handoff_views.tcl flow/common/kit.tcl
 
 # Port budgets, from the SDC as written
-$(HANDOFF_LANE)/nce_lane_budgets.csv: constraints/nce_lane.sdc
-$(HANDOFF_TOP)/nce_top_budgets.csv: constraints/nce_top.sdc
+$(HANDOFF_LANE)/nce_lane_budgets.csv: $(LANE_SDC)
+$(HANDOFF_TOP)/nce_top_budgets.csv: $(TOP_SDC)
 $(HANDOFF_LANE)/nce_lane_budgets.csv $(HANDOFF_TOP)/nce_top_budgets.csv: scripts/handoff_budgets.tcl
 	tclsh scripts/handoff_budgets.tcl $(filter %.sdc,$^) $@
 
 # Stand-alone SDCs. The top's arrivals are taken with the lanes' Liberty
 # views, as sign-off takes them.
-$(HANDOFF_LANE)/nce_lane.%.sdc $(HANDOFF)/arrivals/nce_lane.%.txt: $(LANE_HANDOFF_VIEW) constraints/nce_lane.sdc \
+$(HANDOFF_LANE)/nce_lane.%.sdc $(HANDOFF)/arrivals/nce_lane.%.txt: $(LANE_HANDOFF_VIEW) $(LANE_SDC) \
     scripts/handoff_sdc.tcl $(HANDOFF_TCL)
 	$(call handoff_session,handoff_sdc,lane,$*,$(HANDOFF_LANE)/nce_lane.v,$(HANDOFF_LANE)/nce_lane.spef, \
-	  constraints/nce_lane.sdc,arrivals_lane_$*,OUT=$(HANDOFF_LANE)/nce_lane.$*.sdc \
+	  $(LANE_SDC),arrivals_lane_$*,OUT=$(HANDOFF_LANE)/nce_lane.$*.sdc \
 	  FIGURES=$(HANDOFF)/arrivals/nce_lane.$*.txt COMMIT=$(COMMIT))
 
 $(HANDOFF_TOP)/nce_top.%.sdc $(HANDOFF)/arrivals/nce_top.%.txt: $(TOP_HANDOFF_VIEW) $(HANDOFF_LANE)/nce_lane_%.lib \
-    constraints/nce_top.sdc scripts/handoff_sdc.tcl $(HANDOFF_TCL)
+    $(TOP_SDC) scripts/handoff_sdc.tcl $(HANDOFF_TCL)
 	$(call handoff_session,handoff_sdc,top,$*,$(HANDOFF_TOP)/nce_top.v,$(HANDOFF_TOP)/nce_top.spef, \
-	  constraints/nce_top.sdc,arrivals_top_$*,LANE_LIB=$(HANDOFF_LANE)/nce_lane_$*.lib \
+	  $(TOP_SDC),arrivals_top_$*,LANE_LIB=$(HANDOFF_LANE)/nce_lane_$*.lib \
 	  OUT=$(HANDOFF_TOP)/nce_top.$*.sdc FIGURES=$(HANDOFF)/arrivals/nce_top.$*.txt COMMIT=$(COMMIT))
 
 # Read-back of the hand-off views and SDCs in fresh sessions. A second run
@@ -222,7 +240,7 @@ $(HANDOFF)/readback/flat_%.txt: $(TOP_HANDOFF_VIEW) $(LANE_HANDOFF_VIEW) $(HANDO
 # Clock figures of the flat engine, as check-clock takes them
 $(HANDOFF_TOP)/clock/clock_%.txt: $(TOP_HANDOFF_VIEW) $(LANE_HANDOFF_VIEW) scripts/clock_report.tcl scripts/flat_timing.tcl
 	$(call flat_session,clock_report,$*,func,$(HANDOFF_TOP)/nce_top.v $(HANDOFF_LANE)/nce_lane.v \
-	  $(HANDOFF_TOP)/nce_top.spef $(HANDOFF_LANE)/nce_lane.spef,constraints/nce_top.sdc,$(HANDOFF_TOP)/clock) \
+	  $(HANDOFF_TOP)/nce_top.spef $(HANDOFF_LANE)/nce_lane.spef,$(TOP_SDC),$(HANDOFF_TOP)/clock) \
 	  > $(HANDOFF)/logs/clock_$*.log 2>&1 || { grep -v '^Warning' $(HANDOFF)/logs/clock_$*.log; exit 1; }
 	grep -v '^Warning' $(HANDOFF)/logs/clock_$*.log > $@
 

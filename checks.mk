@@ -17,6 +17,7 @@ CHECK_LANE   ?= build/lane
 CHECK_TOP    ?= build/top
 CHECK_DESIGN ?= designs/nce_top.json
 CHECK_SDC    ?= constraints/nce_top.sdc
+CHECK_MIX_OPTIONS ?=
 KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
@@ -69,6 +70,8 @@ define run_check
 	@mkdir -p $(CHECKS)
 	@status=0; $(2) > $(CHECKS)/$(1).txt 2>&1 || status=$$?; cat $(CHECKS)/$(1).txt; exit $$status
 endef
+
+comma := ,
 
 # $(call expect_failure,NAME,COMMAND,PATTERN): passes only when the command
 # fails and its output names the fault
@@ -232,12 +235,15 @@ check-replay-wrap-bad: $(ECO_SRC)/patched
 
 check-mix: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
 	$(call run_check,cell_mix,$(PYTHON) scripts/cell_mix.py --lane-def $(CHECK_LANE_DEF) --top-def $(CHECK_TOP_DEF) \
-	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_LANE)/nce_lane.lef))
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_LANE)/nce_lane.lef) $(CHECK_MIX_OPTIONS))
 
 check-mix-bad:
 	$(call expect_failure,cell_mix,$(PYTHON) scripts/cell_mix.py --lane-def tests/cases/cell_mix_lane.def \
 	  --top-def tests/cases/cell_mix_top.def $(addprefix --lef ,$(CHECK_LEFS) tests/cases/cell_mix_lane.lef), \
 	  FAIL lane: hold cells take)
+	$(call expect_failure,cell_mix_ceiling,$(PYTHON) scripts/cell_mix.py --lane-def tests/cases/cell_mix_lane.def \
+	  --top-def tests/cases/cell_mix_top.def $(addprefix --lef ,$(CHECK_LEFS) tests/cases/cell_mix_lane.lef) \
+	  --lane-utilization-max 0.2,FAIL lane utilization 0.28%$(comma) at most 0.2%)
 
 # ------------------------------------------------------------------------------
 # Clock and flat timing

@@ -111,3 +111,19 @@ if {$timing_mode eq "func"} {
 # Hold side
 set_input_delay  {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Scan enable in the flow
+# ------------------------------------------------------------------------------
+
+# The layout flow lifts the case analysis on scan_en (case_free_ports in its
+# settings), so that the enable's buffer tree and the shift paths' hold get
+# repaired. It would then time the enable against the 0.800 ns clock, which
+# no mode does, and spend its setup repair on some 5,000 enable pins. The
+# enable switches at the 10 ns shift rate, so the flow alone times it over the
+# 12 functional cycles of a shift period. Sign-off holds scan_en constant in
+# both modes and never reads this.
+if {[info exists ::case_free_ports] && ![info exists ::constraints_as_written]} {
+  set_multicycle_path -setup 12 -from [get_ports scan_en]
+  set_multicycle_path -hold  11 -from [get_ports scan_en]
+}

@@ -30,6 +30,10 @@ LANE_SETTINGS   ?= flow/lane/settings.tcl
 TOP_SETTINGS    ?= flow/top/settings.tcl
 TOP_ANCHORS     ?= flow/top/anchors.tcl
 
+# Routed database that the final stage fills and extracts; a grade can put a
+# stage of its own between
+TOP_ROUTED      ?= $(TOP_BUILD)/6_route.odb
+
 LANE_PLACED_DEF := $(LANE_BUILD)/4_place.def
 TOP_PLACED_DEF  := $(TOP_BUILD)/4_place.def
 
@@ -157,10 +161,10 @@ $(TOP_BUILD)/6_route.inputs: $(TOP_BUILD)/5_cts.odb $(LANE_REPAIR_VIEW) FORCE
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/common/route.tcl,6_route,$(TOP_BUILD)/5_cts.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
 
-$(TOP_BUILD)/6_final.inputs: $(TOP_BUILD)/6_route.odb $(LANE_REPAIR_VIEW) FORCE
+$(TOP_BUILD)/6_final.inputs: $(TOP_ROUTED) $(LANE_REPAIR_VIEW) FORCE
 	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/report.tcl flow/common/final.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.inputs
-	$(call stage_run,top,$(TOP_BUILD),flow/common/final.tcl,6_final,$(TOP_BUILD)/6_route.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
+	$(call stage_run,top,$(TOP_BUILD),flow/common/final.tcl,6_final,$(TOP_ROUTED),,$(TOP_SDC),,$(REPAIR_CORNERS))
 
 # The lanes take their layout from the lane's own GDS. The reader looks for
 # files from the DEF's folder, so the lane's views are given in full.

@@ -9,7 +9,7 @@ GRADE ?=
 
 ifeq ($(GRADE),1250)
 
-GRADE_BUILD := build/1250
+GRADE_BUILD ?= build/1250
 
 override BUILD              := $(GRADE_BUILD)
 override SYNTH_DIR          := $(GRADE_BUILD)/synth
@@ -37,6 +37,7 @@ override FLOW_LEVEL_top     := top_1250
 override LANE_SETTINGS      := flow/lane/settings.tcl flow/lane_1250/settings.tcl
 override TOP_SETTINGS       := flow/top/settings.tcl flow/top_1250/settings.tcl
 override TOP_ANCHORS        := flow/top/anchors.tcl flow/top_1250/anchors.tcl
+override TOP_ROUTED         := $(TOP_BUILD)/6_clock.odb
 
 # Sign-off and checks
 override SIGNOFF_LANE_CONFIG := signoff/nce_lane_1250.toml
@@ -45,5 +46,21 @@ override SIGNOFF_TOP_RECORD  := --record
 override CHECK_SDC           := constraints/nce_top_1250.sdc
 override CHECK_DESIGN        := designs/nce_top_1250.json
 override EQUIV_LANE_NETLIST  := $(LANE_BUILD)/4_place.v
+override CHECK_MIX_OPTIONS   := --lane-utilization-max 53.0
+override CHECKS_AFTER        := check-arrival
+
+# Hand-off
+override SIGNOFF_TOP         := $(BUILD)/signoff-top
+override HANDOFF_BUILD       := $(TOP_BUILD)
+override HANDOFF_VIEWS       := release 1.2, the 1.25 GHz grade laid out afresh (signoff/nce_top_1250.toml)
+
+# ------------------------------------------------------------------------------
+# Clock root of the routed top
+# ------------------------------------------------------------------------------
+
+$(TOP_BUILD)/6_clock.inputs: $(TOP_BUILD)/6_route.odb FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/top_1250/clock_root.tcl,$(TOP_ENV))
+$(TOP_BUILD)/6_clock.odb: $(TOP_BUILD)/6_clock.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/top_1250/clock_root.tcl,6_clock,$(TOP_BUILD)/6_route.odb,,$(TOP_SDC))
 
 endif
