@@ -99,9 +99,12 @@ eco-final: $(ECO_TOP)/6_final.gds
 eco-abstract: $(ECO_TOP)/nce_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/nce_top_$(corner).lib)
 eco: eco-final eco-abstract
 
-# The changed top's floorplan, with the cells that the ECO added marked
+# The changed top's floorplan, with the cells that the ECO added marked. A
+# speed grade has no ECO, so its pictures leave this one out.
 .PHONY: eco-pictures
+ifeq ($(GRADE),)
 pictures: eco-pictures
+endif
 eco-pictures:
 	@if [ -f $(ECO_TOP)/6_final.def ] && [ -f $(TOP_BUILD)/6_final.def ]; then \
 	  $(PYTHON) scripts/floorplan_picture.py --def $(ECO_TOP)/6_final.def --new-since $(TOP_BUILD)/6_final.def \

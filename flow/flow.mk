@@ -29,6 +29,8 @@ FLOW_LEVEL_top  ?= top
 LANE_SETTINGS   ?= flow/lane/settings.tcl
 TOP_SETTINGS    ?= flow/top/settings.tcl
 TOP_ANCHORS     ?= flow/top/anchors.tcl
+TOP_FLOORPLAN   ?= flow/top/floorplan.tcl
+TOP_FLOORPLAN_INPUTS ?= $(TOP_FLOORPLAN)
 
 # Routed database that the final stage fills and extracts; a grade can put a
 # stage of its own between
@@ -130,10 +132,10 @@ LANE_VIEW        := $(LANE_BUILD)/nce_lane.lef $(LANE_BUILD)/nce_lane_ss.lib
 LANE_REPAIR_VIEW := $(LANE_BUILD)/nce_lane.lef $(foreach corner,$(REPAIR_CORNERS),$(LANE_BUILD)/nce_lane_$(corner).lib)
 
 $(TOP_BUILD)/1_floorplan.inputs: $(LANE_VIEW) FORCE
-	$(call stage_inputs,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/top/floorplan.tcl,$(TOP_ENV) $(PNR_TOP_SETTINGS))
+	$(call stage_inputs,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) $(TOP_FLOORPLAN_INPUTS),$(TOP_ENV) $(PNR_TOP_SETTINGS))
 $(TOP_BUILD)/1_floorplan.odb: export ROUTER_SETTINGS = $(PNR_TOP_SETTINGS)
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.inputs
-	$(call stage_run,top,$(TOP_BUILD),flow/top/floorplan.tcl,1_floorplan,,$(TOP_NETLIST),$(TOP_SDC))
+	$(call stage_run,top,$(TOP_BUILD),$(TOP_FLOORPLAN),1_floorplan,,$(TOP_NETLIST),$(TOP_SDC))
 
 $(TOP_BUILD)/2_pdn.inputs: $(TOP_BUILD)/1_floorplan.odb $(LANE_VIEW) FORCE
 	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/grid.tcl flow/top/pdn.tcl,$(TOP_ENV))

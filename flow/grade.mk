@@ -39,6 +39,12 @@ override TOP_SETTINGS       := flow/top/settings.tcl flow/top_1250/settings.tcl
 override TOP_ANCHORS        := flow/top/anchors.tcl flow/top_1250/anchors.tcl
 override TOP_ROUTED         := $(TOP_BUILD)/6_clock.odb
 
+# The top takes its signal pins from the routed top of release 1.0, which the
+# frozen item of its sign-off holds
+override TOP_FLOORPLAN        := flow/top_1250/floorplan.tcl
+override TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top_1250/floorplan.tcl build/top/6_final.def
+export FROZEN_DEF := build/top/6_final.def
+
 # Sign-off and checks
 override SIGNOFF_LANE_CONFIG := signoff/nce_lane_1250.toml
 override SIGNOFF_TOP_CONFIG  := signoff/nce_top_1250.toml

@@ -21,8 +21,11 @@ proc scan_cell_area {block} {
 # ------------------------------------------------------------------------------
 
 # The chip clocks the slice, mesh stop and walker by the engine's port-register
-# arrivals of release 1.1. The tree is built with an LVT root as in 1.1; on the
-# routed top that root becomes RVT, a cell of the same footprint, which moves
-# every arrival by about 10 ps at SS and 3 ps at FF onto 1.1's. Built with the
-# RVT root, the tree came out another way and missed by 14 ps.
+# arrivals of release 1.1. The tree as built reads 19 to 34 ps early at SS and
+# 14 to 26 ps early at FF against those. On the routed top its root buffer
+# becomes RVT (about +10 ps at SS, +3 ps at FF), a BUFx4 ahead of it adds
+# about 25 and 15 ps, and the leaf buffers of the coherence registers, which
+# come earliest, become RVT too.
 set clock_root_final     BUFx12_ASAP7_75t_R
+set clock_delay_cell     BUFx4_ASAP7_75t_L
+set clock_late_ports     {cwr_*}
