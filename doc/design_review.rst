@@ -8,7 +8,8 @@ the changed plan was reviewed again after the second round of RTL (C1 to C8). Ro
 RTL by reading it against the specification, by the testbench and by throughput measurements. The register
 REPLAY_COUNT, added after the RTL freeze (specification, section 16), was reviewed before its patch was made.
 Rows F1 to F5 give the hazards of the change worked through then, row F6 one that the first trial of the ECO
-showed, and rows E1 to E4 the findings on its change request. Each
+showed, and rows E1 to E4 the findings on its change request. Rows G1 to G5 are the findings on the request
+for the 1.25 GHz grade, reviewed before it was built. Each
 finding below was shown with a concrete failing case and fixed in the plan, the specification, the RTL patch
 or the settings of the ECO's sign-off. Severity is high where the engine would give a wrong result or miss a
 target, and medium where a stated capacity or figure would not hold. The counterexamples of the protocol
@@ -131,4 +132,23 @@ E4   With REPLAY_LIMIT = 1 and two hits the RTL makes one re-read, medium   Inte
      reports while a re-read waits give one re-read where the
      interface implied two. The counter makes the difference
      visible
+G1   The 1.1 lane holds 8,377 um2 in its 15,844.5 um2 core         high     The grade's lane is held to at most 53.0% by the cell   Cell-mix check of the grade
+     (52.87%), so 53% leaves about 20 um2 while the lane must gain          mix check (``--lane-utilization-max``). Synthesis at    (51.85%), and its failing input;
+     48 ps. A check that holds 53% within 2.5 points passes 55.5%           0.800 ns with SLVT among the flavours keeps the         run r20, lane trials 1 to 3
+                                                                            area, and HB delay cells for hold repair cut hold
+                                                                            cells from 5.4 to 2.9% of cell area
+G2   The locked testbench is the 1.0 bench. The bench that signs   high     The lock holds the bench's cases and the REPLAY_COUNT   ``signoff lock`` in CI; the grade
+     off the grade is the copy patched by the REPLAY_COUNT patch,           patch. The grade changes no RTL, so no grade patch and  adds no test file
+     which the lock does not see                                            no test file of its own stand
+G3   Editing a shared SDC, synthesis setting or flow file for the  high     The grade has its own SDCs, settings folders and        The ECO's frozen item and the
+     grade re-synthesizes 1.0, renames its cells and breaks the             sign-off configurations. The shared rules read their    record item of release 1.1 in
+     ECO's except list (54 generated names) and frozen item                 files from variables whose defaults are 1.0's, so the   ``make signoff``
+                                                                            stage stamps of 1.0 and 1.1 keep their content
+G4   A rebuilt tree with more SLVT moves the mean port-register    medium   Each interface's mean arrival is held within 10 ps of   Clock-arrival check of the grade,
+     arrival by up to about 50 ps, taken from the neighbours'               release 1.1's at SS and FF. The lane's tree takes an    and its failing input; run r20,
+     share of the port budgets while the engine still signs off             SLVT root buffer, and a stage on the routed top makes   lane trials 3 to 5
+                                                                            the top's root buffer RVT (run r20)
+G5   CI took 18 min 22 s in run r19, and the grade's lane          low      CI places and proves the grade's lane alone and runs    CI time in the README
+     placement, equivalence and two early runs leave no room                the early checks of release 1.1 on its synthesized
+     near 20 minutes                                                        netlists
 ==== ============================================================= ======== ======================================================= ====================================

@@ -287,7 +287,56 @@ The worst setup path of the ECO'd top is the counter's increment, from the strob
 flat with the flow's extraction. Hold at FF is +7.1 ps in sign-off. The static drop (0.93% on VDD, 1.02% on
 VSS) and the power (187.5 mW) are those of release 1.0 to within 0.1 mW (estimates).
 
-11 Weaknesses and estimates
+11 Release 1.2: the 1.25 GHz grade
+===================================
+
+Release 1.2 adds a speed grade of the engine for the faster server processor, whose cache slices run at
+1.25 GHz (0.800 ns). Its function is that of release 1.1, cycle for cycle at the ports, and it drops into
+the same place in the slice: the outline, the pins, their order and the ports are those of release 1.1, as
+its sign-off's frozen item holds them against the routed 1.0 top. Both levels were synthesized again at
+0.800 ns and laid out afresh, and ``make handoff-1250`` writes the grade's views into ``build/1250/handoff``
+with the file names of section 1. Scan shift stays at 100 MHz.
+
+The port budgets are those of section 6 in ps, because the neighbours are those of the 1.125 GHz engine, so
+the engine's own share of each port path is 89 ps shorter. The lane is one block of the same outline as in
+release 1.1, and its pins did not move: its LEF has the pins of release 1.1. Its own budgets were derived
+again for 0.800 ns (specification, section 11, with 0.773 ns left after uncertainty). The budgets that
+differ from release 1.1's are given in the following table; the others are unchanged.
+
+========================================== =============== ========== ========== ===========================
+Lane ports                                 Constraint      1.125 GHz  1.25 GHz   Derivation at 0.800 ns
+========================================== =============== ========== ========== ===========================
+``lout_``, ``lres_``                       output max      0.610 ns   0.523 ns   0.773 - 0.25
+``fto_`` bus outputs (outer edge)          output max      0.470 ns   0.383 ns   0.773 - 0.15 - 0.24
+``fti_lout_``, ``fti_lres_`` (inner edge)  output max      0.350 ns   0.263 ns   0.773 - 0.27 - 0.24
+``scan_out`` (func)                        output max      0.640 ns   0.560 ns   0.773 - 0.48 - 0.08
+========================================== =============== ========== ========== ===========================
+
+The lane delivers ``scan_out`` 0.213 ns after its clock. No flat skew is held back on it, because the top's
+scan ports count from the lanes' chain-end registers themselves, and flat timing covers the whole path.
+
+The chip clocks the slice, mesh stop and walker by the engine's mean port-register arrival of each
+interface. The grade keeps these within 10 ps of release 1.1's at SS and FF, as the following table of run
+r20 gives, so the chip's tree of release 1.1 serves both grades.
+
+================ ========= ====================== ============= ====================== =============
+Interface        Registers SS, ps (mean)          SS, from 1.1  FF, ps (mean)          FF, from 1.1
+================ ========= ====================== ============= ====================== =============
+Slice inputs     515       392.6 to 401.6 (397.9) -9.9          228.2 to 234.5 (231.9) -9.5
+Slice outputs    658       389.4 to 401.7 (391.9) -6.9          226.4 to 234.5 (229.9) -8.5
+Coherence inputs 41        400.7 to 403.4 (402.5) -0.1          226.4 to 229.9 (228.7) -8.2
+Mesh inputs      119       389.8 to 403.1 (392.5) -0.4          223.4 to 232.3 (226.3) -8.7
+Mesh outputs     169       390.1 to 403.6 (395.9) +5.2          223.7 to 232.5 (228.3) -5.9
+Spine inputs     41        382.1 to 399.1 (391.1) +1.8          223.1 to 243.5 (231.8) -0.5
+Spine outputs    40        380.5 to 402.5 (391.5) +2.5          222.9 to 245.6 (232.3) +0.1
+================ ========= ====================== ============= ====================== =============
+
+The grade's flat clock figures are an insertion delay of 375.2 to 413.0 ps at SS and 215.2 to 248.9 ps at FF, a
+skew of 37.8 ps and 33.7 ps, and one lane latency of 178.5 ps at SS and 108.2 ps at FF met by all four
+copies. The lane's tree has an SLVT root buffer. On the routed top the root buffer is RVT, a BUFx4 stands
+ahead of it and the coherence registers' leaf buffers are RVT, which set these arrivals (run r20).
+
+12 Weaknesses and estimates
 ===========================
 
 The following are known and not closed:
