@@ -114,18 +114,21 @@ The grade's result
 ==================
 
 The lane of trial 3's settings with the SLVT root buffer, and the top of trial 6, are the grade's layouts.
-Sign-off and the project's checks on them give the following figures.
+Sign-off and the project's checks on them give the following figures. The lane ended ``SIGNOFF PASS`` in
+this run. The top's sign-off in this run passed every item up to the gate-level simulation and was then
+stopped, before its DRC, mutants and exception items, to leave memory to the release run, so the top's
+sign-off figures are those of release run r21, whose layouts of both levels are the same to the byte.
 
-========================================  ======================  ======================  =================
-Figure                                    Lane                    Top                     Flat (checks)
-========================================  ======================  ======================  =================
-Setup at SS, 0.800 ns                     +42.6 ps                @TOP_SETUP@             +5.7 ps
-Hold at FF                                +7.6 ps                 @TOP_HOLD@              +7.1 ps
-Power at the workload, 1.25 GHz           33.4 mW                 @TOP_POWER@
-Cell area (release 1.1)                   3,482.3 um2 (3,644.4)   @TOP_AREA@
-SLVT share of cells (release 1.1)         @LANE_SLVT@ (10.30%)    @TOP_SLVT@ (10.16%)     @FLAT_SLVT@
+========================================  ======================  ========================  ===============
+Figure                                    Lane                    Top                       Flat (checks)
+========================================  ======================  ========================  ===============
+Setup at SS, 0.800 ns                     +42.6 ps                +10.0 ps                  +5.7 ps
+Hold at FF                                +7.6 ps                 +6.8 ps                   +7.1 ps
+Power at the workload, 1.25 GHz           33.4 mW                 207.5 mW, engine
+Cell area (release 1.1)                   3,482.3 um2 (3,644.4)   10,131.8 um2 (10,336.5)
+SLVT share of cells (release 1.1)         14.20% (10.30%)         12.34% (10.16%)           13.48% (10.24%)
 Lane utilization                          51.85%
-========================================  ======================  ======================  =================
+========================================  ======================  ========================  ===============
 
 Carried over from release 1.1
 =============================
