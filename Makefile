@@ -156,7 +156,7 @@ handoff:
 	  --signoff-lane $(SIGNOFF_LANE)/report.json --signoff-top $(SIGNOFF_TOP)/report.json | tee $(HANDOFF)/readback.txt
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff-lane $(SIGNOFF_LANE) \
 	  --signoff-top $(SIGNOFF_TOP) --top-build $(HANDOFF_BUILD) --top-views "$(HANDOFF_VIEWS)" \
-	  --out $(HANDOFF)/MANIFEST.txt $(HANDOFF_FILES)
+	  --lane-build $(LANE_BUILD) --lane-sdc $(LANE_SDC) --top-sdc $(TOP_SDC) --out $(HANDOFF)/MANIFEST.txt $(HANDOFF_FILES)
 
 handoff-copy:
 	@mkdir -p $(HANDOFF_LANE) $(HANDOFF_TOP)/clock $(HANDOFF)/arrivals $(HANDOFF)/readback $(HANDOFF)/logs
@@ -253,6 +253,7 @@ handoff-bad:
 	  mkdir -p $(BAD_HANDOFF)/$$(dirname $$name); echo stand-in > $(BAD_HANDOFF)/$$name; done
 	$(call expect_failure,handoff_manifest,$(PYTHON) scripts/handoff_manifest.py --handoff $(BAD_HANDOFF) \
 	  --signoff-lane $(SIGNOFF_LANE) --signoff-top $(SIGNOFF_TOP) --top-build $(HANDOFF_BUILD) \
+	  --lane-build $(LANE_BUILD) --lane-sdc $(LANE_SDC) --top-sdc $(TOP_SDC) \
 	  --out $(BAD_HANDOFF)/MANIFEST.txt $(HANDOFF_FILES), \
 	  FAIL missing nce_top/u_lane3.spef)
 

@@ -44,24 +44,25 @@ KINDS = [
     ("logs/*", "session log", ""),
 ]
 
-# Hand-off files whose source sign-off hashed, by run. The top's layout is
-# that of the build folder given by --top-build.
-def signed(top_build):
+# Hand-off files whose source sign-off hashed, by run. The layouts and
+# constraints are those of the build folders and files given.
+def signed(args):
+    lane = args.lane_build
     return {
-        "nce_lane/nce_lane.gds": ("top", "build/lane/6_final.gds"),
-        "nce_lane/nce_lane.lef": ("top", "build/lane/nce_lane.lef"),
-        "nce_lane/nce_lane_ss.lib": ("top", "build/lane/nce_lane_ss.lib"),
-        "nce_lane/nce_lane_tt.lib": ("top", "build/lane/nce_lane_tt.lib"),
-        "nce_lane/nce_lane_ff.lib": ("top", "build/lane/nce_lane_ff.lib"),
-        "nce_lane/nce_lane.sdc": ("lane", "constraints/nce_lane.sdc"),
-        "nce_top/nce_top.gds": ("top", f"{top_build}/6_final.gds"),
-        "nce_top/nce_top.sdc": ("top", "constraints/nce_top.sdc"),
+        "nce_lane/nce_lane.gds": ("top", f"{lane}/6_final.gds"),
+        "nce_lane/nce_lane.lef": ("top", f"{lane}/nce_lane.lef"),
+        "nce_lane/nce_lane_ss.lib": ("top", f"{lane}/nce_lane_ss.lib"),
+        "nce_lane/nce_lane_tt.lib": ("top", f"{lane}/nce_lane_tt.lib"),
+        "nce_lane/nce_lane_ff.lib": ("top", f"{lane}/nce_lane_ff.lib"),
+        "nce_lane/nce_lane.sdc": ("lane", args.lane_sdc),
+        "nce_top/nce_top.gds": ("top", f"{args.top_build}/6_final.gds"),
+        "nce_top/nce_top.sdc": ("top", args.top_sdc),
     }
 
 
 # Layouts that the netlists, SPEFs and GDS were written from
-def layouts(top_build):
-    return {"lane": "build/lane/6_final.def", "top": f"{top_build}/6_final.def"}
+def layouts(args):
+    return {"lane": f"{args.lane_build}/6_final.def", "top": f"{args.top_build}/6_final.def"}
 
 
 def sha256(path):
@@ -98,6 +99,9 @@ def main():
     parser.add_argument("--signoff-top", type=Path, required=True, help="sign-off run folder of the top")
     parser.add_argument("--top-build", default="build/top", help="build folder of the top's views, from the project's root")
     parser.add_argument("--top-views", default="", help="what the top's views are, for the manifest's head")
+    parser.add_argument("--lane-build", default="build/lane", help="build folder of the lane's views")
+    parser.add_argument("--lane-sdc", default="constraints/nce_lane.sdc", help="the lane's constraints")
+    parser.add_argument("--top-sdc", default="constraints/nce_top.sdc", help="the top's constraints")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("expected", nargs="+", help="files the hand-off must hold, relative to it")
     args = parser.parse_args()
@@ -139,7 +143,7 @@ def main():
 
     # Provenance against the hashes that sign-off recorded
     notes = {}
-    for name, (level, source) in signed(args.top_build).items():
+    for name, (level, source) in signed(args).items():
         recorded = runs[level][2].get("inputs", {}).get(source)
         if recorded is None:
             failures.append(f"sign-off of the {level} recorded no {source}")
@@ -152,7 +156,7 @@ def main():
             notes[name] = f"FLAG: not the bytes sign-off hashed ({recorded[:12]})"
         else:
             failures.append(f"{name} differs from the {source} that sign-off hashed")
-    for level, layout in layouts(args.top_build).items():
+    for level, layout in layouts(args).items():
         recorded = {**runs["lane"][2].get("inputs", {}), **runs["top"][2].get("inputs", {})}.get(layout)
         if recorded is not None and sha256(layout) != recorded:
             failures.append(f"{layout} differs from the layout that sign-off hashed")
