@@ -336,6 +336,13 @@ skew of 37.8 ps and 33.7 ps, and one lane latency of 178.5 ps at SS and 108.2 ps
 copies. The lane's tree has an SLVT root buffer. On the routed top the root buffer is RVT, a BUFx4 stands
 ahead of it and the coherence registers' leaf buffers are RVT, which set these arrivals (run r20).
 
+The grade draws 207.5 mW at the workload at 1.25 GHz, against 187.5 mW for release 1.1, and its static drop
+is 1.03% on VDD and 1.14% on VSS at the completion register file (estimates, run r21). Its worst setup slack
+in sign-off is +10.0 ps at SS and its worst hold slack +6.8 ps at FF, and the stand-alone constraints of its
+hand-off read back within 1.9 ps of these. A chip that takes the grade takes its timing views, netlist,
+parasitics and GDS in place of release 1.1's; the LEF, the supply straps and the scan chains' ports are
+those of release 1.1.
+
 12 Weaknesses and estimates
 ===========================
 

@@ -14,6 +14,21 @@ nce_lane,setup_slack_ns,0.040566
 nce_lane,synth_cells,18927
 nce_lane,timed_endpoints,22570
 nce_lane,wire_length_um,400054
+nce_lane_1250,bench_dual_lines_per_kcycle,500
+nce_lane_1250,bench_single_lines_per_kcycle,1000
+nce_lane_1250,bench_unaligned_lines_per_kcycle,1000
+nce_lane_1250,cell_area_um2,3482.35
+nce_lane_1250,core_area_um2,15844.5
+nce_lane_1250,die_area_um2,16955.1
+nce_lane_1250,excepted_endpoints,0
+nce_lane_1250,exceptions,1
+nce_lane_1250,hold_slack_ns,0.007619
+nce_lane_1250,period_ns,0.8
+nce_lane_1250,power_mw,33.3822
+nce_lane_1250,setup_slack_ns,0.042575
+nce_lane_1250,synth_cells,18884
+nce_lane_1250,timed_endpoints,22570
+nce_lane_1250,wire_length_um,394530
 nce_top,bench_dual_lines_per_kcycle,500
 nce_top,bench_single_lines_per_kcycle,1000
 nce_top,bench_unaligned_lines_per_kcycle,1000
@@ -29,6 +44,21 @@ nce_top,setup_slack_ns,0.035117
 nce_top,synth_cells,44568
 nce_top,timed_endpoints,69634
 nce_top,wire_length_um,739886
+nce_top_1250,bench_dual_lines_per_kcycle,500
+nce_top_1250,bench_single_lines_per_kcycle,1000
+nce_top_1250,bench_unaligned_lines_per_kcycle,1000
+nce_top_1250,cell_area_um2,10131.8
+nce_top_1250,core_area_um2,98218
+nce_top_1250,die_area_um2,98218
+nce_top_1250,excepted_endpoints,0
+nce_top_1250,exceptions,1
+nce_top_1250,hold_slack_ns,0.006797
+nce_top_1250,period_ns,0.8
+nce_top_1250,power_mw,207.485
+nce_top_1250,setup_slack_ns,0.009964
+nce_top_1250,synth_cells,44223
+nce_top_1250,timed_endpoints,69766
+nce_top_1250,wire_length_um,773134
 nce_top_eco,bench_dual_lines_per_kcycle,500
 nce_top_eco,bench_single_lines_per_kcycle,1000
 nce_top_eco,bench_unaligned_lines_per_kcycle,1000
