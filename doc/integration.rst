@@ -6,8 +6,9 @@ Ascona-NCE is delivered as one hard macro, ``nce_top``, that contains four place
 ``nce_lane``. It sits between the slice's data arrays (north) and its tag pipeline and mesh stop (south). Its
 outline is 767.448 x 127.98 um (98,218 um2, 6.0 to 1), fixed at RTL freeze (specification, sections 8.1 and 15).
 Port functions and handshakes are given in the interface specification. These notes give what the chip must
-provide and what it may rely on. Every figure comes from release run r19 of release 1.1 (``runs/``), and every
-figure that includes the SRAMs rests on their abstract, typical-only models and is an estimate.
+provide and what it may rely on. Every figure comes from release run r19 of release 1.1 (``runs/``), but for
+those of section 11, which come from release run r21 of release 1.2, and every figure that includes the SRAMs
+rests on their abstract, typical-only models and is an estimate.
 
 1 Views
 =======
@@ -317,7 +318,7 @@ scan ports count from the lanes' chain-end registers themselves, and flat timing
 
 The chip clocks the slice, mesh stop and walker by the engine's mean port-register arrival of each
 interface. The grade keeps these within 10 ps of release 1.1's at SS and FF, as the following table of run
-r20 gives, so the chip's tree of release 1.1 serves both grades.
+r21 gives, so the chip's tree of release 1.1 serves both grades.
 
 ================ ========= ====================== ============= ====================== =============
 Interface        Registers SS, ps (mean)          SS, from 1.1  FF, ps (mean)          FF, from 1.1
