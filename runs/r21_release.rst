@@ -91,17 +91,16 @@ Level  Draws                                             Windows checked
 Lane   sign-off's own and seeds 77 84 87 24 48 17 50     180 of 180
        18 96 80 86 54 71 56 51 41 95 90 65 97 28 11 1
        103 32 81 36 38 150 121 167
-Top    sign-off's own and seed 1                         275 of 1,001; 103 of the 141 windows that
+Top    sign-off's own and seeds 1 7 2                    364 of 1,001; 118 of the 141 windows that
                                                          hold the ordering check's cells or lie in
                                                          the lanes' bus channels
 =====  ================================================  ==========================================
 
 The excerpts are ``excerpts/r21/drc_lane.txt`` and ``drc_top.txt``. The top's seeds were ranked by the
-priority windows that each adds: those that hold the origin of a cell of the ordering check
-(``u_order``, 61 windows) and the window columns of the four channels between the lanes and between the
-inner lanes and the centre (91 windows), 141 in all. Seed 1 added 20 of them and seed 7 would add 10 more;
-its draw had not ended when this record was written. The other 726 windows of the grade's top were not
-checked.
+priority windows that each adds: those that hold the origin of a cell of the ordering check (``u_order``,
+61 windows) and the window columns of the four channels between the lanes and between the inner lanes and
+the centre (91 windows), 141 in all. Seeds 1, 7 and 2 added 20, 10 and 5 of them. The other 637 windows of
+the grade's top were not checked.
 
 Continuous integration
 ======================
