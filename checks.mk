@@ -258,6 +258,8 @@ flat_session = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LANE_BUILD=$(CHECK_LAN
 
 CHECK_LAYOUT := $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_SPEF)
 CASE_LAYOUT  := tests/cases/clock_case_top.v tests/cases/clock_case_lane.v tests/cases/clock_case.spef tests/cases/clock_case.spef
+SCAN_EN_CASE := tests/cases/scan_en_case_top.v tests/cases/scan_en_case_lane.v tests/cases/clock_case.spef \
+                tests/cases/clock_case.spef
 
 # Insertion and skew limits hold at both corners, each a session of its own,
 # run side by side
@@ -272,7 +274,8 @@ check-clock: $(CHECK_LAYOUT)
 	  grep -h -v '^Warning' $(CHECKS)/clock/slow.log $(CHECKS)/clock/fast.log | tee $(CHECKS)/clock.txt; \
 	  exit $$status
 
-# The four sessions run side by side, one thread each
+# The four sessions run side by side, one thread each. The shift sessions
+# also time the scan enable from its port at the shift period.
 check-flat: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
@@ -293,6 +296,10 @@ check-clock-bad:
 check-flat-bad:
 	$(call expect_failure,flat_timing,$(call flat_session,flat_timing,slow,func,$(CASE_LAYOUT), \
 	  tests/cases/clock_case.sdc,$(CHECKS)/bad/flat_timing),flat_func_slow_setup_wns_ps -)
+	$(call expect_failure,scan_en_slow,$(call flat_session,flat_timing,slow,shift,$(SCAN_EN_CASE), \
+	  tests/cases/scan_en_case.sdc,$(CHECKS)/bad/scan_en),flat_scan_en_slow_setup_wns_ps -)
+	$(call expect_failure,scan_en_fast,$(call flat_session,flat_timing,fast,shift,$(SCAN_EN_CASE), \
+	  tests/cases/scan_en_case.sdc,$(CHECKS)/bad/scan_en),flat_scan_en_fast_hold_wns_ps -)
 
 # ------------------------------------------------------------------------------
 # Port-register clock arrival against release 1.1

@@ -6,9 +6,9 @@ Ascona-NCE is delivered as one hard macro, ``nce_top``, that contains four place
 ``nce_lane``. It sits between the slice's data arrays (north) and its tag pipeline and mesh stop (south). Its
 outline is 767.448 x 127.98 um (98,218 um2, 6.0 to 1), fixed at RTL freeze (specification, sections 8.1 and 15).
 Port functions and handshakes are given in the interface specification. These notes give what the chip must
-provide and what it may rely on. Every figure comes from release run r19 of release 1.1 (``runs/``), but for
-those of section 11, which come from release run r21 of release 1.2, and every figure that includes the SRAMs
-rests on their abstract, typical-only models and is an estimate.
+provide and what it may rely on. Every figure comes from release run r19 of release 1.1 (``runs/``), except
+those of section 11 and the scan-enable margins of section 6, which come from the layouts of release run r21.
+Every figure that includes the SRAMs rests on their abstract, typical-only models and is an estimate.
 
 1 Views
 =======
@@ -181,6 +181,29 @@ also gives +220.2 ps setup and +8.0 ps hold at FF, and so does one with sign-off
 0.9 ps lie between sign-off's timing session and a plain one, not in the stand-alone constraints or the
 parasitics. Sign-off's figures are the lower ones.
 
+``scan_en`` switches at the 100 MHz shift rate, on entry to shift and before each capture. With the test
+clock, a change of ``scan_en`` after one ``clk`` edge must be settled at every scan flip-flop and clock gate
+before the next capture edge, 10 ns later. The test controller must change it no earlier than the mean
+clock arrival at the engine's port registers (the hold budget of 0) and no later than 3.0 ns after it (the
+shift-mode budget above). Sign-off holds ``scan_en`` constant in both modes (0 in func, 1 in shift), so it
+never times the switch. The rule is checked by the project's flat timing check (``make check-flat``), whose
+shift sessions also time every path from the ``scan_en`` pin at the 10 ns period with the case analysis
+lifted. Every SE pin of the 34,900 scan flip-flops and the 278 clock gates is reached in both releases.
+
+The margins beyond these budgets are given in the following table. They were measured by that check on the
+routed layouts that release run r21 built, release 1.1 in ``build/eco/top`` with the lane in ``build/lane``
+and release 1.2 in ``build/1250``.
+
+=================== ============ ========= ============ ========
+Release             Setup, SS    Hold, SS  Setup, FF    Hold, FF
+=================== ============ ========= ============ ========
+1.1, 1.125 GHz      +6,001.3 ps  +38.3 ps  +6,421.7 ps  +23.4 ps
+1.2, 1.25 GHz grade +5,515.1 ps  +106.9 ps +6,201.8 ps  +46.9 ps
+=================== ============ ========= ============ ========
+
+On the worst setup path at SS the enable takes 0.83 ns (release 1.1) and 1.29 ns (release 1.2) from the
+pin to the SE pin, through its buffer tree.
+
 7 Reset
 =======
 
@@ -351,9 +374,14 @@ The following are known and not closed:
 
 - Every power, IR-drop and SRAM timing figure rests on the kit's abstract, typical-only SRAM models and is an
   estimate. The SRAM timing arcs are derated by 10% either way in the constraints.
-- The sign-off DRC runs the kit's deck on a random fifth of the windows of 10 um in each draw. The draws of
-  release 1.1 checked all 180 windows of the lane and 465 of the top's 1,001, among them the 17 that hold
-  cells the ECO added or moved (run r19). The other 536 windows of the top were not checked.
+- The sign-off DRC runs the kit's deck on a random fifth of the windows of 10 um in each draw, and every draw
+  that ran to its end passed. The draws of release 1.1 checked all 180 windows of the lane and 465 of the
+  top's 1,001, among them the 17 that hold cells the ECO added or moved (run r19). The other 536 windows of
+  its top were not checked.
+- The draws of the 1.25 GHz grade (release 1.2) checked all 180 windows of its lane, in sign-off's own draw
+  and 31 seeds, and 364 of its top's 1,001, in sign-off's own draw and seeds 1, 7 and 2 (run r21). Among
+  them are 118 of the 141 windows that hold the ordering check's cells or lie in the lanes' bus channels.
+  The other 637 windows of the grade's top were not checked.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no
   device.
 - The kit has no antenna rules, so no antenna check was made.

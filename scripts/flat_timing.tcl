@@ -73,10 +73,11 @@ set_propagated_clock [all_clocks]
 # OpenSTA passes no rising edge through a clock gate whose test enable is
 # held at 1, which would leave every gated flop untimed in shift. The constant
 # is therefore moved from scan_en to the scan flops' own SE pins.
+set scan_enables [lmap flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {get_pins [get_full_name $flop]/SE}]
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
-    set_case_analysis 1 [get_pins [get_full_name $flop]/SE]
+  foreach pin $scan_enables {
+    set_case_analysis 1 $pin
   }
 }
 
@@ -113,6 +114,91 @@ dict for {name value} $figures {
   puts [format "flat_%s_%s_%s %s" $mode $corner $name [format [expr {[string is integer $value] ? "%d" : "%.1f"}] $value]]
   if {[string match *wns* $name] && $value < 0} {
     set failed 1
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# Both modes hold scan_en constant, so neither times its own switch. The shift
+# session therefore times it from the port at the shift period, with the
+# constants taken off the SE pins as well. The grade's constraints give the
+# flow 12 functional cycles for the enable, and this session reads them with
+# the flow's settings. That exception is removed, because the enable must
+# settle before the next shift edge.
+if {$mode eq "shift"} {
+  foreach pin $scan_enables {
+    unset_case_analysis $pin
+  }
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_ports scan_en]
+
+  set prefix $::env(REPORTS)/scan_en_$corner
+  report_checks -from [get_ports scan_en] -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 \
+    > $prefix.setup.rpt
+  report_checks -from [get_ports scan_en] -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
+    > $prefix.hold.rpt
+
+  # Worst path from the port to any endpoint
+  set worst {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay]
+    if {[llength $paths] == 0} {
+      puts "flat_timing: no $delay path from scan_en at $corner"
+      exit 1
+    }
+    lappend worst [get_property [lindex $paths 0] slack]
+  }
+
+  # Every SE pin is reached from the port, except tied-off clock gates
+  proc timed {pin} {
+    foreach slack [list [get_property $pin slack_max] [get_property $pin slack_min]] {
+      if {![string is double -strict $slack] || abs($slack) > 1e9} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  set flop_pins 0
+  set gate_pins 0
+  set tied_pins 0
+  set untimed {}
+  foreach pin $scan_enables {
+    if {[timed $pin]} {
+      incr flop_pins
+    } else {
+      lappend untimed [get_full_name $pin]
+    }
+  }
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins [get_full_name $gate]/SE]
+    if {[timed $pin]} {
+      incr gate_pins
+    } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr tied_pins
+    } else {
+      lappend untimed [get_full_name $pin]
+    }
+  }
+  if {[llength $untimed] > 0} {
+    puts "flat_timing: [llength $untimed] SE pins untimed from scan_en, first [lrange $untimed 0 4]"
+    set failed 1
+  }
+
+  set figures [dict create \
+    setup_wns_ps    [lindex $worst 0] \
+    hold_wns_ps     [lindex $worst 1] \
+    flop_se_pins    $flop_pins \
+    gate_se_pins    $gate_pins \
+    tied_se_pins    $tied_pins \
+    untimed_se_pins [llength $untimed]]
+  dict for {name value} $figures {
+    puts [format "flat_scan_en_%s_%s %s" $corner $name [format [expr {[string is integer $value] ? "%d" : "%.1f"}] $value]]
+    if {[string match *wns* $name] && $value < 0} {
+      set failed 1
+    }
   }
 }
 exit $failed
