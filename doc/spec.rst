@@ -596,11 +596,16 @@ Static IR drop, lane          1.0%      0.37%                            0.34%
 Static IR drop, top, VDD      2.0%      1.76%, rail north of the TLB     0.93%, completion register file
 Static IR drop, top, VSS      2.0%      1.02%, completion register file  1.02%, completion register file
 Lane power                              31.4 mW                          30.5 mW, 18.9 mW in the 3 SRAMs
-Engine power                            192.3 mW                         187.4 mW, 155.7 mW in the SRAMs
+Engine power                            192.3 mW                         187.4 mW, 109.3 mW in the SRAMs
 ============================= ========= ================================ ================================
 
 Both rails now have their worst point at the supply pin of the completion register file (437.4, 22.56 um),
 where the analysis draws the whole macro's current.
+
+In run r17 the 16 SRAMs draw 109.3 mW, 4 x 18.9 mW in the lanes and 33.7 mW in the top. In release 1.1 the
+same 109.3 mW is 57.4 mW at the clock pins, 48.0 mW for the 3 mW a macro, which sign-off adds to each macro's
+Liberty power, and 3.8 mW at the other pins and in leakage (run r22). The 155.7 mW given before for the SRAMs was the top's
+macro power, in which each lane counts as a macro.
 
 The power of run r17 is lower than run r14's because the workload run gained two CRC32C phases behind long
 FILLs, which lengthen it from 18.8 to 22.6 us at a lower mean activity.

@@ -12,8 +12,10 @@ Sign-off
 
 Both levels ran whole with ``--record``, the lane first and then the top. The power and IR figures differ from
 run r16's because the workload run, which gives the activity, gained the CRC32C phases: the engine draws 187.4
-mW (155.7 mW in the SRAMs), the lane 30.5 mW, and the static drop is 0.93% on VDD and 1.02% on VSS at the top
-and 0.34% in the lane (estimates). The verdict lines are in ``runs/excerpts/nce_lane_signoff.txt`` and
+mW (109.3 mW in the 16 SRAMs), the lane 30.5 mW, and the static drop is 0.93% on VDD and 1.02% on VSS at the top
+and 0.34% in the lane (estimates). This record first gave 155.7 mW for the SRAMs, which is the top's macro
+power with each lane counted as a macro. The SRAMs draw 4 x 18.9 mW in the lanes and 33.7 mW in the top
+(corrected in run r22). The verdict lines are in ``runs/excerpts/nce_lane_signoff.txt`` and
 ``runs/excerpts/nce_top_signoff.txt``:
 
 ::

@@ -120,8 +120,10 @@ IR drop and power
 =================
 
 The static drop is 0.93% on VDD and 1.02% on VSS at the top, as in run r17, and 0.34% in the lane. The engine
-draws 187.5 mW at the workload (187.4 mW in run r17), 155.7 mW of it in the SRAMs. All are estimates on the
-SRAMs' typical-only views.
+draws 187.5 mW at the workload (187.4 mW in run r17), 109.3 mW of it in the 16 SRAMs: 57.4 mW at their clock
+pins, 48.0 mW for the 3.0 mW a macro that sign-off adds, and 3.8 mW at their other pins and in leakage. This
+record first gave 155.7 mW, the top's macro power, in which each lane counts as a macro (corrected in run
+r22). All are estimates on the SRAMs' typical-only views.
 
 Project checks
 ==============
