@@ -36,6 +36,12 @@ TOP_FLOORPLAN_INPUTS ?= $(TOP_FLOORPLAN)
 # stage of its own between
 TOP_ROUTED      ?= $(TOP_BUILD)/6_route.odb
 
+# Placed databases that the clock-tree stage starts from; a grade can put a
+# stage of its own between
+LANE_CTS_INPUT  ?= $(LANE_BUILD)/4_place.odb
+TOP_CTS_INPUT   ?= $(TOP_BUILD)/4_place.odb
+CTS_SCRIPT      ?= flow/common/cts.tcl
+
 LANE_PLACED_DEF := $(LANE_BUILD)/4_place.def
 TOP_PLACED_DEF  := $(TOP_BUILD)/4_place.def
 
@@ -90,10 +96,10 @@ $(LANE_BUILD)/4_place.inputs: $(LANE_BUILD)/3_scan.odb FORCE
 $(LANE_BUILD)/4_place.odb: $(LANE_BUILD)/4_place.inputs
 	$(call stage_run,lane,$(LANE_BUILD),flow/common/place.tcl,4_place,$(LANE_BUILD)/3_scan.odb,,$(LANE_SDC))
 
-$(LANE_BUILD)/5_cts.inputs: $(LANE_BUILD)/4_place.odb FORCE
-	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/report.tcl flow/common/cts.tcl,$(LANE_ENV) $(REPAIR_CORNERS))
+$(LANE_BUILD)/5_cts.inputs: $(LANE_CTS_INPUT) FORCE
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/report.tcl $(CTS_SCRIPT),$(LANE_ENV) $(REPAIR_CORNERS))
 $(LANE_BUILD)/5_cts.odb: $(LANE_BUILD)/5_cts.inputs
-	$(call stage_run,lane,$(LANE_BUILD),flow/common/cts.tcl,5_cts,$(LANE_BUILD)/4_place.odb,,$(LANE_SDC),,$(REPAIR_CORNERS))
+	$(call stage_run,lane,$(LANE_BUILD),$(CTS_SCRIPT),5_cts,$(LANE_CTS_INPUT),,$(LANE_SDC),,$(REPAIR_CORNERS))
 
 $(LANE_BUILD)/6_route.inputs: $(LANE_BUILD)/5_cts.odb FORCE
 	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/report.tcl flow/common/route.tcl,$(LANE_ENV) $(REPAIR_CORNERS))
@@ -153,10 +159,10 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.inputs
 	$(call stage_run,top,$(TOP_BUILD),flow/common/place.tcl,4_place,$(TOP_BUILD)/3_scan.odb,,$(TOP_SDC))
 
 # Repair stages time the lanes at both repair corners
-$(TOP_BUILD)/5_cts.inputs: $(TOP_BUILD)/4_place.odb $(LANE_REPAIR_VIEW) FORCE
-	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/report.tcl flow/common/cts.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
+$(TOP_BUILD)/5_cts.inputs: $(TOP_CTS_INPUT) $(LANE_REPAIR_VIEW) FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/report.tcl $(CTS_SCRIPT),$(TOP_ENV) $(REPAIR_CORNERS))
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.inputs
-	$(call stage_run,top,$(TOP_BUILD),flow/common/cts.tcl,5_cts,$(TOP_BUILD)/4_place.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
+	$(call stage_run,top,$(TOP_BUILD),$(CTS_SCRIPT),5_cts,$(TOP_CTS_INPUT),,$(TOP_SDC),,$(REPAIR_CORNERS))
 
 $(TOP_BUILD)/6_route.inputs: $(TOP_BUILD)/5_cts.odb $(LANE_REPAIR_VIEW) FORCE
 	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/report.tcl flow/common/route.tcl,$(TOP_ENV) $(REPAIR_CORNERS))

@@ -3,13 +3,33 @@
 # ------------------------------------------------------------------------------
 
 # make GRADE=1250 runs every rule of the project on the grade's own sources,
-# constraints, settings and build folders. The values are set ahead of the
-# includes and override theirs, so that release 1.0 and 1.1 keep their inputs.
+# constraints, settings and build folders, and make GRADE=1250lp on those of
+# its low-power revision. The values are set ahead of the includes and
+# override theirs, so that releases 1.0, 1.1 and 1.2 keep their inputs.
 GRADE ?=
 
-ifeq ($(GRADE),1250)
+# Sources of the low-power revision: the patched sources of release 1.1 with
+# the macro clock gates applied, in a copy of their own
+LP_DIR   := build/1250lp
+LP_SRC   := $(LP_DIR)/src
+LP_PATCH := eco/macro_clock_gate.patch
 
-GRADE_BUILD ?= build/1250
+.PHONY: lp-source
+lp-source: $(LP_SRC)/patched
+
+$(LP_DIR)/source.inputs: build/eco/src/patched FORCE
+	$(call stage_inputs,$(LP_PATCH) $(shell find $(ECO_SRC) -type f -not -name patched | sort),patch)
+$(LP_SRC)/patched: $(LP_DIR)/source.inputs
+	@echo "low-power revision: patching a copy of the release 1.1 sources"
+	@rm -rf $(LP_SRC)
+	@mkdir -p $(LP_SRC)
+	@cp -r $(addprefix $(ECO_SRC)/,$(ECO_TREES)) $(LP_SRC)/
+	@cd $(LP_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(LP_PATCH)
+	@touch $@
+
+ifneq ($(filter 1250 1250lp,$(GRADE)),)
+
+GRADE_BUILD ?= build/$(GRADE)
 
 override BUILD              := $(GRADE_BUILD)
 override SYNTH_DIR          := $(GRADE_BUILD)/synth
@@ -24,19 +44,31 @@ override SYNTH_LANE_SDC     := constraints/nce_lane_1250.sdc
 override SYNTH_TOP_SDC      := constraints/nce_top_1250.sdc
 override SYNTH_LANE_VT      := LVT RVT SLVT
 override SYNTH_TOP_VT       := LVT RVT SLVT
+ifeq ($(GRADE),1250)
 override SYNTH_TOP_SOURCES   = $(addprefix build/eco/src/,$(call synth_sorted,$(wildcard rtl/common/*.sv) \
                                  $(wildcard rtl/top/*.sv) $(wildcard rtl/lane/*.sv)))
+else
+override SYNTH_LANE_SOURCES  = $(addprefix $(LP_SRC)/,$(call synth_sorted,$(wildcard rtl/common/*.sv) \
+                                 $(wildcard rtl/lane/*.sv)))
+override SYNTH_TOP_SOURCES   = $(addprefix $(LP_SRC)/,$(call synth_sorted,$(wildcard rtl/common/*.sv) \
+                                 $(wildcard rtl/top/*.sv) $(wildcard rtl/lane/*.sv)))
+endif
 
 # Layout
 override LANE_NETLIST       := $(SYNTH_DIR)/nce_lane/synth.v
 override TOP_NETLIST        := $(SYNTH_DIR)/nce_top/synth.v
 override LANE_SDC           := constraints/nce_lane_1250.sdc
 override TOP_SDC            := constraints/nce_top_1250.sdc
-override FLOW_LEVEL_lane    := lane_1250
-override FLOW_LEVEL_top     := top_1250
+override FLOW_LEVEL_lane    := lane_$(GRADE)
+override FLOW_LEVEL_top     := top_$(GRADE)
 override LANE_SETTINGS      := flow/lane/settings.tcl flow/lane_1250/settings.tcl
 override TOP_SETTINGS       := flow/top/settings.tcl flow/top_1250/settings.tcl
 override TOP_ANCHORS        := flow/top/anchors.tcl flow/top_1250/anchors.tcl
+ifeq ($(GRADE),1250lp)
+override LANE_SETTINGS      += flow/lane_1250lp/settings.tcl
+override TOP_SETTINGS       += flow/top_1250lp/settings.tcl
+override TOP_ANCHORS        += flow/top_1250lp/anchors.tcl
+endif
 override TOP_ROUTED         := $(TOP_BUILD)/6_clock.odb
 
 # The top takes its signal pins from the routed top of release 1.0, which the
@@ -46,11 +78,11 @@ override TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top_1250/floorplan.
 export FROZEN_DEF := build/top/6_final.def
 
 # Sign-off and checks
-override SIGNOFF_LANE_CONFIG := signoff/nce_lane_1250.toml
-override SIGNOFF_TOP_CONFIG  := signoff/nce_top_1250.toml
+override SIGNOFF_LANE_CONFIG := signoff/nce_lane_$(GRADE).toml
+override SIGNOFF_TOP_CONFIG  := signoff/nce_top_$(GRADE).toml
 override SIGNOFF_TOP_RECORD  := --record
 override CHECK_SDC           := constraints/nce_top_1250.sdc
-override CHECK_DESIGN        := designs/nce_top_1250.json
+override CHECK_DESIGN        := designs/nce_top_$(GRADE).json
 override EQUIV_LANE_NETLIST  := $(LANE_BUILD)/4_place.v
 override CHECK_MIX_OPTIONS   := --lane-utilization-max 53.0
 override CHECKS_AFTER        := check-arrival
@@ -58,15 +90,46 @@ override CHECKS_AFTER        := check-arrival
 # Hand-off
 override SIGNOFF_TOP         := $(BUILD)/signoff-top
 override HANDOFF_BUILD       := $(TOP_BUILD)
+ifeq ($(GRADE),1250)
 override HANDOFF_VIEWS       := release 1.2, the 1.25 GHz grade laid out afresh (signoff/nce_top_1250.toml)
+else
+override HANDOFF_VIEWS       := release 1.3, the low-power revision of the 1.25 GHz grade laid out afresh \
+                                (signoff/nce_top_1250lp.toml)
+endif
 
 # ------------------------------------------------------------------------------
 # Clock root of the routed top
 # ------------------------------------------------------------------------------
 
+# The grade moves its whole tree at the root; the low-power revision swaps
+# the flavour of the leaf buffers of some interfaces
+CLOCK_STAGE_TCL := $(if $(filter 1250lp,$(GRADE)),flow/top_1250lp/clock_leaves.tcl,flow/top_1250/clock_root.tcl)
+
 $(TOP_BUILD)/6_clock.inputs: $(TOP_BUILD)/6_route.odb FORCE
-	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/top_1250/clock_root.tcl,$(TOP_ENV))
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) $(CLOCK_STAGE_TCL),$(TOP_ENV))
 $(TOP_BUILD)/6_clock.odb: $(TOP_BUILD)/6_clock.inputs
-	$(call stage_run,top,$(TOP_BUILD),flow/top_1250/clock_root.tcl,6_clock,$(TOP_BUILD)/6_route.odb,,$(TOP_SDC))
+	$(call stage_run,top,$(TOP_BUILD),$(CLOCK_STAGE_TCL),6_clock,$(TOP_BUILD)/6_route.odb,,$(TOP_SDC))
+
+# ------------------------------------------------------------------------------
+# Macro clock gates of the low-power revision
+# ------------------------------------------------------------------------------
+
+# Each macro's clock gate is moved to its clock pin between placement and
+# the tree, and the tree stage hangs it on a register leaf
+ifeq ($(GRADE),1250lp)
+override LANE_CTS_INPUT := $(LANE_BUILD)/4_gates.odb
+override TOP_CTS_INPUT  := $(TOP_BUILD)/4_gates.odb
+override CTS_SCRIPT     := flow/common/cts_gated.tcl
+
+$(LANE_BUILD)/4_gates.inputs: $(LANE_BUILD)/4_place.odb FORCE
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/macro_gates.tcl,$(LANE_ENV))
+$(LANE_BUILD)/4_gates.odb: $(LANE_BUILD)/4_gates.inputs
+	$(call stage_run,lane,$(LANE_BUILD),flow/common/macro_gates.tcl,4_gates,$(LANE_BUILD)/4_place.odb,,$(LANE_SDC))
+
+$(TOP_BUILD)/4_gates.inputs: $(TOP_BUILD)/4_place.odb FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/macro_gates.tcl,$(TOP_ENV))
+$(TOP_BUILD)/4_gates.odb: $(TOP_BUILD)/4_gates.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/common/macro_gates.tcl,4_gates,$(TOP_BUILD)/4_place.odb,,$(TOP_SDC))
+endif
 
 endif

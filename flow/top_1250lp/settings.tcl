@@ -1,0 +1,28 @@
+# ------------------------------------------------------------------------------
+# settings.tcl : top settings of the 1.25 GHz low-power revision
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/top_1250/settings.tcl
+
+# ------------------------------------------------------------------------------
+# Macro clocks
+# ------------------------------------------------------------------------------
+
+# The translator's SRAM and each read and write clock of the register files
+# are clocked through a clock gate of their own. The gate stands at the
+# macro's clock pin, and the tree stage hangs its clock input on the nearest register
+# leaf's input in place of the copied leaf buffer of the grade.
+set macro_gated_pins $sram_clock_pins
+set macro_gate_cell  ICGx5_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Clock arrival
+# ------------------------------------------------------------------------------
+
+# Port lists and the flavour that their registers' leaf buffers take on the
+# routed top
+set clock_leaf_flavours {
+  {srd_credit srd_rsp_* swr_credit}                  R
+  {srd_req_* swr_valid swr_addr* swr_data* swr_be*}  R
+  {cwr_*}                                            R
+}
