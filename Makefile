@@ -21,6 +21,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include flow/eco.mk
 include checks.mk
+include checks_gates.mk
 include flow/power.mk
 include model/murphi/model.mk
 
