@@ -22,6 +22,7 @@ include flow/flow.mk
 include flow/eco.mk
 include checks.mk
 include checks_gates.mk
+include formal/gate_equiv.mk
 include flow/power.mk
 include model/murphi/model.mk
 
