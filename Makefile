@@ -30,7 +30,8 @@ include model/murphi/model.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: test lock function-check early-check function-check-1.0 early-check-grade test-1250
+.PHONY: test lock function-check early-check function-check-1.0 early-check-grade early-check-synth test-1250 \
+        function-check-1250lp test-1250lp
 
 lock:
 	signoff lock
@@ -57,18 +58,38 @@ early-check-grade: $(LANE_PLACED_DEF) $(SYNTH_TOP_NETLIST)
 	signoff run $(SIGNOFF_LANE_CONFIG) --early $(LANE_PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/lane-early
 	signoff run $(SIGNOFF_TOP_CONFIG) --early $(SYNTH_TOP_NETLIST) -j $(THREADS) --out $(BUILD)/ci/top-early
 
-test-1250: eco-source
-	$(GRADE_MAKE) place-lane equiv-lane floorplan-check early-check-grade
+# The 1.25 GHz grade, whose inputs stay as released, gets its early checks on
+# its synthesized netlists
+early-check-synth: $(SYNTH_LANE_NETLIST) $(SYNTH_TOP_NETLIST)
+	signoff run $(SIGNOFF_LANE_CONFIG) --early $(SYNTH_LANE_NETLIST) -j $(THREADS) --out $(BUILD)/ci/lane-early
+	signoff run $(SIGNOFF_TOP_CONFIG) --early $(SYNTH_TOP_NETLIST) -j $(THREADS) --out $(BUILD)/ci/top-early
 
-test: lock function-check early-check test-1250 check-mix-bad check-scan-bad check-d5 check-d5-bad check-fields \
-      check-fields-bad check-lane-ports check-lane-ports-bad check-replay-wrap check-replay-wrap-bad check-arrival-bad
+test-1250: eco-source
+	$(GRADE_MAKE) early-check-synth
+
+# The low-power revision's RTL gets the testbench, coverage and mutants, its
+# lane is placed and proved, both its levels get their early checks, and the
+# gating check runs on its RTL with its failing inputs
+LP_MAKE := $(MAKE) --no-print-directory GRADE=1250lp
+
+function-check-1250lp: lp-source
+	signoff run signoff/nce_top_1250lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/ci/top-function-1250lp
+
+test-1250lp: lp-source function-check-1250lp
+	$(LP_MAKE) place-lane equiv-lane floorplan-check early-check-grade check-gates-rtl check-gates-bad \
+	  check-gate-equiv check-gate-equiv-bad
+
+test: lock function-check early-check test-1250 test-1250lp check-mix-bad check-scan-bad check-d5 check-d5-bad \
+      check-fields check-fields-bad check-lane-ports check-lane-ports-bad check-replay-wrap check-replay-wrap-bad \
+      check-arrival-bad
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
 .PHONY: signoff signoff-lane signoff-top signoff-eco signoff-checks signoff-1.0 signoff-checks-1.0 signoff-levels \
-        signoff-checks-levels signoff-1250
+        signoff-checks-levels signoff-1250 signoff-1250lp handoff-1250lp
 
 # Whole runs in both modes, their figures written to runs/signoff.csv
 SIGNOFF_JOBS ?= 8
@@ -89,7 +110,12 @@ ECO_CHECKS := LANE_STAGE=6_final TOP_STAGE=6_final CHECK_TOP=$(ECO_TOP) CHECKS=$
 signoff-checks: final-lane eco-final
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
-signoff: signoff-eco signoff-checks eco-abstract signoff-1250
+# Release 1.1, the 1.25 GHz grade and its low-power revision, one after the
+# other: two sign-offs of a top side by side ran out of memory
+signoff:
+	$(MAKE) --no-print-directory signoff-eco signoff-checks eco-abstract
+	$(MAKE) --no-print-directory signoff-1250
+	$(MAKE) --no-print-directory signoff-1250lp
 
 # Both levels laid out afresh: release 1.0 as it was signed off, with its own
 # testbench and checks, or the speed grade in a make of its own
@@ -115,6 +141,14 @@ signoff-1250: eco-source final-top
 
 handoff-1250:
 	$(GRADE_MAKE) handoff
+
+# The low-power revision reads the sources of release 1.1 with the macro
+# clock gates, and its frozen item the routed top of release 1.0
+signoff-1250lp: lp-source final-top
+	$(LP_MAKE) signoff-levels
+
+handoff-1250lp:
+	$(LP_MAKE) handoff
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -129,7 +129,8 @@ check-xprop-bad:
 
 # A checker bound into the sequencer counts the cycles of the state and fails
 # on an own read while the parked read waits. The ops case never reaches it.
-parked_close = $(PYTHON) scripts/parked_close.py --name $(1) --design designs/nce_top.json \
+PARKED_CLOSE_DESIGN ?= designs/nce_top.json
+parked_close = $(PYTHON) scripts/parked_close.py --name $(1) --design $(PARKED_CLOSE_DESIGN) \
 	--case tests/cases/$(2).hex --cells $(KIT_MODELS) --simulator '$(SIM_RTL)' --work $(3)
 
 check-d5:

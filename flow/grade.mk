@@ -69,7 +69,7 @@ override LANE_SETTINGS      += flow/lane_1250lp/settings.tcl
 override TOP_SETTINGS       += flow/top_1250lp/settings.tcl
 override TOP_ANCHORS        += flow/top_1250lp/anchors.tcl
 endif
-override TOP_ROUTED         := $(TOP_BUILD)/6_clock.odb
+override TOP_ROUTED         := $(TOP_BUILD)/$(if $(filter 1250lp,$(GRADE)),6_eco,6_clock).odb
 
 # The top takes its signal pins from the routed top of release 1.0, which the
 # frozen item of its sign-off holds
@@ -83,9 +83,12 @@ override SIGNOFF_TOP_CONFIG  := signoff/nce_top_$(GRADE).toml
 override SIGNOFF_TOP_RECORD  := --record
 override CHECK_SDC           := constraints/nce_top_1250.sdc
 override CHECK_DESIGN        := designs/nce_top_$(GRADE).json
+ifeq ($(GRADE),1250lp)
+override PARKED_CLOSE_DESIGN := $(CHECK_DESIGN)
+endif
 override EQUIV_LANE_NETLIST  := $(LANE_BUILD)/4_place.v
 override CHECK_MIX_OPTIONS   := --lane-utilization-max 53.0
-override CHECKS_AFTER        := check-arrival
+override CHECKS_AFTER        := check-arrival $(if $(filter 1250lp,$(GRADE)),check-gates)
 
 # Hand-off
 override SIGNOFF_TOP         := $(BUILD)/signoff-top
@@ -109,6 +112,21 @@ $(TOP_BUILD)/6_clock.inputs: $(TOP_BUILD)/6_route.odb FORCE
 	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) $(CLOCK_STAGE_TCL),$(TOP_ENV))
 $(TOP_BUILD)/6_clock.odb: $(TOP_BUILD)/6_clock.inputs
 	$(call stage_run,top,$(TOP_BUILD),$(CLOCK_STAGE_TCL),6_clock,$(TOP_BUILD)/6_route.odb,,$(TOP_SDC))
+
+# The low-power revision's last setup misses at the ports are mended on the
+# routed top: one session times the extracted top and lists the hold buffers
+# to take off, another takes them off and routes the changed nets
+$(TOP_BUILD)/6_eco_plan.inputs: $(TOP_BUILD)/6_clock.odb FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) \
+	  flow/top_1250lp/eco_ports_plan.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
+$(TOP_BUILD)/6_eco_plan.tcl: $(TOP_BUILD)/6_eco_plan.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/top_1250lp/eco_ports_plan.tcl,6_eco_plan,$(TOP_BUILD)/6_clock.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
+
+$(TOP_BUILD)/6_eco.inputs: $(TOP_BUILD)/6_clock.odb $(TOP_BUILD)/6_eco_plan.tcl FORCE
+	$(call stage_inputs,$< $(TOP_BUILD)/6_eco_plan.tcl $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) \
+	  flow/common/report.tcl flow/top_1250lp/eco_ports.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/top_1250lp/eco_ports.tcl,6_eco,$(TOP_BUILD)/6_clock.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
 
 # ------------------------------------------------------------------------------
 # Macro clock gates of the low-power revision

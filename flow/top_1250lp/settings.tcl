@@ -26,3 +26,13 @@ set clock_leaf_flavours {
   {srd_req_* swr_valid swr_addr* swr_data* swr_be*}  R
   {cwr_*}                                            R
 }
+
+# ------------------------------------------------------------------------------
+# Port ECO
+# ------------------------------------------------------------------------------
+
+# Input paths under the margin at SS lose hold buffers (BUFx2, about 29 ps at
+# SS and 12 ps at FF each) while their FF hold slack keeps hold_margin
+set eco_port_setup_margin 6
+set eco_hold_buffer_ss    29
+set eco_hold_buffer_ff    12
