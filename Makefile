@@ -89,7 +89,7 @@ test: lock function-check early-check test-1250 test-1250lp check-mix-bad check-
 # ------------------------------------------------------------------------------
 
 .PHONY: signoff signoff-lane signoff-top signoff-eco signoff-checks signoff-1.0 signoff-checks-1.0 signoff-levels \
-        signoff-checks-levels signoff-1250 signoff-1250lp handoff-1250lp
+        signoff-checks-levels signoff-1250 signoff-1250lp handoff-1250lp signoff-1.1 signoff-grades
 
 # Whole runs in both modes, their figures written to runs/signoff.csv
 SIGNOFF_JOBS ?= 8
@@ -110,10 +110,14 @@ ECO_CHECKS := LANE_STAGE=6_final TOP_STAGE=6_final CHECK_TOP=$(ECO_TOP) CHECKS=$
 signoff-checks: final-lane eco-final
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
-# Release 1.1, the 1.25 GHz grade and its low-power revision, one after the
-# other: two sign-offs of a top side by side ran out of memory
-signoff:
-	$(MAKE) --no-print-directory signoff-eco signoff-checks eco-abstract
+# Release 1.1 beside the two grades, which sign off one after the other:
+# three sign-offs of a top side by side ran out of memory. make -j2 signoff
+# runs the two chains at once.
+signoff: signoff-1.1 signoff-grades
+
+signoff-1.1: signoff-eco signoff-checks eco-abstract
+
+signoff-grades: eco-source lp-source final-top
 	$(MAKE) --no-print-directory signoff-1250
 	$(MAKE) --no-print-directory signoff-1250lp
 
