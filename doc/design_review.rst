@@ -9,7 +9,9 @@ RTL by reading it against the specification, by the testbench and by throughput 
 REPLAY_COUNT, added after the RTL freeze (specification, section 16), was reviewed before its patch was made.
 Rows F1 to F5 give the hazards of the change worked through then, row F6 one that the first trial of the ECO
 showed, and rows E1 to E4 the findings on its change request. Rows G1 to G5 are the findings on the request
-for the 1.25 GHz grade, reviewed before it was built. Each
+for the 1.25 GHz grade, reviewed before it was built. The low-power revision of the grade (specification,
+section 4) changes the architecture, so it was reviewed before layout: rows H1 to H5 are the findings on its
+request, and rows L1 to L7 the hazards of gated macro clocks worked through for it. Each
 finding below was shown with a concrete failing case and fixed in the plan, the specification, the RTL patch
 or the settings of the ECO's sign-off. Severity is high where the engine would give a wrong result or miss a
 target, and medium where a stated capacity or figure would not hold. The counterexamples of the protocol
@@ -151,4 +153,43 @@ G4   A rebuilt tree with more SLVT moves the mean port-register    medium   Each
 G5   CI took 18 min 22 s in run r19, and the grade's lane          low      CI places and proves the grade's lane alone and runs    CI time in the README
      placement, equivalence and two early runs leave no room                the early checks of release 1.1 on its synthesized
      near 20 minutes                                                        netlists
+H1   A gate enable taken from a register needs the access one      medium   Each gate takes the macro's own enable (``ce_in``, or   Sign-off timing at SS and FF; the
+     cycle early, which means two arbitrations in series within             ``ren_in`` and ``wen_in``), which the gate's latch      gating check; run r22 (enable slack
+     0.800 ns behind the 0.530 ns input budget; a looser                    holds through the high phase. The enable check is       of the lane's gates 107.8 ps SS,
+     registered enable clocks idle edges, and a late access moves           timed in func at SS and FF                              hold 124.0 ps FF)
+     the lane's output cycles
+H2   Sign-off's bench may not reach inside the design, its mutants high     The project's own gating check, bound into the three    ``make check-gates`` on RTL and
+     item takes a gate stuck open as an idle RAM's pins only, and           wrappers, fails on a clock edge without an access, an   final netlists, its failing inputs
+     a stopped macro holds its last word instead of all ones, so a          access without an edge and an output-register load at   in CI; mutants of the patch
+     wrapper capturing a cycle late would pass the bench                    any edge but the one after a read                       (``eco/gate_mutants.txt``)
+H3   Holding address and write data gives back at most about       medium   Not done. The breakdown shows that sign-off counts no   Power breakdown of run r21, run r22
+     0.5 mW a lane, but needs a second 256-bit write-data register          power on the macros' address and data buses, and the    section 1; cell-mix check
+     (74.6 um2), 41% of the 182.9 um2 left below 53.0%                      lane's gates add 16.8 um2 in all
+H4   The reference SRAM is not idle outside delta phases, because  low      Idle shares are taken from the measured activity only   Power breakdown of run r21 (41.6%
+     single-source lines alternate between the source and                   (source and reference 41.6%, destination 100%)          idle, source and reference)
+     reference SRAMs, while the destination SRAM is hardly used
+H5   Every window of a top needs about 34 DRC draws of 30 to 45    low      Windows of the clock gates, the ordering check and the  DRC draws with their own output
+     minutes                                                                lanes' channels first, each seed recorded               folders, run r22
+L1   The first access after reset, or after the engine's or a      high     The gate's latch takes the enable while the clock is    Gating check over every run,
+     lane's reset alone, could find the latch holding a value from          low, so the first low phase after the enable falls      including run reset; four-state run
+     before the reset and clock the macro once too often or miss            clears it. Every enable is a function of registers      on the revision's netlists
+     the access                                                             that the reset clears
+L2   A read's word must stay in the wrapper's output register      high     The output register loads at the edge after a read      Gating check (output-register
+     while the macro's clock is off, and a late capture would               only, from its ungated clock; the check fails on a      loads), its late-capture input
+     read the held word and pass                                            load at any other edge
+L3   A register file can be written and read in one cycle; one     medium   Separate read and write gates, each opened by its own   Gating check counts each clock pin
+     gate for both clocks would clock the idle port                         port's enable                                           apart
+L4   Scan shift and capture with gated macro clocks: a gate        medium   The gates' test enables are tied off. The macros are    Scan-shift check through all 40
+     opened by scan_en would clock every macro at random in shift           not in the chains, their clocks follow the enables in   chains, sign-off's shift mode; the
+     and hide the macro pins from the timer's shift mode                    shift and capture, and the enables are timed at 10 ns   flat scan-enable check counts the
+                                                                                                                                    tied gates
+L5   A macro clock pin takes 25 fF. Behind the RTL's ICGx2 it saw  medium   The layout sizes each gate to ICGx5 at the pin and      Clock check (macro pins among the
+     116 ps of slew and came 50 ps after the registers, the latest          hangs it on the nearest register leaf's input, so the   top's sinks), sign-off's hold and
+     sinks of the top, and flat skew read 114.3 ps                          macro pins arrive with the registers as in release 1.2  clock items; run r22
+L6   As sinks of the tree the gates took leaf buffers of their own high     The tree stage takes the gates off the tree and hangs   Lane sign-off latency; run r22
+     and a sixth level, 25 ps more insertion in the lane, which             them on a leaf once the tree stands
+     the top's port-register arrivals would carry
+L7   The revision's top tree, built afresh, came out 11.3 ps early high     A stage on the routed top swaps the leaf buffers of     Clock-arrival check; run r22
+     at SS on the slice inputs against release 1.1, so the grade's          the slice and coherence port registers to RVT, which
+     root correction does not carry over                                    centres every interface within 5.4 ps
 ==== ============================================================= ======== ======================================================= ====================================

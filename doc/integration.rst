@@ -367,7 +367,42 @@ hand-off read back within 1.9 ps of these. A chip that takes the grade takes its
 parasitics and GDS in place of release 1.1's; the LEF, the supply straps and the scan chains' ports are
 those of release 1.1.
 
-12 Weaknesses and estimates
+12 Release 1.3: the low-power revision
+======================================
+
+Release 1.3 is a low-power revision of the 1.25 GHz grade. Each SRAM and register file is clocked through a
+clock gate that only its own enable opens (specification, section 4), which changes no port, register or
+cycle of the engine. A chip sees no change at the boundary: the outline, pins, pin order and ports are those
+of release 1.1, as the revision's frozen item holds them against the routed 1.0 top, the port budgets and
+the constraints are those of section 11, and ``make handoff-1250lp`` writes its views into
+``build/1250lp/handoff`` with the file names of section 1. The gates' test enables are tied off, so scan
+shift clocks a macro only where its enable is asserted, and the macros stay outside the chains.
+
+The chip's tree of release 1.1 serves the revision too. Each interface's mean port-register arrival stays
+within 10 ps of release 1.1's at SS and FF, as the following table of run r22 gives. The leaf buffers of the
+slice and coherence port registers are RVT, which sets these arrivals.
+
+================ ========= ====================== ============= ====================== =============
+Interface        Registers SS, ps (mean)          SS, from 1.1  FF, ps (mean)          FF, from 1.1
+================ ========= ====================== ============= ====================== =============
+Slice inputs     515       404.4 to 415.0 (407.1) -0.7          233.9 to 239.1 (236.0) -5.4
+Slice outputs    658       398.2 to 414.8 (402.9) +4.1          231.8 to 238.9 (235.2) -3.2
+Coherence inputs 41        401.4 to 413.6 (405.0) +2.4          232.9 to 238.0 (235.1) -1.8
+Mesh inputs      119       390.1 to 404.7 (392.1) -0.8          230.6 to 236.3 (231.9) -3.1
+Mesh outputs     169       368.3 to 405.0 (391.7) +1.0          217.1 to 237.0 (231.1) -3.1
+Spine inputs     41        372.9 to 396.5 (387.1) -2.2          223.6 to 244.2 (234.4) +2.1
+Spine outputs    40        377.8 to 400.0 (389.0) 0.0           226.2 to 244.0 (235.3) +3.1
+================ ========= ====================== ============= ====================== =============
+
+The revision draws 158.8 mW at the workload at 1.25 GHz, against 207.5 mW for release 1.2 and 187.5 mW for
+release 1.1, and its static drop is 0.81% on VDD and 0.79% on VSS (estimates, run r22). Its worst setup slack
+in sign-off is +3.1 ps at SS and its worst hold slack +5.9 ps at FF. Its flat clock figures are an insertion
+delay of 357.9 to 419.2 ps at SS, a skew of 61.4 ps at SS and 36.7 ps at FF, and one lane latency of
+182.4 ps at SS and 107.4 ps at FF. A chip that takes the revision takes its timing views, netlist,
+parasitics and GDS in place of the grade's; the LEF, the supply straps and the scan chains' ports are
+unchanged.
+
+13 Weaknesses and estimates
 ===========================
 
 The following are known and not closed:

@@ -188,6 +188,33 @@ halves, plus one spare word). Single-source operations stage even slots in the s
 the reference SRAM, so that consecutive lines use both SRAM ports. Two-source operations stage operand 0 in
 the source SRAM and operand 1 in the reference SRAM.
 
+In the low-power revision of the 1.25 GHz grade (release 1.3), each wrapper clocks its macro through an
+integrated clock gate whose enable is the macro's own enable, so that a macro clock pin rises only at the edges
+that access the macro. The gate's latch takes the enable while the clock is low and holds it through the high
+phase. A macro clock pin therefore rises at an edge exactly when the enable is asserted in the cycle that the
+edge ends, which is the edge at which the ungated macro of release 1.2 samples the same enable. The enables
+are given in the following table.
+
+=================== ============== ================= ======================================================
+Wrapper             Macro clock    Opened by         Instances
+=================== ============== ================= ======================================================
+``nce_sram_64x256`` ``clk``        ``enable``        ``u_xlat.u_tlb``, ``u_src_sram``, ``u_ref_sram``,
+                                   (``ce_in``)       ``u_dst_sram`` of each lane
+``nce_rf_128x64``   ``rclk``       ``read``          ``u_dq.u_desc_lo``, ``u_dq.u_desc_hi``
+                                   (``ren_in``)
+``nce_rf_128x64``   ``wclk``       ``write``         ``u_dq.u_desc_lo``, ``u_dq.u_desc_hi``
+                                   (``wen_in``)
+``nce_rf_64x64``    ``rclk``       ``read``          ``u_cpl.u_records``
+``nce_rf_64x64``    ``wclk``       ``write``         ``u_cpl.u_records``
+=================== ============== ================= ======================================================
+
+The output register of each wrapper loads only at the edge after a read and holds its word while the macro's
+clock is stopped. A stopped macro holds its last word on its outputs, where the ungated macro gave all ones
+in a cycle without a read. A register file's read and write gates open independently, so a read and a write
+in one cycle clock both pins. The gates' test enables are tied off, because scan does not test the macros,
+so the macro clocks follow their enables in shift too. The cycle behaviour at every port is that of release
+1.1.
+
 5 Line dispatch and staging
 ===========================
 
@@ -560,6 +587,13 @@ The sign-off's lane latency is the mean arrival at the lane's registers, and the
 register of each copy. The arrival at each interface's port registers is given in the integration notes,
 section 2.
 
+In the low-power revision each macro clock pin is driven by its clock gate (section 4), which stands at the
+pin as an ICGx5. The gate's own clock input hangs on the nearest register leaf's input in place of the copied
+leaf buffer, so the macro pins still arrive with the registers and the lane keeps five levels. The revision's
+top tree is corrected per interface: the leaf buffers of the slice and coherence port registers are RVT, which
+holds each interface's mean port-register arrival within -2.2 to +4.1 ps at SS and -5.4 to +3.1 ps at FF of
+release 1.1's (run r22).
+
 The top's scan chains take the registers of one clock net together in each strip, because registers behind
 a clock gate are clocked about 50 ps after free ones. Stitched by location alone, the chains needed hold cells
 on 10.7% of the top's cell area (run r14).
@@ -609,6 +643,25 @@ macro power, in which each lane counts as a macro.
 
 The power of run r17 is lower than run r14's because the workload run gained two CRC32C phases behind long
 FILLs, which lengthen it from 18.8 to 22.6 us at a lower mean activity.
+
+At 1.25 GHz the macros' clock pins drew 63.9 mW of the grade's 207.5 mW (run r21), though most macros are
+idle in most cycles of the workload. The low-power revision gates each macro's clock by its own enable
+(section 4), and its figures are given in the following table (run r22, estimates).
+
+============================= ========= ================================ ================================
+Figure                        Limit     1.25 GHz grade, run r21          Low-power revision, run r22
+============================= ========= ================================ ================================
+Engine power at the workload  180 mW    207.5 mW                         158.8 mW
+SRAMs, clock pins                       63.9 mW                          16.1 mW
+SRAMs, drop assumption                  53.4 mW                          53.4 mW
+SRAMs, other pins and leakage           4.1 mW                           3.9 mW
+Lane power                              33.4 mW                          27.0 mW
+Static IR drop, top, VDD      2.0%      1.03%                            0.81%
+Static IR drop, top, VSS      2.0%      1.14%                            0.79%
+============================= ========= ================================ ================================
+
+The 180 mW limit holds for the revision only. The clock pins that remain are those of the accessed cycles,
+chiefly the lanes' source and reference SRAMs, which are idle in 41.6% of the workload's cycles.
 
 11 Port budgets
 ===============
@@ -787,6 +840,9 @@ Register REPLAY_COUNT (0x28),  Software must see how often coherent writes force
 counting the re-reads of the   replays, to tune REPLAY_LIMIT under real traffic       ECO on the routed top of
 ordering check                                                                        release 1.0. The lanes are
                                                                                       untouched
+Macro clock gates (release     The macros' clock pins ran at every edge and drew      RTL patch on release 1.1,
+1.3, the low-power revision    63.9 mW at 1.25 GHz, though most macros are idle in    both levels laid out afresh
+of the 1.25 GHz grade)         most cycles (run r22)
 Interface specification,       They implied REPLAY_LIMIT + 1 re-reads before a line   Documents only, no RTL change
 sections 8 and 9, brought into fails, and two re-reads for two reports while a
 line with section 6.3          re-read waits. The counter makes the difference
@@ -802,3 +858,12 @@ setup by 75 ps at placement. The RTL and testbench of release 1.0 stay as they a
 and the change to both is kept as a patch (``eco/replay_count.patch``) that is applied to a copy of the tree.
 How the ECO is made on the layout is given in the integration notes, section 10. The register is specified in the
 interface specification, sections 5 and 9.
+
+The macro clock gates are kept as a patch of their own (``eco/macro_clock_gate.patch``) on the sources of
+release 1.1, which ``make lp-source`` applies to a copy. They change no port, register or cycle of the engine. A
+formal proof (``make check-gate-equiv``) shows that the revision's sources differ from release 1.1's only in
+the three wrappers, whose ports are kept, and that each wrapper equals its release 1.1 version at ``rdata`` in
+every half cycle, with the behavioural macro models on both sides and each gate modelled as a latch and an AND
+gate. The equivalence tool, with the gates taken as enables, gave no proof: it compares the macros at their
+clock pins, which differ, and finds no register relation for the macro's read register, which holds its word
+where release 1.1 gives all ones.

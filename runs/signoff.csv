@@ -29,6 +29,21 @@ nce_lane_1250,setup_slack_ns,0.042575
 nce_lane_1250,synth_cells,18884
 nce_lane_1250,timed_endpoints,22570
 nce_lane_1250,wire_length_um,394530
+nce_lane_1250lp,bench_dual_lines_per_kcycle,500
+nce_lane_1250lp,bench_single_lines_per_kcycle,1000
+nce_lane_1250lp,bench_unaligned_lines_per_kcycle,1000
+nce_lane_1250lp,cell_area_um2,3499.19
+nce_lane_1250lp,core_area_um2,15844.5
+nce_lane_1250lp,die_area_um2,16955.1
+nce_lane_1250lp,excepted_endpoints,0
+nce_lane_1250lp,exceptions,1
+nce_lane_1250lp,hold_slack_ns,0.007473
+nce_lane_1250lp,period_ns,0.8
+nce_lane_1250lp,power_mw,27.01
+nce_lane_1250lp,setup_slack_ns,0.031081
+nce_lane_1250lp,synth_cells,19086
+nce_lane_1250lp,timed_endpoints,22576
+nce_lane_1250lp,wire_length_um,393062
 nce_top,bench_dual_lines_per_kcycle,500
 nce_top,bench_single_lines_per_kcycle,1000
 nce_top,bench_unaligned_lines_per_kcycle,1000
@@ -59,6 +74,21 @@ nce_top_1250,setup_slack_ns,0.009964
 nce_top_1250,synth_cells,44223
 nce_top_1250,timed_endpoints,69766
 nce_top_1250,wire_length_um,773134
+nce_top_1250lp,bench_dual_lines_per_kcycle,500
+nce_top_1250lp,bench_single_lines_per_kcycle,1000
+nce_top_1250lp,bench_unaligned_lines_per_kcycle,1000
+nce_top_1250lp,cell_area_um2,10224.8
+nce_top_1250lp,core_area_um2,98218
+nce_top_1250lp,die_area_um2,98218
+nce_top_1250lp,excepted_endpoints,0
+nce_top_1250lp,exceptions,1
+nce_top_1250lp,hold_slack_ns,0.005866
+nce_top_1250lp,period_ns,0.8
+nce_top_1250lp,power_mw,158.781
+nce_top_1250lp,setup_slack_ns,0.003119
+nce_top_1250lp,synth_cells,44790
+nce_top_1250lp,timed_endpoints,69780
+nce_top_1250lp,wire_length_um,772676
 nce_top_eco,bench_dual_lines_per_kcycle,500
 nce_top_eco,bench_single_lines_per_kcycle,1000
 nce_top_eco,bench_unaligned_lines_per_kcycle,1000
