@@ -82,7 +82,7 @@ test-1250lp: lp-source function-check-1250lp
 
 test: lock function-check early-check test-1250 test-1250lp check-mix-bad check-scan-bad check-d5 check-d5-bad \
       check-fields check-fields-bad check-lane-ports check-lane-ports-bad check-replay-wrap check-replay-wrap-bad \
-      check-arrival-bad
+      check-arrival-bad check-flat-bad check-clock-bad
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -589,7 +589,9 @@ section 2.
 
 In the low-power revision each macro clock pin is driven by its clock gate (section 4), which stands at the
 pin as an ICGx5. The gate's own clock input hangs on the nearest register leaf's input in place of the copied
-leaf buffer, so the macro pins still arrive with the registers and the lane keeps five levels. The revision's
+leaf buffer, so the macro pins arrive with the latest registers and the lane keeps five levels. They are the
+latest sinks of each level: 410.9 to 419.2 ps at SS and 241.0 to 244.7 ps at FF at the top, and 174.7 to
+182.4 ps at SS and 102.4 to 107.4 ps at FF from a lane's clock pin (flat, run r22). The revision's
 top tree is corrected per interface: the leaf buffers of the slice and coherence port registers are RVT, which
 holds each interface's mean port-register arrival within -2.2 to +4.1 ps at SS and -5.4 to +3.1 ps at FF of
 release 1.1's (run r22).
