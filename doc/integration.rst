@@ -400,7 +400,8 @@ in sign-off is +3.1 ps at SS and its worst hold slack +5.9 ps at FF. Its flat cl
 delay of 357.9 to 419.2 ps at SS, a skew of 61.4 ps at SS and 36.7 ps at FF, and one lane latency of
 182.4 ps at SS and 107.4 ps at FF. A chip that takes the revision takes its timing views, netlist,
 parasitics and GDS in place of the grade's; the LEF, the supply straps and the scan chains' ports are
-unchanged.
+unchanged, and the top's LEF is identical to release 1.1's. The release run r23 rebuilt the revision to the
+same layouts, and the stand-alone constraints of its hand-off read back within 1.7 ps of sign-off.
 
 13 Weaknesses and estimates
 ===========================

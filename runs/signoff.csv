@@ -92,15 +92,15 @@ nce_top_1250lp,wire_length_um,772676
 nce_top_eco,bench_dual_lines_per_kcycle,500
 nce_top_eco,bench_single_lines_per_kcycle,1000
 nce_top_eco,bench_unaligned_lines_per_kcycle,1000
-nce_top_eco,cell_area_um2,10336.5
+nce_top_eco,cell_area_um2,10336.8
 nce_top_eco,core_area_um2,98218
 nce_top_eco,die_area_um2,98218
 nce_top_eco,excepted_endpoints,0
 nce_top_eco,exceptions,1
-nce_top_eco,hold_slack_ns,0.007067
+nce_top_eco,hold_slack_ns,0.007974
 nce_top_eco,period_ns,0.889
-nce_top_eco,power_mw,187.525
-nce_top_eco,setup_slack_ns,0.025162
+nce_top_eco,power_mw,187.524
+nce_top_eco,setup_slack_ns,0.029088
 nce_top_eco,synth_cells,44377
 nce_top_eco,timed_endpoints,69766
-nce_top_eco,wire_length_um,741669
+nce_top_eco,wire_length_um,741680
