@@ -169,7 +169,7 @@ H4   The reference SRAM is not idle outside delta phases, because  low      Idle
      single-source lines alternate between the source and                   (source and reference 41.6%, destination 100%)          idle, source and reference)
      reference SRAMs, while the destination SRAM is hardly used
 H5   Every window of a top needs about 34 DRC draws of 30 to 45    low      Windows of the clock gates, the ordering check and the  DRC draws with their own output
-     minutes                                                                lanes' channels first, each seed recorded               folders, run r22
+     minutes                                                                lanes' channels first, each seed recorded               folders, run r23
 L1   The first access after reset, or after the engine's or a      high     The gate's latch takes the enable while the clock is    Gating check over every run,
      lane's reset alone, could find the latch holding a value from          low, so the first low phase after the enable falls      including run reset; four-state run
      before the reset and clock the macro once too often or miss            clears it. Every enable is a function of registers      on the revision's netlists

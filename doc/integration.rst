@@ -418,6 +418,13 @@ The following are known and not closed:
   and 31 seeds, and 364 of its top's 1,001, in sign-off's own draw and seeds 1, 7 and 2 (run r21). Among
   them are 118 of the 141 windows that hold the ordering check's cells or lie in the lanes' bus channels.
   The other 637 windows of the grade's top were not checked.
+- The draws of the low-power revision (release 1.3) checked 463 of its top's 1,001 windows, in sign-off's own
+  draw and seeds 1, 7, 2, 5, 3 and 6 (runs r22 and r23, one layout), all of which passed. They were chosen
+  to reach first the windows of its macro clock gates and their enables (7 and 16, all checked), the
+  ordering check (61, all checked) and the lanes' bus channels (73 of 91 checked). The other 538 windows
+  of its top, and the revision's lane beyond sign-off's own draw, were not checked; the lane's layout
+  differs from the grade's, whose 180 windows were all checked. No further draws were made on the tops of
+  releases 1.1 and 1.2.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no
   device.
 - The kit has no antenna rules, so no antenna check was made.

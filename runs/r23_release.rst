@@ -71,5 +71,30 @@ Not run
 =======
 
 The hand-offs of release 1.1 and the grade were not written again; their views are those of run r21, and
-the grade's layouts are the same to the byte. DRC draws beyond sign-off's own are recorded in the
-integration notes, section 13.
+the grade's layouts are the same to the byte.
+
+DRC draws
+=========
+
+Beside the run, six draws of sign-off's DRC item (``--only drc --seed N``, each with its own output folder,
+two at a time with four threads) checked the revision's top, whose layout is that of run r22. Seeds 1, 7, 2
+and 5 were chosen from the window lists of the grade's draws in run r21, which the same outline and seed
+reproduce, to reach first the windows of the macro clock gates and their enables, the ordering check and
+the lanes' bus channels; seeds 3 and 6 added further windows. Every draw passed, in 26 to 27 minutes.
+
+===========  =========  =====  ==========  ===================
+Draw         Windows    New    Checked     Priority windows
+===========  =========  =====  ==========  ===================
+Sign-off     201        201    201         90 of 156
+Seed 1       201        74     275         116 of 156
+Seed 7       201        46     321         128 of 156
+Seed 2       201        43     364         133 of 156
+Seed 5       201        38     402         138 of 156
+Seed 3       201        38     440         138 of 156
+Seed 6       201        23     463         138 of 156
+===========  =========  =====  ==========  ===================
+
+All 7 windows of the macro clock gates, the 16 of their enables' drivers and the 61 of the ordering check
+were checked, and 73 of the 91 windows of the lanes' bus channels; the screened seeds reach no more of
+these. The other 538 windows of the top were not checked. The first draw of seed 1 ran beside the release
+run's two top sign-offs and was stopped when memory ran out (see above); it was run again afterwards.
