@@ -36,9 +36,14 @@ report_stage 6_global_route
 # Repair on global routes
 # ------------------------------------------------------------------------------
 
+# A level may ask for setup margin here and for setup repair once the wires
+# are extracted
+if {![info exists route_setup_margin]} {
+  set route_setup_margin 0
+}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
@@ -65,6 +70,9 @@ report_stage 6_route
 
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
+if {[info exists route_extracted_setup] && $route_extracted_setup} {
+  repair_timing -setup -setup_margin 0
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
