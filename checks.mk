@@ -93,19 +93,28 @@ checks-bad: check-scan-bad check-xprop-bad check-d5-bad check-mix-bad check-cloc
 # Scan shift
 # ------------------------------------------------------------------------------
 
-# The lane alone has its 8 chains, the flat top all 40
+# The lane alone has its 8 chains, the flat top all 40. The spare flops of the
+# layouts that have them stay off the chains and are exempted by exact name.
+SPARE_FLOPS := spare_[0-9]+_flop[01]
+
 check-scan: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(call run_check,scan_lane,$(PYTHON) scripts/scan_shift.py --name scan_lane --top nce_lane --chains 8 \
 	  --netlist $(CHECK_LANE_NETLIST) $(addprefix --model ,$(MACRO_MODELS)) --cells $(KIT_MODELS) \
-	  --simulator '$(SIM_GATE)' --work $(CHECKS)/scan_lane)
+	  --simulator '$(SIM_GATE)' --spares '$(SPARE_FLOPS)' --work $(CHECKS)/scan_lane)
 	$(call run_check,scan_top,$(PYTHON) scripts/scan_shift.py --name scan_top --top nce_top --chains 40 \
 	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_LANE_NETLIST) $(addprefix --model ,$(MACRO_MODELS)) \
-	  --cells $(KIT_MODELS) --simulator '$(SIM_GATE)' --work $(CHECKS)/scan_top)
+	  --cells $(KIT_MODELS) --simulator '$(SIM_GATE)' --spares '$(SPARE_FLOPS)' --work $(CHECKS)/scan_top)
 
 check-scan-bad:
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py --name scan_case --top scan_case --chains 2 \
 	  --netlist tests/cases/scan_broken.v --cells $(KIT_MODELS) --simulator '$(SIM_GATE)' \
 	  --work $(CHECKS)/bad/scan_shift,FAIL chain 1:)
+	$(call run_check,scan_spare_kept,$(PYTHON) scripts/scan_shift.py --name scan_spare --top scan_spare_kept \
+	  --chains 1 --netlist tests/cases/scan_spare.v --cells $(KIT_MODELS) --simulator '$(SIM_GATE)' \
+	  --spares '$(SPARE_FLOPS)' --work $(CHECKS)/bad/scan_spare_kept)
+	$(call expect_failure,scan_spare_lost,$(PYTHON) scripts/scan_shift.py --name scan_spare --top scan_spare_lost \
+	  --chains 1 --netlist tests/cases/scan_spare.v --cells $(KIT_MODELS) --simulator '$(SIM_GATE)' \
+	  --spares '$(SPARE_FLOPS)' --work $(CHECKS)/bad/scan_spare_lost,FAIL chains hold 2 flops of 3)
 
 # ------------------------------------------------------------------------------
 # Four-state simulation

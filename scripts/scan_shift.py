@@ -67,7 +67,8 @@ def cell_models(source, work):
 # Netlist
 # ------------------------------------------------------------------------------
 
-def module_masters(netlists):
+def module_masters(netlists, spare=None):
+    """Masters of each module's instances; spare flops count as the master SPARE:<master>."""
     modules = {}
     current = None
     for path in netlists:
@@ -81,17 +82,21 @@ def module_masters(netlists):
                 continue
             instance = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", line)
             if current is not None and instance and instance.group(1) not in ("module", "assign"):
-                current[instance.group(1)] += 1
+                master, name = instance.group(1), instance.group(2).lstrip("\\")
+                if spare and master.startswith("SDFH") and spare.fullmatch(name):
+                    master = "SPARE:" + master
+                current[master] += 1
     return modules
 
 
-def scan_flop_count(modules, name):
+def scan_flop_count(modules, name, prefix="SDFH"):
+    """Flops of a module and its submodules whose master starts with prefix."""
     count = 0
     for master, number in modules[name].items():
-        if master.startswith("SDFH"):
+        if master.startswith(prefix):
             count += number
         elif master in modules:
-            count += number * scan_flop_count(modules, master)
+            count += number * scan_flop_count(modules, master, prefix)
     return count
 
 
@@ -192,6 +197,7 @@ def main():
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--spares", help="full-match pattern of the spare flops' names, which no chain holds")
     args = parser.parse_args()
 
     try:
@@ -204,10 +210,12 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
 
         # Flops and run length
-        modules = module_masters(args.netlist)
+        spare = re.compile(args.spares) if args.spares else None
+        modules = module_masters(args.netlist, spare)
         if args.top not in modules:
             raise CheckError(f"module {args.top} is in no netlist")
         flops = scan_flop_count(modules, args.top)
+        spares = scan_flop_count(modules, args.top, "SPARE:")
         if flops == 0:
             raise CheckError(f"{args.top} holds no scan flops")
         # No chain is longer than every flop, and the testbench stops early
@@ -247,9 +255,10 @@ def main():
         except CheckError as error:
             failures.append(str(error))
     print(f"{args.name}_scan_flops {flops}")
+    print(f"{args.name}_spare_flops {spares}")
     print(f"{args.name}_chains_passed {len(lengths)}")
     if not failures and sum(lengths) != flops:
-        failures.append(f"chains hold {sum(lengths)} flops of {flops}")
+        failures.append(f"chains hold {sum(lengths)} flops of {flops} (spare flops exempted: {spares})")
     for failure in failures:
         print(f"scan_shift: FAIL {failure}")
     return 1 if failures else 0
