@@ -31,7 +31,7 @@ include model/murphi/model.mk
 # ------------------------------------------------------------------------------
 
 .PHONY: test lock function-check early-check function-check-1.0 early-check-grade early-check-synth test-1250 \
-        function-check-1250lp test-1250lp
+        function-check-1250lp test-1250lp test-3to1
 
 lock:
 	signoff lock
@@ -77,10 +77,16 @@ function-check-1250lp: lp-source
 	  --out $(BUILD)/ci/top-function-1250lp
 
 test-1250lp: lp-source function-check-1250lp
-	$(LP_MAKE) place-lane equiv-lane floorplan-check early-check-grade check-gates-rtl check-gates-bad \
-	  check-gate-equiv check-gate-equiv-bad
+	$(LP_MAKE) early-check-synth check-gates-rtl check-gates-bad check-gate-equiv check-gate-equiv-bad
 
-test: lock function-check early-check test-1250 test-1250lp check-mix-bad check-scan-bad check-d5 check-d5-bad \
+# The derivative shares the revision's RTL, so its lane is the one placed and
+# proved in CI, with its spare cells under the floorplan check
+DERIVATIVE_MAKE := $(MAKE) --no-print-directory GRADE=3to1
+
+test-3to1: lp-source
+	$(DERIVATIVE_MAKE) spares-lane equiv-lane floorplan-check early-check-grade
+
+test: lock function-check early-check test-1250 test-1250lp test-3to1 check-mix-bad check-scan-bad check-d5 check-d5-bad \
       check-fields check-fields-bad check-lane-ports check-lane-ports-bad check-replay-wrap check-replay-wrap-bad \
       check-arrival-bad check-flat-bad check-clock-bad
 
@@ -89,7 +95,8 @@ test: lock function-check early-check test-1250 test-1250lp check-mix-bad check-
 # ------------------------------------------------------------------------------
 
 .PHONY: signoff signoff-lane signoff-top signoff-eco signoff-checks signoff-1.0 signoff-checks-1.0 signoff-levels \
-        signoff-checks-levels signoff-1250 signoff-1250lp handoff-1250lp signoff-1.1 signoff-grades
+        signoff-checks-levels signoff-1250 signoff-1250lp handoff-1250lp signoff-1.1 signoff-grades signoff-first \
+        signoff-3to1 handoff-3to1
 
 # Whole runs in both modes, their figures written to runs/signoff.csv
 SIGNOFF_JOBS ?= 8
@@ -110,12 +117,15 @@ ECO_CHECKS := LANE_STAGE=6_final TOP_STAGE=6_final CHECK_TOP=$(ECO_TOP) CHECKS=$
 signoff-checks: final-lane eco-final
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
-# Release 1.1 beside the two grades, which sign off one after the other:
-# three sign-offs of a top side by side ran out of memory. make -j2 signoff
-# runs the two chains at once.
-signoff: signoff-1.1 signoff-grades
+# Two chains, release 1.1 and then the derivative beside the grade and then
+# its low-power revision: three sign-offs of a top side by side ran out of
+# memory. make -j2 signoff runs the two chains at once.
+signoff: signoff-first signoff-grades
 
 signoff-1.1: signoff-eco signoff-checks eco-abstract
+
+signoff-first: signoff-1.1 lp-source
+	$(MAKE) --no-print-directory signoff-3to1
 
 signoff-grades: eco-source lp-source final-top
 	$(MAKE) --no-print-directory signoff-1250
@@ -153,6 +163,14 @@ signoff-1250lp: lp-source final-top
 
 handoff-1250lp:
 	$(LP_MAKE) handoff
+
+# The derivative in the 3 to 1 outline reads the revision's sources and has
+# no frozen item
+signoff-3to1: lp-source
+	$(DERIVATIVE_MAKE) signoff-levels FLOORPLAN_TOP_REQUIRED=1
+
+handoff-3to1:
+	$(DERIVATIVE_MAKE) handoff
 
 # ------------------------------------------------------------------------------
 # Hand-off views

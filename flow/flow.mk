@@ -29,6 +29,7 @@ FLOW_LEVEL_top  ?= top
 LANE_SETTINGS   ?= flow/lane/settings.tcl
 TOP_SETTINGS    ?= flow/top/settings.tcl
 TOP_ANCHORS     ?= flow/top/anchors.tcl
+LANE_FLOORPLAN  ?= flow/lane/floorplan.tcl
 TOP_FLOORPLAN   ?= flow/top/floorplan.tcl
 TOP_FLOORPLAN_INPUTS ?= $(TOP_FLOORPLAN)
 
@@ -77,9 +78,9 @@ endef
 LANE_ENV := $(PLATFORM_DIR)
 
 $(LANE_BUILD)/1_floorplan.inputs: FORCE
-	$(call stage_inputs,$(LANE_NETLIST) $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/lane/floorplan.tcl,$(LANE_ENV))
+	$(call stage_inputs,$(LANE_NETLIST) $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) $(LANE_FLOORPLAN),$(LANE_ENV))
 $(LANE_BUILD)/1_floorplan.odb: $(LANE_BUILD)/1_floorplan.inputs
-	$(call stage_run,lane,$(LANE_BUILD),flow/lane/floorplan.tcl,1_floorplan,,$(LANE_NETLIST),$(LANE_SDC))
+	$(call stage_run,lane,$(LANE_BUILD),$(LANE_FLOORPLAN),1_floorplan,,$(LANE_NETLIST),$(LANE_SDC))
 
 $(LANE_BUILD)/2_pdn.inputs: $(LANE_BUILD)/1_floorplan.odb FORCE
 	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/grid.tcl flow/lane/pdn.tcl,$(LANE_ENV))
@@ -203,33 +204,122 @@ KIT_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 TOP_LEFS  := $(LANE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_BUILD)/nce_lane.lef
 
-# Copies of the placed lane with one outer-edge pin moved, and with rows a
-# fifth shorter, must fail the check, and so must a placed top with a lane's
-# scan pin moved into the centre
-floorplan-check: $(LANE_BUILD)/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/4_place.def \
-	  --settings flow/lane/settings.tcl $(addprefix --lef ,$(LANE_LEFS))
+# Stage and settings under the floorplan check, its options, and the sets of
+# bad copies that it runs beyond the common ones: column (the lane's SRAM
+# column, pin layers and settings), spares (spare clusters and the chains
+# around them) and clock (the top's clock pin)
+FLOORPLAN_STAGE         ?= 4_place
+FLOORPLAN_LANE_SETTINGS ?= flow/lane/settings.tcl
+FLOORPLAN_TOP_SETTINGS  ?= flow/top/settings.tcl
+FLOORPLAN_OPTIONS       ?=
+FLOORPLAN_FAULTS        ?=
+FLOORPLAN_SCAN_PIN_X    ?= 380000
+FLOORPLAN_TOP_REQUIRED  ?=
+
+FLOORPLAN_LANE_DEF = $(LANE_BUILD)/$(FLOORPLAN_STAGE).def
+FLOORPLAN_TOP_DEF  = $(TOP_BUILD)/$(FLOORPLAN_STAGE).def
+
+# $(call floorplan_lane,DEF,EXTRA_SETTINGS) and $(call floorplan_top,DEF)
+floorplan_lane = $(PYTHON) scripts/check_floorplan.py --level lane --def $(1) \
+  $(addprefix --settings ,$(FLOORPLAN_LANE_SETTINGS) $(2)) $(addprefix --lef ,$(LANE_LEFS)) $(FLOORPLAN_OPTIONS)
+floorplan_top = $(PYTHON) scripts/check_floorplan.py --level top --def $(1) \
+  $(addprefix --settings ,$(FLOORPLAN_TOP_SETTINGS)) $(addprefix --lef ,$(TOP_LEFS)) $(FLOORPLAN_OPTIONS)
+
+# $(call drop_cells,PREFIX,DEF,COPY): the copy lacks the components so named
+drop_cells = awk 'NR == FNR {if (/^COMPONENTS /) c = 1; if (/^END COMPONENTS/) c = 0; if (c && $$2 ~ /^$(1)/) n++; next} \
+  /^COMPONENTS /{c = 1; $$2 -= n} /^END COMPONENTS/{c = 0} !(c && $$2 ~ /^$(1)/)' $(2) $(2) > $(3)
+
+# $(call fault_lines,NAME,PATTERNS): a caught bad copy names every fault
+fault_lines = for fault in $(2); do grep -E "^FAIL $$fault" $(CHECKS)/bad/$(1).txt \
+  || { echo "$(1): no FAIL line for $$fault"; exit 1; }; done
+
+# Lane: SRAMs off the edge, off the column and turned, no channel blockage,
+# a bus port on the twins' layer; settings with a narrow channel and no
+# outer edge; settings that source a missing file or themselves
+define floorplan_column_faults
+	@awk '/^BLOCKAGES /{print "BLOCKAGES 0 ;"; skip = 1; next} /^END BLOCKAGES/{skip = 0} skip {next} \
+	  $$3 == "fakeram7_64x256" && /FIXED/ {sram++; if (sram == 1) $$10 = "N"; if (sram == 2) $$7 += 1000; if (sram == 3) $$8 += 1000} \
+	  {print}' $(FLOORPLAN_LANE_DEF) | sed '/^    - lin_data\[0\] /,/FIXED/ s/LAYER M6/LAYER M4/' > $(LANE_BUILD)/column_faults.def
+	$(call expect_failure,floorplan_column,$(call floorplan_lane,$(LANE_BUILD)/column_faults.def),^FAIL macro [^ ]+ is 1.00 um off)
+	@$(call fault_lines,floorplan_column,'macro [^ ]+ is 1.00 um off the west core edge' 'macro [^ ]+ starts at y' \
+	  'pin channel beside the SRAM column is not kept sparse' 'pin lin_data\[0\] on M4$(comma) not M6')
+	@printf 'set macro_channel 8.0\nset outer_edge north\n' > $(LANE_BUILD)/narrow_settings.tcl
+	$(call expect_failure,floorplan_settings,$(call floorplan_lane,$(FLOORPLAN_LANE_DEF),$(LANE_BUILD)/narrow_settings.tcl),^FAIL settings: pin)
+	@$(call fault_lines,floorplan_settings,'settings: pin-access channel 8.0 um' 'settings: outer edge north')
+	@printf 'source $$::env(FLOW_DIR)/lane_none/settings.tcl\n' > $(LANE_BUILD)/unread_settings.tcl
+	$(call expect_failure,floorplan_unread,$(call floorplan_lane,$(FLOORPLAN_LANE_DEF),$(LANE_BUILD)/unread_settings.tcl),cannot read input)
+	@printf 'source $$::env(FLOW_DIR)/$(notdir $(LANE_BUILD))/loop_settings.tcl\n' > $(LANE_BUILD)/loop_settings.tcl
+	$(call expect_failure,floorplan_loop,$(call floorplan_lane,$(FLOORPLAN_LANE_DEF),$(LANE_BUILD)/loop_settings.tcl),cannot read input)
+endef
+
+# Spare cells: none; one flop renamed as a functional flop off the chains;
+# the central cluster gone; the central cluster alone; and one fault in each
+# of several clusters, among them a chain flop swapped with a spare flop
+define floorplan_spare_faults
+	@$(call drop_cells,spare_[0-9]+_,$(FLOORPLAN_LANE_DEF),$(LANE_BUILD)/no_spares.def)
+	$(call expect_failure,spares_none,$(call floorplan_lane,$(LANE_BUILD)/no_spares.def),^FAIL spare count: no spare clusters)
+	@$(call fault_lines,spares_none,'spare count: 0 cells' 'spare spread: no complete cluster')
+	@sed 's/spare_1_flop1/u_out.hold_valid_q/g' $(FLOORPLAN_LANE_DEF) > $(LANE_BUILD)/renamed_spare.def
+	$(call expect_failure,spares_renamed,$(call floorplan_lane,$(LANE_BUILD)/renamed_spare.def),^FAIL 2 scan flops in no chain)
+	@$(call fault_lines,spares_renamed,'2 scan flops not on scan_en' 'spare cluster 1 lacks flop1')
+	@$(call drop_cells,spare_0_,$(FLOORPLAN_LANE_DEF),$(LANE_BUILD)/no_cluster.def)
+	$(call expect_failure,spares_cluster,$(call floorplan_lane,$(LANE_BUILD)/no_cluster.def),^FAIL spare clusters: numbers \[0\] missing)
+	@$(call drop_cells,spare_[1-9][0-9]*_,$(FLOORPLAN_LANE_DEF),$(LANE_BUILD)/one_cluster.def)
+	$(call expect_failure,spares_spread,$(call floorplan_lane,$(LANE_BUILD)/one_cluster.def),^FAIL spare spread: row site)
+	@awk 'NR == FNR {if (/^COMPONENTS /) c = 1; if (/^END COMPONENTS/) c = 0; \
+	    if (c && $$2 !~ /^spare_/ && !($$3 in first)) first[$$3] = $$2; if ($$2 == "spare_7_flop0") master = $$3; next} \
+	  FNR == 1 {flop = first[master]} \
+	  {for (i = 1; i <= NF; i++) if ($$i == flop) {$$i = "spare_7_flop0"} else if ($$i == "spare_7_flop0") {$$i = flop}} \
+	  $$1 == "-" && $$2 == "spare_8_ao22" {$$7 += ($$7 > 50000) ? -20000 : 20000} {print}' $(FLOORPLAN_LANE_DEF) $(FLOORPLAN_LANE_DEF) \
+	  | sed -e '/^    - spare_2_nand2 /s/+ FIXED/+ PLACED/' -e 's/^\(    - spare_3_nor2 \)NOR2x1/\1NAND2x1/' \
+	    -e 's/ ( spare_4_inv A )//' -e 's/( spare_5_buf A )/& ( spare_5_buf Y )/' \
+	    -e 's/ ( spare_6_flop0 CLK )//' -e 's/( spare_6_flop0 D )/& ( spare_6_flop0 CLK )/' \
+	    -e 's/spare_9_xor2/spare_9_mux2/g' -e 's/^\(    - spare_10_flop1 \)[^ ]*/\1DFFHQNx1_ASAP7_75t_R/' \
+	  > $(LANE_BUILD)/broken_spares.def
+	$(call expect_failure,spares_broken,$(call floorplan_lane,$(LANE_BUILD)/broken_spares.def),^FAIL spare_2_nand2 is PLACED)
+	@$(call fault_lines,spares_broken,'spare_3_nor2 is NAND2x1' 'spare_4_inv/A is not on the tie of cluster 4' \
+	  'spare_5_buf/Y is connected' 'spare_6_flop0/CLK is not on a clock net' '1 spare flops in scan chains' \
+	  'spare cluster 8 spreads over' 'spare cell spare_9_mux2 has no cluster role' 'spare_10_flop1 is DFFHQNx1')
+endef
+
+# Top: the clock pin a few tracks off the die's middle
+define floorplan_clock_faults
+	@if [ -f $(FLOORPLAN_TOP_DEF) ]; then \
+	  awk '/^    - clk /{moved = 1} moved && /(PLACED|FIXED) \(/{$$4 += 5000; moved = 0} {print}' \
+	    $(FLOORPLAN_TOP_DEF) > $(TOP_BUILD)/moved_clock_pin.def; \
+	  if $(call floorplan_top,$(TOP_BUILD)/moved_clock_pin.def) > $(TOP_BUILD)/moved_clock_pin.log; \
+	  then echo "check passed a clock pin off the middle"; exit 1; \
+	  elif grep '^FAIL clk at x' $(TOP_BUILD)/moved_clock_pin.log; then echo "clock pin off the middle caught"; \
+	  else cat $(TOP_BUILD)/moved_clock_pin.log; echo "clock pin off the middle failed for another reason"; exit 1; fi; fi
+endef
+
+# Copies of the lane with one outer-edge pin moved, and with rows a fifth
+# shorter, must fail the check, and so must a top with a lane's scan pin
+# moved into the centre
+floorplan-check: $(LANE_BUILD)/$(FLOORPLAN_STAGE).odb
+	$(call floorplan_lane,$(FLOORPLAN_LANE_DEF))
 	@sed '/^    - fto_lin_data\[0\] /,/FIXED/ s/FIXED ( \([0-9]*\) \([0-9]*\) )/FIXED ( \1 1000 )/' \
-	  $(LANE_BUILD)/4_place.def > $(LANE_BUILD)/moved_pin.def
-	@if $(PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/moved_pin.def \
-	  --settings flow/lane/settings.tcl $(addprefix --lef ,$(LANE_LEFS)) > $(LANE_BUILD)/moved_pin.log; \
+	  $(FLOORPLAN_LANE_DEF) > $(LANE_BUILD)/moved_pin.def
+	@if $(call floorplan_lane,$(LANE_BUILD)/moved_pin.def) > $(LANE_BUILD)/moved_pin.log; \
 	  then echo "check passed a moved pin"; exit 1; else echo "moved pin caught"; fi
-	@awk '/^ROW /{$$8 = int($$8 * 0.8)} {print}' $(LANE_BUILD)/4_place.def > $(LANE_BUILD)/short_rows.def
-	@if $(PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/short_rows.def \
-	  --settings flow/lane/settings.tcl $(addprefix --lef ,$(LANE_LEFS)) > $(LANE_BUILD)/short_rows.log; \
+	@awk '/^ROW /{$$8 = int($$8 * 0.8)} {print}' $(FLOORPLAN_LANE_DEF) > $(LANE_BUILD)/short_rows.def
+	@if $(call floorplan_lane,$(LANE_BUILD)/short_rows.def) > $(LANE_BUILD)/short_rows.log; \
 	  then echo "check passed a smaller core"; exit 1; \
 	  elif grep -q '^FAIL utilization' $(LANE_BUILD)/short_rows.log; then echo "smaller core caught"; \
 	  else cat $(LANE_BUILD)/short_rows.log; echo "smaller core failed for another reason"; exit 1; fi
-	@if [ -f $(TOP_BUILD)/4_place.def ]; then \
-	  $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/4_place.def \
-	    --settings flow/top/settings.tcl $(addprefix --lef ,$(TOP_LEFS)) || exit 1; \
-	  awk '/^    - scan_in\[8\] /{moved = 1} moved && /PLACED \(/{sub(/PLACED \( [0-9]+/, "PLACED ( 380000"); moved = 0} {print}' \
-	    $(TOP_BUILD)/4_place.def > $(TOP_BUILD)/moved_scan_pin.def; \
-	  if $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/moved_scan_pin.def \
-	    --settings flow/top/settings.tcl $(addprefix --lef ,$(TOP_LEFS)) > $(TOP_BUILD)/moved_scan_pin.log; \
+	$(if $(filter column,$(FLOORPLAN_FAULTS)),$(floorplan_column_faults))
+	$(if $(filter spares,$(FLOORPLAN_FAULTS)),$(floorplan_spare_faults))
+	@if [ -f $(FLOORPLAN_TOP_DEF) ]; then \
+	  $(call floorplan_top,$(FLOORPLAN_TOP_DEF)) || exit 1; \
+	  awk '/^    - scan_in\[8\] /{moved = 1} moved && /PLACED \(/{sub(/PLACED \( [0-9]+/, "PLACED ( $(FLOORPLAN_SCAN_PIN_X)"); moved = 0} {print}' \
+	    $(FLOORPLAN_TOP_DEF) > $(TOP_BUILD)/moved_scan_pin.def; \
+	  if $(call floorplan_top,$(TOP_BUILD)/moved_scan_pin.def) > $(TOP_BUILD)/moved_scan_pin.log; \
 	  then echo "check passed a scan pin moved into the centre"; exit 1; \
 	  elif grep -q '^FAIL scan pin scan_in\[8\]' $(TOP_BUILD)/moved_scan_pin.log; then echo "moved scan pin caught"; \
-	  else cat $(TOP_BUILD)/moved_scan_pin.log; echo "moved scan pin failed for another reason"; exit 1; fi; fi
+	  else cat $(TOP_BUILD)/moved_scan_pin.log; echo "moved scan pin failed for another reason"; exit 1; fi; \
+	elif [ -n "$(FLOORPLAN_TOP_REQUIRED)" ]; then echo "no $(FLOORPLAN_TOP_DEF) to check"; exit 1; \
+	else echo "no $(FLOORPLAN_TOP_DEF), so the top is not checked"; fi
+	$(if $(filter clock,$(FLOORPLAN_FAULTS)),$(floorplan_clock_faults))
 
 # $(call picture,DEF,LEFS,PNG,MARKERS): drawn once its inputs are there.
 # Congestion pictures mark the global route's overflowing edges on the tree's

@@ -3,9 +3,10 @@
 # ------------------------------------------------------------------------------
 
 # make GRADE=1250 runs every rule of the project on the grade's own sources,
-# constraints, settings and build folders, and make GRADE=1250lp on those of
-# its low-power revision. The values are set ahead of the includes and
-# override theirs, so that releases 1.0, 1.1 and 1.2 keep their inputs.
+# constraints, settings and build folders, make GRADE=1250lp on those of its
+# low-power revision, and make GRADE=3to1 on those of the revision's
+# derivative in the 3 to 1 outline. The values are set ahead of the includes
+# and override theirs, so that releases 1.0 to 1.3 keep their inputs.
 GRADE ?=
 
 # Sources of the low-power revision: the patched sources of release 1.1 with
@@ -27,7 +28,7 @@ $(LP_SRC)/patched: $(LP_DIR)/source.inputs
 	@cd $(LP_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(LP_PATCH)
 	@touch $@
 
-ifneq ($(filter 1250 1250lp,$(GRADE)),)
+ifneq ($(filter 1250 1250lp 3to1,$(GRADE)),)
 
 GRADE_BUILD ?= build/$(GRADE)
 
@@ -64,11 +65,30 @@ override FLOW_LEVEL_top     := top_$(GRADE)
 override LANE_SETTINGS      := flow/lane/settings.tcl flow/lane_1250/settings.tcl
 override TOP_SETTINGS       := flow/top/settings.tcl flow/top_1250/settings.tcl
 override TOP_ANCHORS        := flow/top/anchors.tcl flow/top_1250/anchors.tcl
-ifeq ($(GRADE),1250lp)
+ifneq ($(filter 1250lp 3to1,$(GRADE)),)
 override LANE_SETTINGS      += flow/lane_1250lp/settings.tcl
 override TOP_SETTINGS       += flow/top_1250lp/settings.tcl
 override TOP_ANCHORS        += flow/top_1250lp/anchors.tcl
 endif
+
+ifeq ($(GRADE),3to1)
+# The derivative is floorplanned afresh in its own outline
+override LANE_SETTINGS        += flow/lane_3to1/settings.tcl
+override TOP_SETTINGS         += flow/top_3to1/settings.tcl
+override TOP_ANCHORS          += flow/top_3to1/anchors.tcl
+override LANE_FLOORPLAN       := flow/lane_3to1/floorplan.tcl
+override TOP_FLOORPLAN        := flow/top_3to1/floorplan.tcl
+override TOP_FLOORPLAN_INPUTS := flow/top_3to1/floorplan.tcl
+override TOP_ROUTED           := $(TOP_BUILD)/6_eco.odb
+
+# The floorplan check reads the layouts with their spare cells
+override FLOORPLAN_STAGE         := 4_spares
+override FLOORPLAN_LANE_SETTINGS := $(LANE_SETTINGS)
+override FLOORPLAN_TOP_SETTINGS  := $(TOP_SETTINGS)
+override FLOORPLAN_OPTIONS       := --spares
+override FLOORPLAN_FAULTS        := column spares clock
+override FLOORPLAN_SCAN_PIN_X    := 260000
+else
 override TOP_ROUTED         := $(TOP_BUILD)/$(if $(filter 1250lp,$(GRADE)),6_eco,6_clock).odb
 
 # The top takes its signal pins from the routed top of release 1.0, which the
@@ -76,6 +96,7 @@ override TOP_ROUTED         := $(TOP_BUILD)/$(if $(filter 1250lp,$(GRADE)),6_eco
 override TOP_FLOORPLAN        := flow/top_1250/floorplan.tcl
 override TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top_1250/floorplan.tcl build/top/6_final.def
 export FROZEN_DEF := build/top/6_final.def
+endif
 
 # Sign-off and checks
 override SIGNOFF_LANE_CONFIG := signoff/nce_lane_$(GRADE).toml
@@ -83,21 +104,24 @@ override SIGNOFF_TOP_CONFIG  := signoff/nce_top_$(GRADE).toml
 override SIGNOFF_TOP_RECORD  := --record
 override CHECK_SDC           := constraints/nce_top_1250.sdc
 override CHECK_DESIGN        := designs/nce_top_$(GRADE).json
-ifeq ($(GRADE),1250lp)
+ifneq ($(filter 1250lp 3to1,$(GRADE)),)
 override PARKED_CLOSE_DESIGN := $(CHECK_DESIGN)
 endif
 override EQUIV_LANE_NETLIST  := $(LANE_BUILD)/4_place.v
 override CHECK_MIX_OPTIONS   := --lane-utilization-max 53.0
-override CHECKS_AFTER        := check-arrival $(if $(filter 1250lp,$(GRADE)),check-gates)
+override CHECKS_AFTER        := $(if $(filter 3to1,$(GRADE)),check-gates floorplan-check,check-arrival $(if $(filter 1250lp,$(GRADE)),check-gates))
 
 # Hand-off
 override SIGNOFF_TOP         := $(BUILD)/signoff-top
 override HANDOFF_BUILD       := $(TOP_BUILD)
 ifeq ($(GRADE),1250)
 override HANDOFF_VIEWS       := release 1.2, the 1.25 GHz grade laid out afresh (signoff/nce_top_1250.toml)
-else
+else ifeq ($(GRADE),1250lp)
 override HANDOFF_VIEWS       := release 1.3, the low-power revision of the 1.25 GHz grade laid out afresh \
                                 (signoff/nce_top_1250lp.toml)
+else
+override HANDOFF_VIEWS       := release 1.4, the low-power revision in the 3 to 1 outline with spare cells \
+                                (signoff/nce_top_3to1.toml)
 endif
 
 # ------------------------------------------------------------------------------
@@ -113,20 +137,25 @@ $(TOP_BUILD)/6_clock.inputs: $(TOP_BUILD)/6_route.odb FORCE
 $(TOP_BUILD)/6_clock.odb: $(TOP_BUILD)/6_clock.inputs
 	$(call stage_run,top,$(TOP_BUILD),$(CLOCK_STAGE_TCL),6_clock,$(TOP_BUILD)/6_route.odb,,$(TOP_SDC))
 
-# The low-power revision's last setup misses at the ports are mended on the
-# routed top: one session times the extracted top and lists the hold buffers
-# to take off, another takes them off and routes the changed nets
-$(TOP_BUILD)/6_eco_plan.inputs: $(TOP_BUILD)/6_clock.odb FORCE
-	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) \
-	  flow/top_1250lp/eco_ports_plan.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
-$(TOP_BUILD)/6_eco_plan.tcl: $(TOP_BUILD)/6_eco_plan.inputs
-	$(call stage_run,top,$(TOP_BUILD),flow/top_1250lp/eco_ports_plan.tcl,6_eco_plan,$(TOP_BUILD)/6_clock.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
+# The low-power revision's last setup misses at the ports, and the
+# derivative's last setup misses, are mended on the routed top: one
+# session times the extracted top and lists the edits, another makes them
+# and routes the changed nets
+ECO_START     := $(TOP_BUILD)/$(if $(filter 3to1,$(GRADE)),6_route,6_clock).odb
+ECO_PLAN_TCL  := $(if $(filter 3to1,$(GRADE)),flow/top_3to1/eco_skew_plan.tcl,flow/top_1250lp/eco_ports_plan.tcl)
+ECO_EDITS_TCL := $(if $(filter 3to1,$(GRADE)),flow/top_3to1/eco_skew.tcl,flow/top_1250lp/eco_ports.tcl)
 
-$(TOP_BUILD)/6_eco.inputs: $(TOP_BUILD)/6_clock.odb $(TOP_BUILD)/6_eco_plan.tcl FORCE
+$(TOP_BUILD)/6_eco_plan.inputs: $(ECO_START) FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) \
+	  $(ECO_PLAN_TCL),$(TOP_ENV) $(REPAIR_CORNERS))
+$(TOP_BUILD)/6_eco_plan.tcl: $(TOP_BUILD)/6_eco_plan.inputs
+	$(call stage_run,top,$(TOP_BUILD),$(ECO_PLAN_TCL),6_eco_plan,$(ECO_START),,$(TOP_SDC),,$(REPAIR_CORNERS))
+
+$(TOP_BUILD)/6_eco.inputs: $(ECO_START) $(TOP_BUILD)/6_eco_plan.tcl FORCE
 	$(call stage_inputs,$< $(TOP_BUILD)/6_eco_plan.tcl $(TOP_SDC) $(LANE_REPAIR_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) \
-	  flow/common/report.tcl flow/top_1250lp/eco_ports.tcl,$(TOP_ENV) $(REPAIR_CORNERS))
+	  flow/common/report.tcl $(ECO_EDITS_TCL),$(TOP_ENV) $(REPAIR_CORNERS))
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco.inputs
-	$(call stage_run,top,$(TOP_BUILD),flow/top_1250lp/eco_ports.tcl,6_eco,$(TOP_BUILD)/6_clock.odb,,$(TOP_SDC),,$(REPAIR_CORNERS))
+	$(call stage_run,top,$(TOP_BUILD),$(ECO_EDITS_TCL),6_eco,$(ECO_START),,$(TOP_SDC),,$(REPAIR_CORNERS))
 
 # ------------------------------------------------------------------------------
 # Macro clock gates of the low-power revision
@@ -134,20 +163,42 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco.inputs
 
 # Each macro's clock gate is moved to its clock pin between placement and
 # the tree, and the tree stage hangs it on a register leaf
-ifeq ($(GRADE),1250lp)
+ifneq ($(filter 1250lp 3to1,$(GRADE)),)
+GATES_STAGE := $(if $(filter 3to1,$(GRADE)),4_spares,4_place)
+
 override LANE_CTS_INPUT := $(LANE_BUILD)/4_gates.odb
 override TOP_CTS_INPUT  := $(TOP_BUILD)/4_gates.odb
 override CTS_SCRIPT     := flow/common/cts_gated.tcl
 
-$(LANE_BUILD)/4_gates.inputs: $(LANE_BUILD)/4_place.odb FORCE
+$(LANE_BUILD)/4_gates.inputs: $(LANE_BUILD)/$(GATES_STAGE).odb FORCE
 	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/macro_gates.tcl,$(LANE_ENV))
 $(LANE_BUILD)/4_gates.odb: $(LANE_BUILD)/4_gates.inputs
-	$(call stage_run,lane,$(LANE_BUILD),flow/common/macro_gates.tcl,4_gates,$(LANE_BUILD)/4_place.odb,,$(LANE_SDC))
+	$(call stage_run,lane,$(LANE_BUILD),flow/common/macro_gates.tcl,4_gates,$(LANE_BUILD)/$(GATES_STAGE).odb,,$(LANE_SDC))
 
-$(TOP_BUILD)/4_gates.inputs: $(TOP_BUILD)/4_place.odb FORCE
+$(TOP_BUILD)/4_gates.inputs: $(TOP_BUILD)/$(GATES_STAGE).odb FORCE
 	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/macro_gates.tcl,$(TOP_ENV))
 $(TOP_BUILD)/4_gates.odb: $(TOP_BUILD)/4_gates.inputs
-	$(call stage_run,top,$(TOP_BUILD),flow/common/macro_gates.tcl,4_gates,$(TOP_BUILD)/4_place.odb,,$(TOP_SDC))
+	$(call stage_run,top,$(TOP_BUILD),flow/common/macro_gates.tcl,4_gates,$(TOP_BUILD)/$(GATES_STAGE).odb,,$(TOP_SDC))
+endif
+
+# ------------------------------------------------------------------------------
+# Spare cells of the derivative
+# ------------------------------------------------------------------------------
+
+# Clusters are added to the legalized placement and fixed there
+ifeq ($(GRADE),3to1)
+$(LANE_BUILD)/4_spares.inputs: $(LANE_BUILD)/4_place.odb FORCE
+	$(call stage_inputs,$< $(LANE_SDC) $(COMMON_TCL) $(LANE_SETTINGS) flow/common/spares.tcl,$(LANE_ENV))
+$(LANE_BUILD)/4_spares.odb: $(LANE_BUILD)/4_spares.inputs
+	$(call stage_run,lane,$(LANE_BUILD),flow/common/spares.tcl,4_spares,$(LANE_BUILD)/4_place.odb,,$(LANE_SDC))
+
+$(TOP_BUILD)/4_spares.inputs: $(TOP_BUILD)/4_place.odb FORCE
+	$(call stage_inputs,$< $(TOP_SDC) $(LANE_VIEW) $(COMMON_TCL) $(TOP_SETTINGS) flow/common/spares.tcl,$(TOP_ENV))
+$(TOP_BUILD)/4_spares.odb: $(TOP_BUILD)/4_spares.inputs
+	$(call stage_run,top,$(TOP_BUILD),flow/common/spares.tcl,4_spares,$(TOP_BUILD)/4_place.odb,,$(TOP_SDC))
+
+spares-lane: $(LANE_BUILD)/4_spares.odb
+spares-top: $(TOP_BUILD)/4_spares.odb
 endif
 
 endif

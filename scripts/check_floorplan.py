@@ -8,7 +8,10 @@ Exits 1 on any miss and 2 on input that cannot be read.
 """
 
 import argparse
+import bisect
 import gzip
+import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -36,6 +39,17 @@ ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
 BUS_PREFIXES = ("lcmd_", "lin_", "lrel_", "lout_", "lres_")
 TOP_SOUTH_PREFIXES = ("cwr_", "reg_", "ptw_", "cpl_", "clk", "rst_n", "scan_")
 TOP_NORTH_PREFIXES = ("srd_", "swr_")
+
+# Spare cells
+SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)$")
+SPARE_GATES = {"tie": "TIELO", "nand2": "NAND2", "nor2": "NOR2", "inv": "INV", "buf": "BUF",
+               "ao21": "AO21", "oa21": "OA21", "xor2": "XOR2", "ao22": "AO22"}
+SPARE_FLOPS = ("flop0", "flop1")
+SPARE_ROLES = tuple(SPARE_GATES) + SPARE_FLOPS
+SPARE_SHARE_MIN = 0.009
+SPARE_REACH_MAX = 25.0
+SPARE_CLUSTER_SPAN_MAX = 12.0
+CLOCK_TREE_DEPTH_MAX = 64
 
 
 class ParseError(Exception):
@@ -87,29 +101,56 @@ def tcl_words(text):
     return words
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.strip()
-            if not line.startswith("set "):
-                continue
-            match = re.match(r"set\s+(\w+)\s+(.*)$", line)
-            if not match:
-                raise ParseError(f"{path}:{number}: cannot read {line!r}")
-            name, value = match.groups()
-            if "[" in value or "$" in value:
-                continue
-            words = tcl_words(value)
-            settings[name] = words[0] if len(words) == 1 else words
+    for path in [paths] if isinstance(paths, str) else paths:
+        read_settings_file(path, settings)
     return settings
+
+
+def settings_lines(path):
+    with open(path) as handle:
+        lines = list(enumerate(handle, 1))
+    index = 0
+    while index < len(lines):
+        number, line = lines[index]
+        line = line.strip()
+        index += 1
+        while line.endswith("\\") and index < len(lines):
+            line = line[:-1] + " " + lines[index][1].strip()
+            index += 1
+        if line.startswith("set "):
+            while line.count("{") > line.count("}") and index < len(lines):
+                line += "\n" + lines[index][1].rstrip("\n")
+                index += 1
+        yield number, line
+
+
+# A sourced file is named from the flow folder, two levels above the settings
+def read_settings_file(path, settings):
+    flow_dir = os.path.dirname(os.path.dirname(os.path.abspath(path)))
+    for number, line in settings_lines(path):
+        if line.startswith("source "):
+            target = re.sub(r"\$(::)?env\(FLOW_DIR\)", lambda _: flow_dir, line.split(None, 1)[1].strip())
+            read_settings_file(target, settings)
+            continue
+        if not line.startswith("set "):
+            continue
+        match = re.match(r"set\s+(\w+)\s+(.*)$", line, re.S)
+        if not match:
+            raise ParseError(f"{path}:{number}: cannot read {line!r}")
+        name, value = match.groups()
+        if "[" in value or "$" in value:
+            continue
+        words = tcl_words(value)
+        settings[name] = words[0] if len(words) == 1 else words
 
 
 def read_lef(paths):
     macros, layers = {}, {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
-        macro = layer = None
+        macro = layer = pin = None
         properties = False
         with opener(path, "rt") as handle:
             for line in handle:
@@ -124,18 +165,25 @@ def read_lef(paths):
                     continue
                 elif words[0] == "MACRO":
                     macro = words[1]
-                    macros[macro] = {"size": None, "class": ""}
+                    macros[macro] = {"size": None, "class": "", "pins": {}}
                 elif words[0] == "LAYER" and macro is None and len(words) == 2:
                     layer = words[1]
                     layers.setdefault(layer, {"direction": None, "order": len(layers)})
                 elif words[0] == "DIRECTION" and layer and macro is None:
                     layers[layer]["direction"] = words[1]
+                elif words[0] == "PIN" and macro and len(words) == 2:
+                    pin = words[1]
+                    macros[macro]["pins"][pin] = None
+                elif words[0] == "DIRECTION" and macro and pin:
+                    macros[macro]["pins"][pin] = words[1]
                 elif words[0] == "SIZE" and macro:
                     macros[macro]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "CLASS" and macro:
                     macros[macro]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
+                    macro = pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
     for name, macro in macros.items():
         if macro["size"] is None:
             raise ParseError(f"LEF macro {name} has no SIZE")
@@ -232,14 +280,15 @@ def read_def(path, lef_macros):
         if rect and "PLACEMENT" in statement:
             blockages.append(tuple(int(v) / dbu for v in rect.groups()))
 
-    rows = []
+    rows, sites = [], []
     for x, y, orient, count_x, count_y, step_x, step_y in header["rows"]:
         x, y = int(x) / dbu, int(y) / dbu
         rows.append((x, y, x + int(count_x) * int(step_x) / dbu, y))
+        sites.append((x, y, int(count_x), int(step_x) / dbu))
     if not rows:
         raise ParseError(f"{path}: no ROW statements")
     return {"design": header["design"], "die": die, "components": components, "pins": pins,
-            "nets": nets, "blockages": blockages, "rows": rows}
+            "nets": nets, "blockages": blockages, "rows": rows, "sites": sites}
 
 
 def unescape(name):
@@ -293,7 +342,7 @@ def core_box(layout):
             max(r[2] for r in rows), max(r[1] for r in rows))
 
 
-def check_scan(report, layout, settings, macros, level):
+def check_scan(report, layout, settings, macros, level, exempt=frozenset()):
     chains = TARGETS[level]["chains"]
     report.check(int(settings.get("scan_chains", 0)) == chains,
                  f"settings: {settings.get('scan_chains')} scan chains, target {chains}")
@@ -342,7 +391,7 @@ def check_scan(report, layout, settings, macros, level):
     report.check(not plain, f"{len(plain)} registers are not scan flops, first {plain[:3]}")
     report.check(bool(scan_flops), "no scan flops")
 
-    covered, lengths = set(), []
+    covered, lengths, chain_of = set(), [], {}
     for chain in range(chains):
         start = pin_nets.get(("PIN", f"scan_in[{chain}]"))
         if start is None:
@@ -363,6 +412,7 @@ def check_scan(report, layout, settings, macros, level):
                 report.check(False, f"chain {chain} meets {owner} twice")
                 break
             covered.add(owner)
+            chain_of[owner] = chain
             length += 1
             net = pin_nets.get((owner, "QN"))
             if net is None:
@@ -370,7 +420,13 @@ def check_scan(report, layout, settings, macros, level):
                 break
         if ended:
             lengths.append(length)
-    report.check(covered == scan_flops, f"{len(scan_flops - covered)} scan flops in no chain")
+    # Spare flops stand outside every chain
+    report.check(covered - exempt == scan_flops - exempt,
+                 f"{len(scan_flops - exempt - covered)} scan flops in no chain")
+    if exempt:
+        chained = sorted(exempt & covered)
+        report.check(not chained, f"{len(chained)} spare flops in scan chains, first "
+                     + ", ".join(f"{name} in chain {chain_of[name]}" for name in chained[:3]))
     if lengths:
         report.check(max(lengths) - min(lengths) <= max(2, max(lengths) // 50),
                      f"chains unbalanced: {min(lengths)} to {max(lengths)} flops")
@@ -392,7 +448,8 @@ def check_scan(report, layout, settings, macros, level):
                     reached.add(owner)
                 elif passes(owner) and (owner, "Y") in pin_nets:
                     queue.append(pin_nets[(owner, "Y")])
-        report.check(reached == scan_flops, f"{len(scan_flops - reached)} scan flops not on scan_en")
+        report.check(reached - exempt == scan_flops - exempt,
+                     f"{len(scan_flops - exempt - reached)} scan flops not on scan_en")
     return lengths
 
 
@@ -412,6 +469,38 @@ def side_of(box, die, tolerance=0.5):
 # ------------------------------------------------------------------------------
 # Lane
 # ------------------------------------------------------------------------------
+
+# SRAMs stacked from the south corner on the outer core edge, the settings'
+# gap apart, their pin channel kept sparse by a blockage over the column
+def check_column(report, layout, settings, blocks, core):
+    channel = float(settings.get("macro_channel", 0))
+    report.check(channel >= PIN_CHANNEL_MIN, f"settings: pin-access channel {channel} um")
+    edge = settings.get("outer_edge")
+    report.check(edge in ("west", "east"), f"settings: outer edge {edge}")
+    if not blocks or edge not in ("west", "east"):
+        return
+    column = sorted(blocks, key=lambda item: item[1]["box"][1])
+    gap = float(settings.get("macro_gap", 0))
+    bottom = core[1]
+    for name, component in column:
+        box = component["box"]
+        flush = abs(box[0] - core[0]) if edge == "west" else abs(box[2] - core[2])
+        report.check(flush < 0.01, f"macro {name} is {flush:.2f} um off the {edge} core edge")
+        report.check(abs(box[1] - bottom) < 0.01, f"macro {name} starts at y {box[1]:.2f} um, not {bottom:.2f} um")
+        bottom = box[3] + gap
+
+    low = min(component["box"][1] for _, component in column)
+    high = max(component["box"][3] for _, component in column)
+    if edge == "west":
+        pin_edge = max(component["box"][2] for _, component in column)
+        span = (pin_edge, pin_edge + channel)
+    else:
+        pin_edge = min(component["box"][0] for _, component in column)
+        span = (pin_edge - channel, pin_edge)
+    kept = [rect for rect in layout["blockages"]
+            if span[0] <= rect[0] < rect[2] <= span[1] and rect[1] <= low + 0.01 and rect[3] >= high - 0.01]
+    report.check(bool(kept), "pin channel beside the SRAM column is not kept sparse")
+
 
 def check_lane(report, layout, settings, macros, layers):
     die = layout["die"]
@@ -433,8 +522,13 @@ def check_lane(report, layout, settings, macros, layers):
             used_area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1] + 0.27)
     utilization = used_area / core_area
-    report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.3f}, target {target} +- {UTILIZATION_TOLERANCE}")
+    column = settings.get("macro_edge") == "outer"
+    if column:
+        report.check(target - UTILIZATION_TOLERANCE <= utilization <= target,
+                     f"utilization {utilization:.3f}, target {target - UTILIZATION_TOLERANCE:.3f} to {target}")
+    else:
+        report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                     f"utilization {utilization:.3f}, target {target} +- {UTILIZATION_TOLERANCE}")
 
     # Macros: count, orientation, south row, channels and keep-outs
     orientation = ORIENTATIONS.get(settings.get("macro_orientation"), "?")
@@ -446,7 +540,8 @@ def check_lane(report, layout, settings, macros, layers):
         report.check(component["orient"] == orientation, f"macro {name} is {component['orient']}, not {orientation}")
         report.check(component["status"] in ("FIXED", "FIRM"), f"macro {name} is {component['status']}")
         box = component["box"]
-        report.check(abs(box[1] - core[1]) < 0.01, f"macro {name} is not on the south core edge")
+        if not column:
+            report.check(abs(box[1] - core[1]) < 0.01, f"macro {name} is not on the south core edge")
         pin_edge = box[0] if orientation in ("N", "FS") else box[2]
         room = min([abs(pin_edge - (other["box"][2] if orientation in ("N", "FS") else other["box"][0]))
                     for other_name, other in blocks if other_name != name
@@ -458,6 +553,8 @@ def check_lane(report, layout, settings, macros, layers):
                 o = other["box"]
                 report.check(not (box[0] < o[2] and o[0] < box[2] and box[1] < o[3] and o[1] < box[3]),
                              f"macros {name} and {other_name} overlap")
+    if column:
+        check_column(report, layout, settings, blocks, core)
     inside_halo = 0
     for name, component in components.items():
         master = macros[component["master"]]
@@ -485,6 +582,9 @@ def check_lane(report, layout, settings, macros, layers):
             shape = pin["shapes"][0]
             report.check(side_of(shape["box"], die) == edge, f"pin {twin} on the {side_of(shape['box'], die)} edge")
             report.check(shape["layer"] in horizontal, f"pin {twin} on {shape['layer']}, not a horizontal layer")
+            if column:
+                layer = settings.get("twin_layer" if twin.startswith("fti_") else "bus_layer")
+                report.check(shape["layer"] == layer, f"pin {twin} on {shape['layer']}, not {layer}")
         if all(pins.get(n) and pins[n]["shapes"] for n in (name, "fti_" + name, "fto_" + name)):
             y_own = pins[name]["shapes"][0]["y"]
             y_in = pins["fti_" + name]["shapes"][0]["y"]
@@ -595,7 +695,188 @@ def check_top(report, layout, settings, macros, layers):
         else:
             box = lanes[owner]["box"]
             report.check(box[0] <= shape["x"] <= box[2], f"scan pin {name} outside {owner}")
+
+    # A strip of fixed outline takes its clock at the die's middle
+    if "die_width" in settings:
+        clock = layout["pins"].get("clk")
+        if clock and clock["shapes"]:
+            middle = (die[0] + die[2]) / 2
+            report.check(abs(clock["shapes"][0]["x"] - middle) <= CLOCK_PIN_TOLERANCE,
+                         f"clk at x {clock['shapes'][0]['x']:.2f}, middle {middle:.2f}")
+        else:
+            report.check(False, "clk pin missing")
     return gaps
+
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+def connectivity(layout, macros):
+    components = layout["components"]
+    pin_nets, drivers = {}, defaultdict(list)
+    for net, terminals in layout["nets"].items():
+        for owner, pin in terminals:
+            pin_nets[(owner, pin)] = net
+            if owner == "PIN":
+                port = layout["pins"].get(pin)
+                if port and port["direction"] == "INPUT":
+                    drivers[net].append((owner, pin))
+            elif owner in components:
+                if macros[components[owner]["master"]]["pins"].get(pin) == "OUTPUT":
+                    drivers[net].append((owner, pin))
+    return pin_nets, drivers
+
+
+# Port that a net's clock comes from, through buffers, inverters and clock gates
+def clock_port(net, components, pin_nets, drivers):
+    for _ in range(CLOCK_TREE_DEPTH_MAX):
+        if len(drivers.get(net, [])) != 1:
+            return None
+        owner, pin = drivers[net][0]
+        if owner == "PIN":
+            return pin
+        master = components[owner]["master"]
+        if re.match(r"(CK)?(BUF|INV)|HB", master):
+            net = pin_nets.get((owner, "A"))
+        elif master.startswith("ICG"):
+            net = pin_nets.get((owner, "CLK"))
+        else:
+            return None
+    return None
+
+
+# Squared distance along a row to the nearest point is x^2 plus the lower
+# envelope of lines, so its largest value on a row lies at a row end or at a
+# corner of the envelope, and the search is exact without sampling.
+def farthest_site(sites, points):
+    heights = sorted({site[1] for site in sites})
+    pitch = min((upper - lower for lower, upper in zip(heights, heights[1:])), default=0.0)
+    by_height = defaultdict(list)
+    for x, y, count, step in sites:
+        by_height[y].append((x + step / 2, x + (count - 0.5) * step))
+    worst = (0.0, None)
+    for y, segments in by_height.items():
+        middle = y + pitch / 2
+        lines = sorted({(-2 * point_x, point_x ** 2 + (middle - point_y) ** 2) for point_x, point_y in points},
+                       key=lambda line: (-line[0], line[1]))
+        hull = []
+        for slope, offset in lines:
+            if hull and hull[-1][0] == slope:
+                continue
+            while len(hull) >= 2:
+                (first_slope, first_offset), (last_slope, last_offset) = hull[-2], hull[-1]
+                if (offset - first_offset) * (first_slope - last_slope) <= \
+                        (last_offset - first_offset) * (first_slope - slope):
+                    hull.pop()
+                else:
+                    break
+            hull.append((slope, offset))
+        corners = [(right[1] - left[1]) / (left[0] - right[0]) for left, right in zip(hull, hull[1:])]
+
+        def distance(x):
+            slope, offset = hull[bisect.bisect_left(corners, x)]
+            return math.sqrt(max(0.0, x * x + slope * x + offset))
+
+        for west, east in segments:
+            inner = corners[bisect.bisect_left(corners, west):bisect.bisect_right(corners, east)]
+            for x in [west, east] + inner:
+                reach = distance(x)
+                if reach > worst[0]:
+                    worst = (reach, (x, middle))
+    return worst
+
+
+def check_spares(report, layout, macros):
+    components = layout["components"]
+    pin_nets, drivers = connectivity(layout, macros)
+
+    # Clusters by name
+    clusters = defaultdict(dict)
+    for name in components:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if match and match.group(2) in SPARE_ROLES:
+            clusters[int(match.group(1))][match.group(2)] = name
+        else:
+            report.check(False, f"spare cell {name} has no cluster role")
+    spares = [name for cluster in clusters.values() for name in cluster.values()]
+    numbers = sorted(clusters)
+    report.check(numbers == list(range(len(numbers))),
+                 f"spare clusters: numbers {sorted(set(range(max(numbers, default=0) + 1)) - set(numbers))} missing")
+    complete = {}
+    for number in numbers:
+        lacking = [role for role in SPARE_ROLES if role not in clusters[number]]
+        report.check(not lacking, f"spare cluster {number} lacks {' '.join(lacking)}")
+        if not lacking:
+            complete[number] = clusters[number]
+
+    # Count and share of placed cells
+    placed = [name for name, component in components.items()
+              if component["status"] is not None and not macros[component["master"]]["class"].startswith("BLOCK")
+              and not is_physical(macros[component["master"]])]
+    share = len(spares) / len(placed) if placed else 0.0
+    share_without = len(spares) / (len(placed) - len(spares)) if len(placed) > len(spares) else 0.0
+    report.check(bool(clusters), "spare count: no spare clusters")
+    report.check(share >= SPARE_SHARE_MIN, f"spare count: {len(spares)} cells, {100 * share:.2f}% of placed cells, "
+                 f"below {100 * SPARE_SHARE_MIN:.1f}%")
+
+    # Masters: the gates by function, the flops of the design's most frequent scan type
+    flop_counts = defaultdict(int)
+    for name, component in components.items():
+        if component["master"].startswith("SDFH") and not name.startswith("spare_"):
+            flop_counts[component["master"]] += 1
+    flop_master = max(sorted(flop_counts), key=lambda master: flop_counts[master], default=None)
+    for number, cluster in sorted(clusters.items()):
+        for role, name in cluster.items():
+            master = components[name]["master"]
+            if role in SPARE_GATES:
+                report.check(master.startswith(SPARE_GATES[role]), f"{name} is {master}, not a {SPARE_GATES[role]}")
+            else:
+                report.check(master == flop_master, f"{name} is {master}, not {flop_master}")
+            report.check(components[name]["status"] == "FIXED", f"{name} is {components[name]['status']}, not FIXED")
+
+    # Inputs on the cluster's tie, outputs open, flops on the clock
+    for number, cluster in sorted(clusters.items()):
+        tie = pin_nets.get((cluster["tie"], "L")) if "tie" in cluster else None
+        for role, name in cluster.items():
+            if role == "tie":
+                continue
+            for pin, direction in macros[components[name]["master"]]["pins"].items():
+                net = pin_nets.get((name, pin))
+                if direction == "OUTPUT":
+                    others = [terminal for terminal in layout["nets"].get(net, []) if terminal != (name, pin)]
+                    report.check(not others, f"{name}/{pin} is connected to {net}")
+                elif direction != "INPUT":
+                    continue
+                elif role in SPARE_FLOPS and pin == "CLK":
+                    source = clock_port(net, components, pin_nets, drivers) if net else None
+                    report.check(source == "clk", f"{name}/{pin} is not on a clock net ({net})")
+                else:
+                    report.check(tie is not None and net == tie,
+                                 f"{name}/{pin} is not on the tie of cluster {number} ({net})")
+
+    # Clusters kept together and spread over the rows
+    points = []
+    for number, cluster in sorted(complete.items()):
+        boxes = [components[name]["box"] for name in cluster.values() if components[name]["status"]]
+        if len(boxes) != len(cluster):
+            continue
+        west, south = min(box[0] for box in boxes), min(box[1] for box in boxes)
+        east, north = max(box[2] for box in boxes), max(box[3] for box in boxes)
+        span = max(east - west, north - south)
+        report.check(span <= SPARE_CLUSTER_SPAN_MAX, f"spare cluster {number} spreads over {span:.1f} um")
+        points.append(((west + east) / 2, (south + north) / 2))
+    reach, where = farthest_site(layout["sites"], points) if points else (float("inf"), None)
+    report.check(reach <= SPARE_REACH_MAX,
+                 f"spare spread: row site at ({where[0]:.2f}, {where[1]:.2f}) lies {reach:.1f} um from the "
+                 f"nearest cluster, limit {SPARE_REACH_MAX}" if where else "spare spread: no complete cluster")
+
+    exempt = {cluster[role] for cluster in complete.values() for role in SPARE_FLOPS}
+    summary = (f"spares {len(clusters)} clusters, {len(spares)} cells, {100 * share:.2f}% of {len(placed)} "
+               f"placed cells ({100 * share_without:.2f}% of the others), farthest site {reach:.1f} um")
+    return exempt, summary
 
 
 # ------------------------------------------------------------------------------
@@ -606,28 +887,33 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings file, read with the files it sources; later ones override earlier ones")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spares", action="store_true", help="check the spare cell clusters")
     args = parser.parse_args()
 
     try:
         settings = read_settings(args.settings)
         macros, layers = read_lef(args.lef)
         layout = read_def(args.def_file, macros)
-    except (OSError, ParseError, ValueError, IndexError, UnicodeDecodeError) as error:
+    except (OSError, ParseError, ValueError, IndexError, UnicodeDecodeError, RecursionError) as error:
         print(f"check_floorplan: cannot read input: {error}")
         return 2
 
     report = Report()
     check_common(report, layout, settings, macros, layers, args.level)
+    exempt, spare_summary = check_spares(report, layout, macros) if args.spares else (frozenset(), None)
     if args.level == "lane":
         figure = check_lane(report, layout, settings, macros, layers)
         summary = f"utilization {figure:.3f}"
     else:
         figure = check_top(report, layout, settings, macros, layers)
         summary = "channels " + ", ".join(f"{gap:.2f}" for gap in figure or []) + " um"
-    lengths = check_scan(report, layout, settings, macros, args.level)
+    lengths = check_scan(report, layout, settings, macros, args.level, exempt)
     summary += f", scan chains {lengths}"
+    if spare_summary:
+        summary += f", {spare_summary}"
 
     for failure in report.failures[:50]:
         print(f"FAIL {failure}")
