@@ -107,7 +107,7 @@ signoff-lane: final-lane
 
 # The top after the REPLAY_COUNT ECO, whose frozen start is the routed top of
 # release 1.0
-signoff-eco: signoff-lane eco-final eco-except eco-except-bad
+signoff-eco: signoff-lane eco-final eco-except eco-except-bad eco-repeat eco-repeat-bad
 	signoff run signoff/nce_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_ECO)
 
 # The checks read the routed layouts, which a clean build does not have when

@@ -52,14 +52,39 @@ ECO_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 ECO_LIBS := $(foreach group,INVBUF_RVT_SS_nldm_220122 SIMPLE_RVT_SS_nldm_211120 AO_RVT_SS_nldm_211120 \
               OA_RVT_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)
 
+# Branches of release 1.1's patch where structure leaves a choice
+ECO_BRANCHES ?= eco/replay_count_branches.txt
+
 $(ECO_TOP)/edits.inputs: $(ECO_NETLIST) $(TOP_BUILD)/6_final.odb FORCE
-	$(call stage_inputs,$(ECO_NETLIST) $(TOP_BUILD)/6_final.v $(ECO_LEFS) scripts/eco_patch.py,$(ECO_LIBS))
+	$(call stage_inputs,$(ECO_NETLIST) $(TOP_BUILD)/6_final.v $(ECO_LEFS) scripts/eco_patch.py $(ECO_BRANCHES),$(ECO_LIBS))
+ECO_NETLIST_PATCH = $(PYTHON) scripts/eco_patch.py --routed $(TOP_BUILD)/6_final.v --new $(ECO_NETLIST) --top nce_top \
+  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBS)) \
+  $(addprefix --macro ,fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64 nce_lane)
+
 $(ECO_TOP)/edits.tcl: $(ECO_TOP)/edits.inputs
 	@echo "eco: patch of the routed netlist"
-	$(PYTHON) scripts/eco_patch.py --routed $(TOP_BUILD)/6_final.v --new $(ECO_NETLIST) --top nce_top \
-	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBS)) \
-	  $(addprefix --macro ,fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64 nce_lane) \
-	  --tcl $@ --plan $(ECO_TOP)/plan.txt
+	$(ECO_NETLIST_PATCH) --branches $(ECO_BRANCHES) --tcl $@ --plan $(ECO_TOP)/plan.txt
+
+# One patch for one input: the patch written again under two other string
+# hash seeds must equal the stage's to the byte
+.PHONY: eco-repeat eco-repeat-bad
+eco-repeat: $(ECO_TOP)/edits.tcl
+	@for seed in 1 2; do \
+	  mkdir -p $(ECO_DIR)/repeat/$$seed; \
+	  PYTHONHASHSEED=$$seed $(ECO_NETLIST_PATCH) --branches $(ECO_BRANCHES) --tcl $(ECO_DIR)/repeat/$$seed/edits.tcl \
+	    --plan $(ECO_DIR)/repeat/$$seed/plan.txt > $(ECO_DIR)/repeat/$$seed/log.txt 2>&1 \
+	    || { cat $(ECO_DIR)/repeat/$$seed/log.txt; exit 1; }; \
+	  cmp $(ECO_TOP)/edits.tcl $(ECO_DIR)/repeat/$$seed/edits.tcl || exit 1; \
+	  cmp $(ECO_TOP)/plan.txt $(ECO_DIR)/repeat/$$seed/plan.txt || exit 1; \
+	  echo "eco_repeat: hash seed $$seed gives the stage's patch, $$(wc -l < $(ECO_TOP)/edits.tcl) lines of edits"; \
+	done
+
+# A kept branch that is no equal branch of its net is refused
+eco-repeat-bad: $(ECO_TOP)/edits.tcl
+	@mkdir -p $(ECO_DIR)/bad
+	@printf '_065791_ net6587\n' > $(ECO_DIR)/bad/branches.txt
+	$(call expect_failure,eco_branches,$(ECO_NETLIST_PATCH) --branches $(ECO_DIR)/bad/branches.txt \
+	  --tcl $(ECO_DIR)/bad/edits.tcl --plan $(ECO_DIR)/bad/plan.txt,(reads no net of branch|are kept for one net))
 
 # ------------------------------------------------------------------------------
 # Layout

@@ -15,6 +15,8 @@ paired with a routed net of the same value on shared random sources, and the
 pair stands only if the two agree on the whole truth table of their sources
 (20 at most). Every other gate of a changed cone is copied. Registers keep
 their names across synthesis and layout, which makes the match possible.
+Of routed nets that structure makes equal, the first name in sorted order is
+taken, unless the list of kept branches names another for a gate.
 Sign-off proves the patched netlist equal to the new one.
 """
 
@@ -418,6 +420,7 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="masters taken as boundaries")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R", help="master of an inverter on a routed net")
+    parser.add_argument("--branches", help="branches kept from an earlier patch, a gate and its branch a line")
     parser.add_argument("--tcl", required=True, help="database edits")
     parser.add_argument("--plan", required=True, help="plan of the change")
     args = parser.parse_args()
@@ -429,21 +432,45 @@ def main():
 
     numbering = Numbering()
     routed_memo = {}
-    for net in set(routed.driver) | set(routed.loads):
+    for net in sorted(set(routed.driver) | set(routed.loads)):
         routed.number(net, numbering, routed_memo)
-    # Each number's net in the routed design, the one nearest its driving gate
-    routed_net = {}
-    for net, value in routed_memo.items():
+
+    # Each number's net in the routed design, the one nearest its driving gate.
+    # Nets driven alike (the resizer's clones of an inverter, say) are equal
+    # branches, of which the first name in sorted order is taken.
+    equal_branches = collections.defaultdict(list)
+    for net in sorted(routed_memo):
         if net in ("1'b0", "1'b1") or net in routed.alias:
             continue
         driver = routed.driver.get(net)
-        through_buffer = driver and function(routed.insts[driver[0]].master) in BUFFERS
-        if value not in routed_net or (not through_buffer and routed_net[value][1]):
-            routed_net[value] = (net, bool(through_buffer))
-    routed_net = {value: entry[0] for value, entry in routed_net.items()}
+        through_buffer = bool(driver and function(routed.insts[driver[0]].master) in BUFFERS)
+        equal_branches[routed_memo[net]].append((through_buffer, net))
+    for value, entries in equal_branches.items():
+        nearest = min(through_buffer for through_buffer, _ in entries)
+        equal_branches[value] = [net for through_buffer, net in entries if through_buffer == nearest]
+    routed_net = {value: branches[0] for value, branches in equal_branches.items()}
+
+    # Branches kept from an earlier patch
+    kept_branches = []
+    kept_by_value = {}
+    if args.branches:
+        for line in open(args.branches):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                sys.exit("eco_patch: %s: a line names a gate and a branch: %s" % (args.branches, line.strip()))
+            gate, branch = words
+            value = routed_memo.get(branch)
+            if value is None or branch not in equal_branches.get(value, []) or len(equal_branches[value]) < 2:
+                sys.exit("eco_patch: %s: %s is not one of several equal branches" % (args.branches, branch))
+            if kept_by_value.setdefault(value, branch) != branch:
+                sys.exit("eco_patch: %s: %s and %s are kept for one net" % (args.branches, kept_by_value[value], branch))
+            routed_net[value] = branch
+            kept_branches.append((gate, branch, value))
 
     new_memo = {}
-    for net in set(new.driver) | set(new.loads):
+    for net in sorted(set(new.driver) | set(new.loads)):
         new.number(net, numbering, new_memo)
 
     # Nets that structure does not pair are paired by value: both designs are
@@ -729,6 +756,33 @@ def main():
     for name, pin, net in changed:
         cone_sizes.append(("%s/%s" % (name, pin), copied_behind(net)))
 
+    # Inputs of the patch on one of several equal branches
+    branch_choices = []
+
+    def note_branch(gate, cell, pin, net):
+        value = new_memo[net]
+        if value not in routed_net or len(equal_branches[value]) < 2:
+            return
+        taken = routed_net[value]
+        rule = "kept" if value in kept_by_value else "sorted"
+        branch_choices.append((gate, cell, pin, taken, rule, equal_branches[value]))
+
+    for name in copy_order:
+        inst = new.insts[name]
+        for pin, net in sorted(inst.pins.items()):
+            if directions[inst.master].get(pin) != "OUTPUT":
+                note_branch(name, copies[name], pin, net)
+    for name in added_registers:
+        inst = new.insts[name]
+        for pin, net in sorted(inst.pins.items()):
+            if directions[inst.master].get(pin) != "OUTPUT" and pin not in CLOCK_PINS:
+                note_branch(name, name, pin, net)
+    for name, pin, net in changed:
+        note_branch(name, name, pin, net)
+    for gate, branch, value in kept_branches:
+        if not any(choice[0] == gate and choice[3] == branch for choice in branch_choices):
+            sys.exit("eco_patch: %s: gate %s reads no net of branch %s" % (args.branches, gate, branch))
+
     # Routed gates left without a load once the changed sinks are moved
     load_count = {net: len(loads) for net, loads in routed.loads.items()}
     reused = {value for kind, value in new_nets.values() if kind == "old"}
@@ -904,6 +958,8 @@ def main():
         out.write("nets_paired_by_value %d\n" % value_pairs[0])
         out.write("pairs_refuted       %d\n" % refuted[0])
         out.write("pairs_proved_by_abc %d\n" % proofs[0])
+        out.write("inputs_on_equal_branches %d\n" % len(branch_choices))
+        out.write("branches_kept       %d\n" % sum(1 for choice in branch_choices if choice[4] == "kept"))
         out.write("\n# registers added\n")
         for name in added_registers:
             out.write("%s %s\n" % (name, new.insts[name].master))
@@ -913,6 +969,9 @@ def main():
         out.write("\n# copied gates behind each changed register input\n")
         for sink, size in cone_sizes:
             out.write("%-48s %d\n" % (sink, size))
+        out.write("\n# inputs on one of several equal branches: gate, cell, pin, branch taken, rule, branches\n")
+        for gate, cell, pin, taken, rule, branches in branch_choices:
+            out.write("%s %s %s %s %s %s\n" % (gate, cell, pin, taken, rule, ",".join(branches)))
         out.write("\n# gates copied by function\n")
         for kind, count in sorted(by_function.items()):
             out.write("%-12s %d\n" % (kind, count))
