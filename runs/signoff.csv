@@ -89,6 +89,21 @@ nce_top_1250lp,setup_slack_ns,0.003119
 nce_top_1250lp,synth_cells,44790
 nce_top_1250lp,timed_endpoints,69780
 nce_top_1250lp,wire_length_um,772676
+nce_top_3to1,bench_dual_lines_per_kcycle,500
+nce_top_3to1,bench_single_lines_per_kcycle,1000
+nce_top_3to1,bench_unaligned_lines_per_kcycle,1000
+nce_top_3to1,cell_area_um2,10299.9
+nce_top_3to1,core_area_um2,98233
+nce_top_3to1,die_area_um2,98233
+nce_top_3to1,excepted_endpoints,0
+nce_top_3to1,exceptions,1
+nce_top_3to1,hold_slack_ns,0.007198
+nce_top_3to1,period_ns,0.8
+nce_top_3to1,power_mw,158.082
+nce_top_3to1,setup_slack_ns,0.001027
+nce_top_3to1,synth_cells,44790
+nce_top_3to1,timed_endpoints,69780
+nce_top_3to1,wire_length_um,865611
 nce_top_eco,bench_dual_lines_per_kcycle,500
 nce_top_eco,bench_single_lines_per_kcycle,1000
 nce_top_eco,bench_unaligned_lines_per_kcycle,1000
