@@ -117,15 +117,17 @@ ECO_CHECKS := LANE_STAGE=6_final TOP_STAGE=6_final CHECK_TOP=$(ECO_TOP) CHECKS=$
 signoff-checks: final-lane eco-final
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
-# Two chains, release 1.1 and then the derivative beside the grade and then
+# Two chains, the derivative and then release 1.1 beside the grade and then
 # its low-power revision: three sign-offs of a top side by side ran out of
-# memory. make -j2 signoff runs the two chains at once.
+# memory. make -j2 signoff runs the two chains at once; the derivative, the
+# newest layout, comes first so that its checks report early.
 signoff: signoff-first signoff-grades
 
 signoff-1.1: signoff-eco signoff-checks eco-abstract
 
-signoff-first: signoff-1.1 lp-source
+signoff-first: lp-source
 	$(MAKE) --no-print-directory signoff-3to1
+	$(MAKE) --no-print-directory signoff-1.1
 
 signoff-grades: eco-source lp-source final-top
 	$(MAKE) --no-print-directory signoff-1250
