@@ -262,7 +262,7 @@ check-mix-bad:
 # $(call flat_session,SCRIPT,CORNER,MODE,LAYOUT,SDC,REPORTS): one corner a
 # session and one thread each. LAYOUT lists the top and lane netlists and then
 # their SPEFs.
-flat_session = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LANE_BUILD=$(CHECK_LANE) CORNER=$(2) MODE=$(3) \
+flat_session = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LANE_BUILD=$(CHECK_LANE) CORNER=$(2) MODE=$(3) SPARE_FLOPS='$(SPARE_FLOPS)' \
 	TOP_NETLIST=$(word 1,$(4)) LANE_NETLIST=$(word 2,$(4)) TOP_SPEF=$(word 3,$(4)) LANE_SPEF=$(word 4,$(4)) \
 	SDC=$(strip $(5)) REPORTS=$(6) $(STA) -threads 1 -no_init -no_splash -exit scripts/$(1).tcl
 
@@ -270,6 +270,8 @@ CHECK_LAYOUT := $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_TOP_SPEF) $(C
 CASE_LAYOUT  := tests/cases/clock_case_top.v tests/cases/clock_case_lane.v tests/cases/clock_case.spef tests/cases/clock_case.spef
 SCAN_EN_CASE := tests/cases/scan_en_case_top.v tests/cases/scan_en_case_lane.v tests/cases/clock_case.spef \
                 tests/cases/clock_case.spef
+SCAN_EN_SPARE := tests/cases/scan_en_case_top.v tests/cases/scan_en_spare_lane.v tests/cases/clock_case.spef \
+                 tests/cases/clock_case.spef
 
 # Insertion and skew limits hold at both corners, each a session of its own,
 # run side by side
@@ -310,6 +312,11 @@ check-flat-bad:
 	  tests/cases/scan_en_case.sdc,$(CHECKS)/bad/scan_en),flat_scan_en_slow_setup_wns_ps -)
 	$(call expect_failure,scan_en_fast,$(call flat_session,flat_timing,fast,shift,$(SCAN_EN_CASE), \
 	  tests/cases/scan_en_case.sdc,$(CHECKS)/bad/scan_en),flat_scan_en_fast_hold_wns_ps -)
+	$(call expect_failure,scan_en_spare,$(call flat_session,flat_timing,slow,shift,$(SCAN_EN_SPARE), \
+	  tests/cases/scan_en_case.sdc,$(CHECKS)/bad/scan_en_spare),first u_lane[0-3]/held/SE)
+	@grep -q '^flat_scan_en_slow_spare_se_pins 4$$' $(CHECKS)/bad/scan_en_spare.txt && \
+	  grep -q '^flat_scan_en_slow_untimed_se_pins 4$$' $(CHECKS)/bad/scan_en_spare.txt || \
+	  { echo "scan_en_spare: spare and tied flops not counted apart"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Port-register clock arrival against release 1.1

@@ -70,10 +70,26 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Spare flops, named exactly as SPARE_FLOPS gives, keep their tied SE pins and
+# are counted apart.
+set spare_pattern ""
+if {[info exists ::env(SPARE_FLOPS)]} {
+  set spare_pattern "^(?:$::env(SPARE_FLOPS))\$"
+}
+set scan_enables {}
+set spare_enables {}
+foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+  set leaf [lindex [split [get_full_name $flop] /] end]
+  if {$spare_pattern ne "" && [regexp $spare_pattern $leaf]} {
+    lappend spare_enables [get_pins [get_full_name $flop]/SE]
+  } else {
+    lappend scan_enables [get_pins [get_full_name $flop]/SE]
+  }
+}
+
 # OpenSTA passes no rising edge through a clock gate whose test enable is
 # held at 1, which would leave every gated flop untimed in shift. The constant
 # is therefore moved from scan_en to the scan flops' own SE pins.
-set scan_enables [lmap flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {get_pins [get_full_name $flop]/SE}]
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   foreach pin $scan_enables {
@@ -172,6 +188,14 @@ if {$mode eq "shift"} {
       lappend untimed [get_full_name $pin]
     }
   }
+  set spare_pins 0
+  foreach pin $spare_enables {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr spare_pins
+    } else {
+      lappend untimed [get_full_name $pin]
+    }
+  }
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set pin [get_pins [get_full_name $gate]/SE]
     if {[timed $pin]} {
@@ -193,6 +217,7 @@ if {$mode eq "shift"} {
     flop_se_pins    $flop_pins \
     gate_se_pins    $gate_pins \
     tied_se_pins    $tied_pins \
+    spare_se_pins   $spare_pins \
     untimed_se_pins [llength $untimed]]
   dict for {name value} $figures {
     puts [format "flat_scan_en_%s_%s %s" $corner $name [format [expr {[string is integer $value] ? "%d" : "%.1f"}] $value]]
