@@ -11,7 +11,9 @@ Rows F1 to F5 give the hazards of the change worked through then, row F6 one tha
 showed, and rows E1 to E4 the findings on its change request. Rows G1 to G5 are the findings on the request
 for the 1.25 GHz grade, reviewed before it was built. The low-power revision of the grade (specification,
 section 4) changes the architecture, so it was reviewed before layout: rows H1 to H5 are the findings on its
-request, and rows L1 to L7 the hazards of gated macro clocks worked through for it. Each
+request, and rows L1 to L7 the hazards of gated macro clocks worked through for it. The 3 to 1 derivative
+(specification, section 17) changes the floorplan, so it was reviewed before layout as well: rows J1 to J5 are
+the findings on its request, and rows M1 and M2 the hazards met while laying it out. Each
 finding below was shown with a concrete failing case and fixed in the plan, the specification, the RTL patch
 or the settings of the ECO's sign-off. Severity is high where the engine would give a wrong result or miss a
 target, and medium where a stated capacity or figure would not hold. The counterexamples of the protocol
@@ -192,4 +194,34 @@ L6   As sinks of the tree the gates took leaf buffers of their own high     The 
 L7   The revision's top tree, built afresh, came out 11.3 ps early high     A stage on the routed top swaps the leaf buffers of     Clock-arrival check; run r22
      at SS on the slice inputs against release 1.1, so the grade's          the slice and coherence port registers to RVT, which
      root correction does not carry over                                    centres every interface within 5.4 ps
+J1   Spare flip-flops left off the clock and the chains (about 40  high     Each spare flop is clocked from the clock net before    Scan, floorplan, clock and flat
+     a lane and 80 or more in the top at 1%) fail the floorplan             the tree is built, so the tree hangs it on its nearest  timing checks on the derivative, run
+     and scan checks as scan flops in no chain, the clock report            register leaf. Data, scan-in and scan-enable are tied   r26; ``check-scan-bad`` (a
+     and flat timing as unclocked flops, and the insertion target           and the flops stay out of the chains. Only spare gates  functional flop off a chain fails)
+     of every flop. A ``dont_touch`` spare flop stops the tree              are ``dont_touch``. The scan and floorplan checks
+     builder                                                                exempt exactly the names ``spare_N_flop0`` and
+                                                                            ``spare_N_flop1``
+J2   Neither arrangement fits as first sized: four 95 x 178 um     high     Sizes derived with spine, channels, halos and 53.0%     Specification, section 17; floorplan
+     lanes and the 8.64 um spine need 186.6 um of the 180.9 um              with the spares counted: lanes 97.254 x 172.26 um with  check (utilization, channels); run
+     die, a 95 um lane is at 54.3%, the lane's 137.75 um SRAM row           their SRAMs in a column, top SRAMs in two rows, slice   r25
+     does not fit a 97 um lane, and a 102 um centre holds neither           pins over the centre on M5 and M7 at one-track spacing
+     the top SRAMs' 132.3 um row nor 1,173 slice pins at two-track
+     spacing
+J3   Two lanes stacked on each side break the lane chain: the      high     The lanes stay in one row, two on each side of the      Run r25; specification, section 17
+     outer lane reaches the centre only through the inner lane's            centre. Spine height, SRAM column side and pin layers
+     feedthrough, so its 668 bus nets turn back about 200 um                were judged at placement
+     through a channel of 315 tracks
+J4   An outline locked by area alone passes a 541.404 x 181.44 um  medium   Die width and height are goals of the top's limits      Sign-off goals item on the
+     or a 727.65 x 135.0 um die, neither of which fits the slice            beside the area                                         derivative's top, run r26
+J5   Release 1.1 signed off with a sorted walk alone gives a third medium   The patch walks sorted names and reads run r19's        ``make eco-repeat`` (hash seeds 1
+     patch, so ``make signoff`` and ``make handoff`` would build a          choices where they differ from                          and 2, same patch) and ``eco-repeat-
+     database that matches neither the delivered views nor the              ``eco/replay_count_branches.txt`` (four branches)       bad``; ECO frozen item, run r26
+     integration notes
+M1   The ordering check's FIFO registers sit behind clock gates    high     A scripted clock stage on the routed top puts one       Top sign-off setup and clock items;
+     while its pending registers are ungated. Their branches part           buffer after each of the 32 FIFO clock gates and        flat timing check; runs r25 and r26
+     five levels above the registers, so the capture clock is 19            reroutes those nets
+     ps early and OCV on the unshared branches adds about 23 ps,
+     enough to fail setup on the paths into ``u_order``
+M2   A DRC draw beside ``make -j2 signoff`` cost a top sign-off to medium   Draws run only after the release run, with their own    Run r26, DRC section
+     memory in run r23                                                      output folders
 ==== ============================================================= ======== ======================================================= ====================================

@@ -869,3 +869,247 @@ every half cycle, with the behavioural macro models on both sides and each gate 
 gate. The equivalence tool, with the gates taken as enables, gave no proof: it compares the macros at their
 clock pins, which differ, and finds no register relation for the macro's read register, which holds its word
 where release 1.1 gives all ones.
+
+17 The 3 to 1 derivative (release 1.4)
+======================================
+
+Release 1.4 is the engine for a part of the processor family whose cache slice holds its data arrays in two
+rows. The strip that this slice leaves the engine between the data arrays (north) and the tag pipeline and
+mesh stop (south) is 543.024 x 180.900 um, 10,056 sites of 0.054 um by 670 rows of 0.27 um. It is about 3 to 1,
+with nearly the area of the 6 to 1 strip of releases 1.0 to 1.3. The derivative runs at 1.25 GHz (0.800 ns)
+and takes release 1.3's RTL unchanged, which is release 1.1's RTL with the macro clock gates (section 16).
+Both levels are laid out afresh. ``make GRADE=3to1`` builds them into ``build/3to1`` from the settings and
+floorplans in ``flow/lane_3to1`` and ``flow/top_3to1`` and signs them off as ``nce_lane_3to1`` and
+``nce_top_3to1`` with the constraints and port budgets of the 1.25 GHz grade.
+
+17.1 Outline
+------------
+
+The outline is compared with that of release 1.3 in the following table.
+
+======================== ================================== ==================================
+Item                     Release 1.3                        Release 1.4
+======================== ================================== ==================================
+Strip                    767.448 x 127.980 um (6.0 to 1)    543.024 x 180.900 um (3.0 to 1)
+Strip area               98,218 um2                         98,233 um2
+Lane                     142.074 x 119.340 um (16,955 um2)  97.254 x 172.260 um (16,753 um2)
+Centre                   147.25 x 119.34 um (17,573 um2)    102.06 x 172.26 um (17,581 um2)
+Spine, margins, channels 8.64 um                            8.64 um, 8.682 um between lanes
+======================== ================================== ==================================
+
+17.2 Lane row
+-------------
+
+The RTL chains each outer lane to the centre through the inner lane's feedthrough ports (``fti_``, ``fto_``),
+so the inner lane must stand between the centre and the outer lane. The lanes therefore stay in one row, two
+on each side of the centre, the west ones in R0 and the east ones mirrored (MY). Stacked two high above the
+spine with a channel of 8.64 um, a lane would be at most (172.26 - 8.64) / 2 = 81.81 um tall and, at
+16,753 um2, about 205 um wide. The outer lane's 668 bus nets would then leave the inner lane's outer edge and
+turn back by that width to reach their own lane's inner edge.
+
+17.3 Lane size
+--------------
+
+The lane fills the strip's height above the spine, and its width follows from the area at 53.0% utilization
+of standard cells, taps and SRAMs, as in section 8.1. The derivation is given in the following table.
+
+============ ================================================================ ======================
+Item         Derivation                                                       Result
+============ ================================================================ ======================
+Height       Strip height less the spine, 180.90 - 8.64 um                    172.26 um
+Core height  Less a margin of 2.16 um on each side, 622 rows                  167.94 um
+Cells        Release 1.1's scan netlist, 3,214.5 um2, with 12% growth         3,600.2 um2
+SRAMs        3 x 33.25 x 46.8 um                                              4,668.3 um2
+Core         8,268.5 um2 at 53.0% is 15,601.0 um2, over 167.94 um and on the  92.934 x 167.94 um
+             0.054 um site grid                                               (15,607 um2, 52.98%)
+Die          Core with its margins                                            97.254 x 172.26 um
+============ ================================================================ ======================
+
+The growth is 12% where release 1.1 used 16%. The routed lanes of release 1.3 (run r22) and of the derivative
+(run r25) hold 3,499.2 and 3,494.2 um2 of cells, 8.9% and 8.7% over 3,214.5 um2, and the spare cells take
+32.8 um2 (run r26). At 16% each lane would be 98.712 um wide and the centre 5.8 um narrower. The floorplan
+check holds the placed lane, spare cells included, between 50.5% and 53.0%.
+
+Release 1.3's SRAM row needs 137.75 um of core width, more than the lane has. The three staging SRAMs stand in a
+column on the outer edge instead, 3 x 46.8 + 2 x 2.16 = 144.72 um of the core's 167.94 um, flush with the
+core's west edge and south corner and mirrored (MY), so that their pins face the datapath across a 12 um
+pin-access channel limited to 30% density. The datapath takes the 47.68 um beside the channel
+(92.934 - 33.25 - 12) and the whole core width in the 23.22 um above the column. The SRAMs stand 2.16 um
+apart, because stacked flush, the pins next to a neighbour's edge met its M4 supply bars.
+
+17.4 Centre and SRAMs
+---------------------
+
+The lanes are placed from both ends of the strip, and the centre takes what is left. ``u_lane0`` stands at
+the 8.64 um west margin (x = 8.640 um) and ``u_lane1`` one channel east of it on the 0.048 um M5 grid
+(114.576 um). ``u_lane3`` (437.106 um) and ``u_lane2`` (331.170 um) are placed the same way from the east end,
+on a grid offset by half an M5 pitch so that their mirrored south pins stay on the top's M5 tracks. This
+leaves channels of 8.682 um between the two lanes of each side and 8.64 um beside the centre, an east margin
+of 8.664 um, and a centre from 220.470 to 322.530 um. Outside its SRAMs the centre holds release 1.0's
+8,826 um2 of scan-netlist cells at 58.0%, as release 1.3's centre does.
+
+Release 1.3's SRAM row needs 132.3 um with its 18 um pin channels, more than the centre's 102.06 um. The four
+top SRAMs therefore stand in two rows from the south, as the following table gives. The second row starts
+10 um above the first, rounded up to the 2.16 um row step, to leave a routing band. Copies of one macro share
+a row, as the macro halos of the power grid require. Each SRAM keeps its 18 um pin channel to the west.
+
+==== ========================== ================== ====================== ===============
+Row  Role                       Macro              x (um)                 y (um)
+==== ========================== ================== ====================== ===============
+1    TLB                        fakeram7_64x256    238.842 to 272.092     8.64 to 55.44
+1    Completion records         fakeregfile_64x64  290.250 to 298.610     8.64 to 36.64
+2    Descriptor words 0 and 1   fakeregfile_128x64 238.842 to 247.202,    66.96 to 100.56
+                                                   265.626 to 273.986
+==== ========================== ================== ====================== ===============
+
+17.5 Pins
+---------
+
+The pin counts and densities at the partition edges are given in the following table, with tracks counted
+as in section 8.2.
+
+========================================= ======= ======= ================ ===============
+Edge                                      Pins    Layers  Tracks           Share of tracks
+========================================= ======= ======= ================ ===============
+Lane inner edge (172.26 um)               1,336   M4, M6  3,588 + 2,691    21%
+Lane outer edge (172.26 um)               668     M6      2,691            25%
+Lane south edge (97.254 um)               19      M5      2,026            below 1%
+Top north edge (centre 102.06 um)         1,173   M5, M7  2,126 + 1,594    32%
+Top south edge (centre 102.06 um)         350     M5, M7  2,126 + 1,594    9%
+Top south edge (under each lane)          16      M5, M7  833 + 625        1%
+========================================= ======= ======= ================ ===============
+
+A lane's own bus ports and their ``fto_`` twins share M6 and one height, because the ``fto_`` pins are
+reached over the SRAM column, whose obstructions stop at M4. The ``fti_`` ports take M4. Pin pairs step by
+two M4 tracks (0.096 um) clear of the M6 straps.
+
+The 1,173 slice pins stand on the centre's north edge. At release 1.3's spacing of two tracks that edge offers
+1,143 places on M5 and M7 clear of the supply straps, fewer than the pins, so the pins stand one track apart,
+which gives 2,287 places. The floorplan check accepts them on M5 or M7 anywhere in the middle half of the
+north edge (135.8 to 407.3 um), centred within 5 um of the centre's middle, which would let them spread over
+the inner lanes on M7. The coherent-write report, register, translation and completion ports, ``rst_n``,
+``scan_en`` and the top's scan ports stand on the centre's south edge, and each lane's 16 scan ports within
+40 um under its middle. ``clk`` stands on M5 at x = 271.5 um, the track
+nearest the die's middle (271.512 um) that is clear of the M5 straps.
+
+17.6 Bus distances and budgets
+------------------------------
+
+The RTL's bus pipeline is that of release 1.0 (section 5.2), so only the wire that each stage covers
+changes. The farthest staging SRAM is the reference SRAM of an outer lane. The following table gives the
+Manhattan distance from the middle of the slice pins to the middle of that SRAM's pin edge.
+
+=================================================== ============ ============
+Span                                                Release 1.3  Release 1.4
+=================================================== ============ ============
+Middle of the slice pins to the centre's edge       73.6 um      51.0 um
+Channel, inner lane and channel                     159.4 um     114.6 um
+Outer lane's inner edge to the SRAM's pin edge      82.6 um      61.8 um
+North edge down to the middle of the SRAM           93.8 um      97.7 um
+One way                                             409.4 um     325.2 um
+Round trip, back to the write port                  818.8 um     650.4 um
+=================================================== ============ ============
+
+The read path covers these spans in three register stages (port to distribution register, distribution
+register to the outer lane's input register, input register to the SRAM) and keeps one cycle for a half
+that waits, 5 cycles against the limit of 5. The result returns over the same spans from the lane's output
+register to the write port register in 4 cycles against the limit of 6. The round trip is 168 um (21%)
+shorter than release 1.3's. The second read stage crosses the inner lane, now 97.254 um instead of
+142.074 um. The lane keeps the grade's port budgets (0.530 ns input and 0.523 ns output delay at its own bus
+ports, of the 0.773 ns left after the 27 ps setup uncertainty), which allot 0.24 ns to that crossing as
+section 11 does. Scaled by length, the crossing takes about 0.16 ns and leaves about 0.08 ns of it.
+
+17.7 Ordering check
+-------------------
+
+A coherent-write report reaches the pins at t + 4 at the latest and is registered and compared against the
+32 in-flight entries at t + 5 (section 6.2). The 41 ``cwr_`` pins stand on the centre's south edge with an
+input delay of 0.400 ns, which leaves 0.373 ns for the wire to the report register. The ordering check
+limited release 1.3's top, whose worst flat path ran from ``u_order.pend`` to the request FIFO at +0.5 ps
+(run r22). It is placed near the south ports as in section 8.2, with none of its registers anchored. The
+placer's target density is 0.70, because at release 1.3's 0.62 it spread the ordering check and the
+translator into the channels and the spine, up to 260 um away. Global routing repairs setup with a margin of
+10 ps, because without it the ordering check's replay paths, 24 cells deep, missed by 3.8 ps after detailed
+routing.
+
+17.8 Clock tree
+---------------
+
+The clock enters at the middle of the south edge. The trunk runs along the spine to the lane clock pins at
+the middle of each lane's south edge, the farthest 214.2 um away where release 1.3's were up to 326.0 um from
+its clock pin at 361.7 um, and north into a strip 1.41 times as high (180.90 against 127.98 um). The trees
+are balanced as in section 9. In run r26 the top tree has 10 levels, one fewer than release 1.3's (run r22),
+and the flat insertion delay runs from 324.8 to 398.3 ps at SS (skew 73.4 ps) and from 188.5 to 231.0 ps at
+FF (42.6 ps).
+
+The top's skew lies in the ordering check, between its ungated pending registers and the capture registers
+of its request FIFO, which sit behind clock gates on branches that part five levels above the registers. The
+tree leaves 19 ps between them nominally, and OCV adds about 23 ps. A scripted clock ECO on the routed top
+(``flow/top_3to1/eco_skew_plan.tcl`` and ``eco_skew.tcl``) mends it. One session times the extracted top and
+finds the clock gates behind setup ends under 4 ps of slack. Every gate of such an array is given the same
+number of BUFx2_ASAP7_75t_L cells at its clock input (about 15 ps at SS and 8 ps at FF each), as many as the
+setup of the paths that its registers launch and the hold of the paths that they end allow with 5 ps kept.
+The other session inserts the cells and routes the changed nets again. In run r25 it put one buffer at each of
+the 32 clock gates of the ordering FIFO. Those 320 registers are the latest sinks of the engine (384.5 to
+398.3 ps at SS), so the stage sets the flat skew. Without them the latest sink is the descriptor register
+file's clock at 389.1 ps, 64.3 ps after the lanes' earliest flops.
+
+17.9 Spare cells
+----------------
+
+Both levels carry clusters of spare cells for metal-only changes, which ``flow/common/spares.tcl`` adds after
+placement and its repair, ahead of the clock tree. Every cluster holds the RVT cells (``_ASAP7_75t_R``) in the
+following table, named ``spare_<cluster>_<role>``.
+
+============= ==================== ===== ==============================================
+Role          Cell                 Count Function
+============= ==================== ===== ==============================================
+tie           TIELOx1              1     Low level for every input of the cluster
+nand2, nor2   NAND2x1, NOR2x1      2     Two-input NAND and NOR
+inv, buf      INVx1, BUFx2         2     Inverter and buffer
+ao21, oa21    AO21x1, OA21x2       2     AND-OR and OR-AND
+xor2          XOR2x1               1     Two-input XOR
+ao22          AO22x1               1     Two-input multiplexer, with the cluster's
+                                         inverter on one select input
+flop0, flop1  Most frequent SDFH   2     Scan flip-flops of the design's own type
+============= ==================== ===== ==============================================
+
+The gates stand in a row at each cluster point and the flip-flops one row above. Every input is tied low
+through the cluster's tie cell, and every output is left open. The flip-flops take ``D``, ``SI`` and ``SE``
+from the tie, stay out of the scan chains and are connected to ``clk`` before the tree is built, which hangs
+them on the nearest register leaf. Gates and ties are dont_touch, and the flip-flops are not, because the
+tree builder takes no dont_touch sink. The cluster points are chosen farthest first among row sites sampled
+every 2 um on every fourth row, until every sample lies within 24 um of a cluster and there are at least
+0.011 x N / 11 clusters for N placed cells. The clusters are then legalized and fixed.
+
+The figures of run r26 are given in the following table against the limits of the floorplan check, which
+also requires complete, fixed clusters of at most 12 um span. The lane's cluster count is set by the share
+and the top's by the reach.
+
+=================================== ==================== ==================== ============
+Figure                              Lane                 Top                  Limit
+=================================== ==================== ==================== ============
+Clusters                            21                   60
+Cells                               231                  660
+Area                                32.8 um2             93.6 um2
+Share of placed cells               1.14% of 20,225      1.28% of 51,484      0.9% or more
+Farthest row site from a cluster    19.5 um              23.8 um              25 um
+=================================== ==================== ==================== ============
+
+17.10 Results
+-------------
+
+The results of the release run r26, which repeat those of development run r25, are given in the following
+table against those of release 1.3 (run r22). The power figures rest on the abstract SRAM models and are
+estimates.
+
+================================ ======================== ========================
+Figure                           Release 1.3, run r22     Release 1.4, run r26
+================================ ======================== ========================
+Lane setup, hold                 +31.1, +7.5 ps           +50.9, +7.9 ps
+Top setup, hold                  +3.1, +5.9 ps            +1.0, +7.2 ps
+Lane die, core                   16,955, 15,845 um2       16,753, 15,607 um2
+Lane cell area                   3,499.2 um2              3,494.2 um2
+Lane power (estimate)            27.0 mW                  25.98 mW
+Engine power (estimate)          158.8 mW                 158.1 mW
+================================ ======================== ========================
