@@ -327,6 +327,16 @@ floorplan-check: $(LANE_BUILD)/$(FLOORPLAN_STAGE).odb
 picture = if [ -f $(1) ] $(if $(4),&& [ -f $(4) ]); then \
 	$(PYTHON) scripts/layout_picture.py --def $(1) $(addprefix --lef ,$(2)) $(if $(4),--markers $(4)) --out $(3); fi
 
+# Clock tree depth by unit and the length of the top's lane bus nets, for the
+# run records
+.PHONY: clock-depth bus-length
+clock-depth: $(TOP_BUILD)/6_final.odb
+	DATABASE=$< $(call pnr_run,scripts/clock_depth.tcl,$(TOP_BUILD)/reports/clock_depth.log)
+	@grep -A1000 '^unit ' $(TOP_BUILD)/reports/clock_depth.log
+
+bus-length: $(TOP_BUILD)/6_final.odb
+	$(PYTHON) scripts/bus_length.py --def $(TOP_BUILD)/6_final.def
+
 pictures: $(LANE_BUILD)/4_place.odb
 	@$(call picture,$(LANE_BUILD)/4_place.def,$(LANE_LEFS),$(LANE_BUILD)/lane_place.png)
 	@$(call picture,$(LANE_BUILD)/5_cts.def,$(LANE_LEFS),$(LANE_BUILD)/lane_congestion.png,$(LANE_BUILD)/reports/6_congestion.rpt)
