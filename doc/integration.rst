@@ -403,7 +403,158 @@ parasitics and GDS in place of the grade's; the LEF, the supply straps and the s
 unchanged, and the top's LEF is identical to release 1.1's. The release run r23 rebuilt the revision to the
 same layouts, and the stand-alone constraints of its hand-off read back within 1.7 ps of sign-off.
 
-13 Weaknesses and estimates
+13 Release 1.4: the 3 to 1 derivative
+=====================================
+
+Release 1.4 is the engine for a part of the processor family whose cache slice holds its data arrays in two
+rows. The strip that the slice leaves between the data arrays (north) and the tag pipeline and mesh stop
+(south) is 543.024 x 180.900 um, 10,056 sites of 0.054 um by 670 rows of 0.27 um (98,233 um2, 3.0 to 1).
+The derivative runs at 1.25 GHz (0.800 ns) and at 100 MHz for scan shift. It takes the RTL of release 1.3
+unchanged in function and cycle for cycle at every port, with the constraints, port budgets, drivers and
+loads of sections 6 and 11. Both levels were floorplanned afresh. The outline, pins and clock arrivals are
+the derivative's own, and no frozen item ties them to an earlier release. ``make GRADE=3to1`` builds both
+levels into ``build/3to1``, and ``make handoff-3to1`` writes their views, still named ``nce_top`` and
+``nce_lane``, into ``build/3to1/handoff`` with the file names of section 1. Figures of run r25 come
+from a development run, the others from the release run r26.
+
+The top's core is its die. The south spine is 8.64 um high, and the lanes fill the height above it. The lane
+is 97.254 x 172.26 um, with a core of 92.934 x 167.94 um inside a 2.16 um margin and its three 64x256 SRAMs
+in a column on its outer edge. It is hardened once and placed four times in one row at y = 8.64 um, as the
+following table gives (x from the west edge).
+
+======= =========== ==================
+Block   Orientation x (um)
+======= =========== ==================
+u_lane0 R0          8.640 to 105.894
+u_lane1 R0          114.576 to 211.830
+Centre              220.470 to 322.530
+u_lane2 MY          331.170 to 428.424
+u_lane3 MY          437.106 to 534.360
+======= =========== ==================
+
+The channels between the two lanes of a side are 8.682 um wide, those beside the centre 8.640 um, and the
+end margins 8.640 um (west) and 8.664 um (east). The centre holds the top's four SRAMs in two rows from the
+south, in R0 with an 18 um pin channel on the west edge of each, as the following table gives.
+
+================== ================== ====================================== =================
+SRAM               Macro              x (um)                                 y (um)
+================== ================== ====================================== =================
+TLB                fakeram7_64x256    238.842 to 272.092                     8.640 to 55.440
+Completion records fakeregfile_64x64  290.250 to 298.610                     8.640 to 36.640
+Descriptor words   fakeregfile_128x64 238.842 to 247.202, 265.626 to 273.986 66.960 to 100.560
+================== ================== ====================================== =================
+
+The lanes route on M1 to M6 and the top on M1 to M7, which crosses the lanes north to south. M8 and M9 carry
+only the supply mesh. The top's abstract obstructs M1 to M9 over the whole outline, and the chip places and
+routes nothing over the engine.
+
+The pins lie on the north and south edges only, in the regions of the following table (x from the west edge).
+Within a region they stand at least one track apart (0.048 um on M5, 0.064 um on M7) and keep clear of the M5
+and M7 straps. The pin placer chooses the tracks from the placed design, and only the hand-off abstract
+(``nce_top.lef``) gives the exact positions.
+
+========================== ==== ===== ====== ==================
+Interface                  Pins Edge  Layers x (um)
+========================== ==== ===== ====== ==================
+``srd_``                   555  North M5, M7 220.470 to 322.530
+``swr_``                   618  North M5, M7 220.470 to 322.530
+``cwr_``                   41   South M5, M7 220.470 to 322.530
+``reg_``                   147  South M5, M7 220.470 to 322.530
+``ptw_``                   77   South M5, M7 220.470 to 322.530
+``cpl_``                   66   South M5, M7 220.470 to 322.530
+``rst_n``, ``scan_en``     2    South M5, M7 220.470 to 322.530
+Top scan chains [7:0]      16   South M5, M7 220.470 to 322.530
+``clk``                    1    South M5     271.500
+Lane 0 scan chains [15:8]  16   South M5, M7 37.267 to 77.267
+Lane 1 scan chains [23:16] 16   South M5, M7 143.203 to 183.203
+Lane 2 scan chains [31:24] 16   South M5, M7 359.797 to 399.797
+Lane 3 scan chains [39:32] 16   South M5, M7 465.733 to 505.733
+========================== ==== ===== ====== ==================
+
+``clk`` stands on the M5 track nearest the middle of the south edge that is clear of the straps. The top's
+tree starts there and balances the top's registers against the lanes' insertion delay, as in the clock plan
+of the specification, section 9. After routing, a skew ECO delays the register clock gates of each array
+whose registers end a path with less than 4 ps of setup slack. It puts LVT BUFx2 cells (about 15 ps at SS and
+8 ps at FF each) at the gates' clock inputs until that slack reaches 4 ps, as far as the setup of the paths
+those registers start and a hold margin of 5 ps at FF allow. In run r25 it added one buffer at each of the
+32 clock gates of the ordering check's FIFO.
+
+The window of 10 ps against release 1.1 (sections 11 and 12) does not apply, because the derivative sits in
+another slice. The chip's tree must instead give the registers on the other side of each interface the
+engine's mean port-register arrival of that interface, which the following table gives from the clock check
+of run r26. The interfaces and their ports are those of section 2.
+
+================ ============= =============
+Interface        SS, mean (ps) FF, mean (ps)
+================ ============= =============
+Slice inputs     370.5         216.3
+Slice outputs    366.8         214.6
+Coherence inputs 366.8         216.4
+Mesh inputs      361.7         213.7
+Mesh outputs     361.9         215.4
+Spine inputs     347.5         212.2
+Spine outputs    347.4         212.1
+================ ============= =============
+
+The top's supply grid has the settings of release 1.1, given in the following table with offsets from the
+die's south-west corner. The chip connects to the M9 straps from above or at the north and south edges.
+
+====== ======================== ========== ============ ========== ===========
+Layer  Shapes                   Width (um) Spacing (um) Pitch (um) Offset (um)
+====== ======================== ========== ============ ========== ===========
+M9     VDD and VSS straps, pins 1.600      1.000        6.000      4.000
+M8     VDD and VSS straps       1.600      1.000        6.000      4.000
+M7     VDD and VSS straps       0.544      1.000        10.000     2.000
+M6     VDD and VSS straps       0.288      0.096        5.400      0.513
+M5     VDD and VSS straps       0.120      0.072        5.400      0.300
+M1, M2 Rails along the rows     0.018                   0.540      0
+====== ======================== ========== ============ ========== ===========
+
+As in release 1.1 the first VDD strap on M9 is centred on its offset. The straps lie at x = 3.2 + 6k to
+4.8 + 6k um (VDD) and 5.8 + 6k to 7.4 + 6k um (VSS), k = 0 to 89, 90 of each net over the whole height. The
+last ones lie at 537.2 to 538.8 um and 539.8 to 541.4 um. The lanes' supply pins are on M6, under the top's
+M7 straps. The 3% static drop is shared as 2.0% in the top and 1.0% in a lane.
+
+Both levels contain spare-cell clusters for metal-only changes, added to the legalized placement and fixed
+there. Each cluster holds 11 cells named ``spare_<n>_<role>``: a TIELOx1 tie, the gates NAND2x1, NOR2x1,
+INVx1, BUFx2, AO21x1, OA21x2, XOR2x1 and AO22x1 (all RVT), and two scan flip-flops (``flop0``, ``flop1``) of
+the level's most frequent scan type. The AO22 with the cluster's inverter on one select input stands in for
+a two-input multiplexer, which the library lacks. Clusters are added until they make up 1.1% of the placed
+cells and each sampled row site lies within 24 um of one. The floorplan check requires at least 0.9%, no row
+site farther than 25 um from a cluster and no cluster spread over more than 12 um. The floorplan check gave the
+following clusters on the routed layouts of run r26.
+
+===== ======== ===== ========== ========================= =================
+Level Clusters Cells Area (um2) Share of the placed cells Farthest row site
+===== ======== ===== ========== ========================= =================
+Lane  21       231   32.8       1.13% of 20,459           20.0 um
+Top   60       660   93.6       1.23% of 53,683           24.6 um
+===== ======== ===== ========== ========================= =================
+
+Each spare input but a flip-flop's clock is tied low through the cluster's tie, and the outputs are open. The
+flip-flops are connected to ``clk`` before the tree is built, so the tree builder hangs each on its nearest
+register leaf, and they stay out of the scan chains. The gates and ties are ``dont_touch`` to keep them from
+repair. The flip-flops are not, because the tree builder takes no ``dont_touch`` sink.
+
+No metal-only ECO has been made on the derivative. The engine's ECO flow, which made release 1.1 (section 10),
+is a placement ECO. ``scripts/eco_patch.py`` compares the routed netlist with one synthesized from the changed
+RTL and writes the edits that copy the changed registers' fan-in cones into the routed database. The ECO stage
+then holds the cells of the start in place, places the new cells, clocks new registers from copies of the
+nearest leaf drivers, stitches them into a chain and reroutes the changed nets incrementally. Sign-off's
+frozen item lists the changed cells as exceptions. A metal-only variant would take spares instead of new
+cells. Each new gate is mapped onto a spare of the same function in the nearest cluster and each new register
+onto one of its flip-flops, their inputs are taken off the tie, and the touched nets are reconnected by an
+incremental route on the routed database. Only metal and via layers change. The spares used are listed as
+changed in that ECO's frozen item. A spare flip-flop taken into use stays out of the chains unless the change
+stitches it in.
+
+The top's sign-off holds the power at the workload to at most 180 mW (257 mA at 0.7 V). The release run gives
+158.1 mW (estimate, SRAMs on their abstract, typical-only models). Development run r25 gave the same figure.
+
+The sign-off DRC checks a random fifth of the 10 um windows in each draw, as for the earlier releases
+(section 14). The derivative's top has 1,045 windows (55 by 19) and its lane 180 (10 by 18). Sign-off's own draws checked 36 of the lane's windows and 209 of the top's, and passed. Further draws are recorded in run r26's record.
+
+14 Weaknesses and estimates
 ===========================
 
 The following are known and not closed:

@@ -1082,7 +1082,7 @@ tree builder takes no dont_touch sink. The cluster points are chosen farthest fi
 every 2 um on every fourth row, until every sample lies within 24 um of a cluster and there are at least
 0.011 x N / 11 clusters for N placed cells. The clusters are then legalized and fixed.
 
-The figures of run r26 are given in the following table against the limits of the floorplan check, which
+The floorplan check's figures on the routed layouts of run r26 are given in the following table against its limits, which
 also requires complete, fixed clusters of at most 12 um span. The lane's cluster count is set by the share
 and the top's by the reach.
 
@@ -1092,8 +1092,8 @@ Figure                              Lane                 Top                  Li
 Clusters                            21                   60
 Cells                               231                  660
 Area                                32.8 um2             93.6 um2
-Share of placed cells               1.14% of 20,225      1.28% of 51,484      0.9% or more
-Farthest row site from a cluster    19.5 um              23.8 um              25 um
+Share of placed cells               1.13% of 20,459      1.23% of 53,683      0.9% or more
+Farthest row site from a cluster    20.0 um              24.6 um              25 um
 =================================== ==================== ==================== ============
 
 17.10 Results

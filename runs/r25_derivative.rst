@@ -16,18 +16,18 @@ Floorplan choices
 The lanes stay in one row, two on each side of the centre, because the outer lane reaches the centre only
 through the inner lane's feedthrough. The three choices that the plan left open were settled as follows.
 
-=====================  ==========================================  ===============================================
-Choice                 Taken                                       Reason
-=====================  ==========================================  ===============================================
-Spine height           8.64 um, as in release 1.3                  It carries the trunk and the lanes' south pins
-                                                                   as before, and every micron taken from it
-                                                                   would go to the lanes' height, which has room
-SRAM column side       Lane's outer edge, flush with the core's    The datapath and the 12 um pin channel then face
-                       west edge and south corner (mirrored)       the inner edge with its 1,336 bus pins, and no
-                                                                   strip narrower than a tap distance is left
-Slice pin layers       M5 and M7 over the centre's north edge, one At two tracks the 102.06 um edge gives 1,143
-                       track apart                                 places clear of the straps for 1,173 pins
-=====================  ==========================================  ===============================================
+=====================  ============================================  ===============================================
+Choice                 Taken                                         Reason
+=====================  ============================================  ===============================================
+Spine height           8.64 um, as in release 1.3                    It carries the trunk and the lanes' south pins
+                                                                     as before, and the lanes' height has room
+SRAM column side       Lane's outer edge, flush with the core's      The datapath and the 12 um pin channel then
+                       west edge and south corner (mirrored)         face the inner edge with its 1,336 bus pins,
+                                                                     and no strip narrower than a tap distance is
+                                                                     left
+Slice pin layers       M5 and M7 over the centre's north edge, one   At two tracks the 102.06 um edge gives 1,143
+                       track apart                                   places clear of the straps for 1,173 pins
+=====================  ============================================  ===============================================
 
 The first lane was sized with release 1.1's cell growth of 16%, which gave a 98.712 um lane and a centre of
 about 96 um. The routed lanes of release 1.3 and of run r24 hold 8.9% and 8.7% more cell area than the
@@ -53,8 +53,8 @@ No.    Cause                                           Fix                      
        spread the ordering check and the translator    density 0.70                                    centre
        into the channels and the spine, up to 260 um
        away
-2      The check's replay paths, 24 cells deep, missed Global-route repair with a 10 ps setup margin,  Routed top -7.07 ps
-       by 3.8 ps after detailed routing                then setup repair on extracted parasitics       SS, at the FIFO
+2      The check's replay paths, 24 cells deep,        Global-route repair with a 10 ps setup margin,  Routed top -7.07 ps
+       missed by 3.8 ps after detailed routing         then setup repair on extracted parasitics       SS, at the FIFO
 3      The FIFO's capture registers sit behind clock   Scripted clock stage on the routed top: one     Flow +0.59 ps SS,
        gates, the pending registers do not. Their      BUFx2 at each of the 32 FIFO clock gates        sign-off +1.0 ps
        branches part five levels above the registers,  (``6_eco``)
@@ -88,9 +88,9 @@ Wire                   287,922 um       865,611 um
 Die                    16,753 um2       98,233 um2
 =====================  ===============  ===============
 
-Spare cells (spare stage of run r26, the same inputs): the lane has 21 clusters of 11 cells (231 cells,
-32.8 um2, 1.14% of the 20,225 cells placed at that stage, farthest row site 19.5 um), the top 60 (660 cells,
-93.6 um2, 1.28% of 51,484, farthest 23.8 um).
+Spare cells (floorplan check on the routed layouts, run r26, the same inputs): the lane has 21 clusters of 11
+cells (231 cells, 32.8 um2, 1.13% of 20,459 placed cells, farthest row site 20.0 um), the top 60 (660 cells,
+93.6 um2, 1.23% of 53,683, farthest 24.6 um). Run r24 gave the same figures.
 
 Not run
 =======

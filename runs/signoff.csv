@@ -44,6 +44,21 @@ nce_lane_1250lp,setup_slack_ns,0.031081
 nce_lane_1250lp,synth_cells,19086
 nce_lane_1250lp,timed_endpoints,22576
 nce_lane_1250lp,wire_length_um,393062
+nce_lane_3to1,bench_dual_lines_per_kcycle,500
+nce_lane_3to1,bench_single_lines_per_kcycle,1000
+nce_lane_3to1,bench_unaligned_lines_per_kcycle,1000
+nce_lane_3to1,cell_area_um2,3494.23
+nce_lane_3to1,core_area_um2,15607.3
+nce_lane_3to1,die_area_um2,16753
+nce_lane_3to1,excepted_endpoints,0
+nce_lane_3to1,exceptions,1
+nce_lane_3to1,hold_slack_ns,0.007923
+nce_lane_3to1,period_ns,0.8
+nce_lane_3to1,power_mw,25.9767
+nce_lane_3to1,setup_slack_ns,0.050881
+nce_lane_3to1,synth_cells,19086
+nce_lane_3to1,timed_endpoints,22576
+nce_lane_3to1,wire_length_um,287922
 nce_top,bench_dual_lines_per_kcycle,500
 nce_top,bench_single_lines_per_kcycle,1000
 nce_top,bench_unaligned_lines_per_kcycle,1000
@@ -107,15 +122,15 @@ nce_top_3to1,wire_length_um,865611
 nce_top_eco,bench_dual_lines_per_kcycle,500
 nce_top_eco,bench_single_lines_per_kcycle,1000
 nce_top_eco,bench_unaligned_lines_per_kcycle,1000
-nce_top_eco,cell_area_um2,10336.8
+nce_top_eco,cell_area_um2,10336.5
 nce_top_eco,core_area_um2,98218
 nce_top_eco,die_area_um2,98218
 nce_top_eco,excepted_endpoints,0
 nce_top_eco,exceptions,1
-nce_top_eco,hold_slack_ns,0.007974
+nce_top_eco,hold_slack_ns,0.007067
 nce_top_eco,period_ns,0.889
-nce_top_eco,power_mw,187.524
-nce_top_eco,setup_slack_ns,0.029088
+nce_top_eco,power_mw,187.525
+nce_top_eco,setup_slack_ns,0.025162
 nce_top_eco,synth_cells,44377
 nce_top_eco,timed_endpoints,69766
-nce_top_eco,wire_length_um,741680
+nce_top_eco,wire_length_um,741669
