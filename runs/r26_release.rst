@@ -127,6 +127,31 @@ in the derivative, at the inner east lane (``u_lane2``), against 213.1 um in rel
 nets average 24.6 and 21.5 um (31.0 and 24.5 um in release 1.3), and the outer lanes' 3.3 and 3.4 um, since
 they reach only the inner lane across the channel.
 
+Power
+=====
+
+``make GRADE=3to1 power-breakdown`` splits sign-off's power by the groups of run r22, against release 1.3's
+sign-off folders of this run (``excerpts/r26/power_3to1.txt``; estimates, as the SRAMs' power is what their
+Liberty and the drop assumption state). The engine draws 158.1 mW against 158.8 mW. The following table gives
+the groups that moved by more than 0.2 mW.
+
+=================================  ============  ============  ==========
+Group                              Release 1.3   Derivative    Change
+=================================  ============  ============  ==========
+Four lanes                         108.0 mW      103.9 mW      -4.1 mW
+Lane feedthrough, one lane         1.03 mW       0.55 mW       -0.48 mW
+Lane output unit, one lane         3.37 mW       3.06 mW       -0.31 mW
+Lane source SRAM unit, one lane    6.54 mW       6.25 mW       -0.29 mW
+Top slice ports                    9.35 mW       12.28 mW      +2.93 mW
+Top ports, reset and scan          0.04 mW       0.70 mW       +0.67 mW
+Top clock trunk                    1.13 mW       0.92 mW       -0.21 mW
+=================================  ============  ============  ==========
+
+The shorter feedthrough and lane buses save 1.0 mW in each lane. The slice port logic in the top costs
+2.9 mW more. Its 1,173 pins now stand on a 102 um edge instead of a 147 um one, but the cause of the rise
+was not analysed. The top's group of ports, reset and scan holds the spare flip-flops, whose clock pins
+draw 0.18 mW of its 0.67 mW rise; the rest was not analysed either.
+
 Spare cells
 ===========
 
