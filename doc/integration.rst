@@ -552,7 +552,14 @@ The top's sign-off holds the power at the workload to at most 180 mW (257 mA at 
 158.1 mW (estimate, SRAMs on their abstract, typical-only models). Development run r25 gave the same figure.
 
 The sign-off DRC checks a random fifth of the 10 um windows in each draw, as for the earlier releases
-(section 14). The derivative's top has 1,045 windows (55 by 19) and its lane 180 (10 by 18). Sign-off's own draws checked 36 of the lane's windows and 209 of the top's, and passed. Further draws are recorded in run r26's record.
+(section 14). The derivative's top has 1,045 windows (55 by 19) and its lane 180 (10 by 18). In run r26, 34 draws of the lane
+(sign-off's and 33 seeds) checked 167 of its windows and passed. The 13 unchecked windows lie over its SRAM
+column, where they hold the SRAMs' abstracts and the supply straps. Three draws of the top (sign-off's and
+seeds 3 and 4, chosen for the windows of the ordering check, the macro clock gates, the spare clusters, the
+channels and the lanes' edges) checked 344 of its windows and passed. Every window of the ordering check and
+of the macro clock gates is among them, 45 of the 77 with spare cells, and 37 of the 38 channel or margin
+windows. No top signal wire crosses a lane, and of the 701 unchecked windows of the top 557 hold only a
+lane's layout and the top's supply straps, 123 lie on a lane's edge, 20 in the centre and 1 in a channel.
 
 14 Weaknesses and estimates
 ===========================

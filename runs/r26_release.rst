@@ -200,11 +200,50 @@ layout, which the lane's draws check, and the top's supply straps. Of the unchec
 signal wires (50 on a lane's edge, 9 in the centre), 37 reach into the spine and 30 into a channel, all of
 them on a lane's edge. Every window of the ordering check (61) and of the macro clock gates (4) was checked.
 
-The derivative. Sign-off's own draws passed on both levels (36 windows of the lane, 209 of the top). The
-further draws of the derivative's lane and aimed draws of its top were running when this record was
-written.
+The derivative's top. Its aimed windows are those of the ordering check, the macro clock gates and the spare
+clusters, every channel or margin window, and every lane-edge window with top signal wires: 294 of its 1,045,
+of which sign-off's own draw checked 113. Listing seeds 1 to 6 ranked seed 4 first (35 more aimed windows),
+then 3 (21) and 6 (12). Seeds 4 and 3 ran to their end and passed, in 55 minutes each at three threads beside
+the lane draws. Seed 6 was not drawn for lack of time, and the listings of seeds 7 to 12 were stopped before
+they had written their clips. The following table gives the classes of the top's windows after these three
+draws (``excerpts/r26/drc_top_3to1.txt``).
+
+=====================  =======  =======  =========
+Class                  Windows  Checked  Unchecked
+=====================  =======  =======  =========
+Lane only              648      91       557
+Over a lane            0        0        0
+Lane edge              188      65       123
+Channel or margin      38       37       1
+Centre                 171      151      20
+All                    1,045    344      701
+=====================  =======  =======  =========
+
+Every window of the ordering check (61) and of the macro clock gates (5) is checked, 169 of the 294 aimed
+windows, and 45 of the 77 that hold spare cells. No top signal wire crosses a lane here either. Of the 701
+unchecked windows, 557 hold only a lane's layout and the top's supply straps, and 144 hold top signal wires
+(123 on a lane's edge, 20 in the centre and 1 in a channel).
+
+The derivative's lane. Sign-off's own draw, a draw of seed 77 and 169 listed seeds (1 to 170 but 77) reach
+167 of its 180 windows together, and 32 of the listed seeds cover all of them. The 32 draws ran to their end
+and passed, four at a time with three threads, in 10 to 16 minutes each. With sign-off's draw and seed 77,
+167 of the 180 windows are checked (``excerpts/r26/drc_lane_3to1.txt``). The other 13 lie in the three
+columns of windows over the SRAM column at the lane's west edge, which no listed draw reached; they hold the
+SRAMs' abstracts, the pins beside them and the supply straps.
+
+Release 1.3's lane was not drawn beyond sign-off's own draw, for lack of time. Its outline is the grade's, so
+the 31 seeds that covered all 180 windows of the grade's lane in run r21 should cover it as well.
+
+Continuous integration
+======================
+
+``.ci/run`` passed on a fresh clone of commit 07c05b9 with an empty home folder in 35 minutes 50 seconds,
+beside the six DRC draws above, so the figure overstates CI's time on an idle machine. It is over the 20
+minutes aimed at either way (30 minutes 26 seconds on the landing of commit 7e0ecaa).
 
 Not run
 =======
 
-The hand-offs of releases 1.1, 1.2 and 1.3 were not written again.
+The hand-offs of releases 1.1, 1.2 and 1.3 were not written again. Release 1.3's lane got no DRC draw beyond
+sign-off's own, the derivative's top no draw of seed 6, and 13 windows of the derivative's lane stay
+unchecked. No metal-only ECO was tried with the spare cells.
