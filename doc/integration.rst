@@ -141,8 +141,8 @@ Lane 2 scan chains [31:24] 16   South M5     535.6 to 538.9
 Lane 3 scan chains [39:32] 16   South M5, M7 685.8 to 689.6
 ========================== ==== ===== ====== ==============
 
-Inputs are driven through the equivalent of BUFx4_ASAP7_75t_L. Outputs see 5 fF on ``srd_``, ``swr_`` and
-``cwr_`` and 10 fF elsewhere. The 40 scan chains are stitched after synthesis and run at 100 MHz.
+Inputs are driven through the equivalent of BUFx4_ASAP7_75t_L. Outputs see 5 fF on ``srd_`` and ``swr_``
+and 10 fF elsewhere. The 40 scan chains are stitched after synthesis and run at 100 MHz.
 
 6 Port budgets and constraints
 ==============================
@@ -210,8 +210,8 @@ pin to the SE pin, through its buffer tree.
 ``rst_n`` is synchronous and active low, and the engine registers it twice before use. Counting the first
 cycle with ``rst_n`` high as cycle 0, the engine is out of reset in cycle 2, and the slice and walker send
 nothing to it before then. Counting the first cycle with ``rst_n`` low as cycle 0, the valid, ready and
-acknowledge outputs may still be 1 up to cycle 2 and are 0 from cycle 3 until the engine is out of reset, and
-both credit counters are 0 from cycle 3 (interface specification, section 10).
+acknowledge outputs may still be 1 in cycles 0 and 1 and are 0 from cycle 2 until the engine is out of reset,
+and both credit counters are 0 from cycle 3 (interface specification, section 10).
 
 A reset of the engine alone must be applied by the slice's reset controller, which in the same cycles resets
 the engine-facing ends of ``srd_``, ``swr_`` and ``cwr_`` in the slice and of ``ptw_`` in the page walker.
@@ -333,7 +333,7 @@ Lane ports                                 Constraint      1.125 GHz  1.25 GHz  
 ``lout_``, ``lres_``                       output max      0.610 ns   0.523 ns   0.773 - 0.25
 ``fto_`` bus outputs (outer edge)          output max      0.470 ns   0.383 ns   0.773 - 0.15 - 0.24
 ``fti_lout_``, ``fti_lres_`` (inner edge)  output max      0.350 ns   0.263 ns   0.773 - 0.27 - 0.24
-``scan_out`` (func)                        output max      0.640 ns   0.560 ns   0.773 - 0.48 - 0.08
+``scan_out`` (func)                        output max      0.640 ns   0.560 ns   0.773 - 0.213
 ========================================== =============== ========== ========== ===========================
 
 The lane delivers ``scan_out`` 0.213 ns after its clock. No flat skew is held back on it, because the top's

@@ -126,11 +126,18 @@ The engine keeps at most one walk outstanding and holds ``ptw_req_vpn`` and ``pt
 ``ptw_req_valid`` waits for ready. A response with ``ptw_rsp_fault`` set ends the descriptor with
 XLAT_FAULT, and its translation is not installed.
 
-Pages are translated ahead of the lines that need them. The engine holds at most two translations per
+``ptw_req_write`` is 1 for the pages of the leading operand of FILL, COPY and the delta operations. A page
+that the TLB already holds as writable is written without a walk, so a page that the engine writes may have
+been walked only for a read. A missing page is installed in the lowest invalid way of its set (set index
+VPN[5:0]), and in the pseudo-LRU way once all four are valid.
+
+Pages are translated ahead of the lines that need them. The engine holds at most four translations per
 operand, counting those requested and not yet used, and requests the next descriptor's pages once every page
-of the current one has been requested. A walk can therefore be made for a page that the descriptor never
-uses because an earlier page faulted. After a fault the engine requests no further page of that descriptor,
-but a lookup that the translator had already taken completes, and its walk may follow the faulting one.
+of the current one has been requested. A walk can therefore be made for a page that the descriptor never uses
+because an earlier page faulted. After a fault the descriptor's remaining page requests are dropped only when
+the engine reaches the line that needs the faulting page. Until then it keeps requesting up to four
+translations per operand, so several walks can follow the faulting one. A lookup that the translator had
+already taken when the requests are dropped also completes, including its walk.
 
 3.6 Completion
 --------------
@@ -164,7 +171,8 @@ Read credits granted by the slice   1 to 32     Counter 0 after reset
 Write credits granted by the slice  16          Exactly, counter 0 after reset
 Lines in flight                     32          One entry per read, released in request order
 Reads per cycle                     1           On ``srd_req``
-Writes per cycle                    1           On ``swr``, in leading-line order
+Writes per cycle                    1           On ``swr``, in descriptor order, and in leading-line
+                                                order within a descriptor
 Descriptor queue                    128         DESC_HI acknowledge withheld while full
 Completion records held             64          Issue and retirement stop while 64 are held
 Walks outstanding                   1
@@ -174,7 +182,8 @@ Walks outstanding                   1
 ===========
 
 Registers are 64 bits wide and addressed in bytes. Reads of write-only or unused addresses (0x30 and above)
-return 0, and writes to read-only or unused addresses are ignored. Every access is acknowledged.
+return 0, and writes to read-only or unused addresses are ignored. Bits that the following table does not
+give read 0 and are ignored on write. Every access is acknowledged.
 
 ====== ============ ====== ================================================================================
 Offset Name         Access Fields
@@ -191,9 +200,12 @@ Offset Name         Access Fields
 
 STATUS bit 16 (idle) is 1 when the queue is empty, nothing is in flight and no record is held. The records
 held (bits [14:8]) are those written and not yet taken on ``cpl_``, including records that still wait for
-their writes to be ordered. A write of CONTROL bit 0 is acknowledged after every TLB valid bit has been
-cleared. A DESC_HI write enqueues the descriptor in the tail slot, and its acknowledge is withheld while the
-queue holds 128 descriptors. A new REPLAY_LIMIT value applies to hits registered after its acknowledge.
+their writes to be ordered. A descriptor leaves the count in bits [7:0] when it is read out of its queue
+slot, which can be some cycles before the sequencer takes it. A STATUS read acknowledged in cycle a gives the counts of cycle a - 1, so a
+record taken on ``cpl_`` in cycle a - 2 is still counted. A write of CONTROL bit 0 is acknowledged after
+every TLB valid bit has been cleared. A DESC_HI write enqueues the descriptor in the tail slot, and its
+acknowledge is withheld while the queue holds 128 descriptors. A new REPLAY_LIMIT value applies to reports
+at the ``cwr_`` pins from two cycles before its ``reg_ack`` on.
 
 REPLAY_COUNT counts the re-reads that the ordering check requests on ``srd_`` after coherent-write hits,
 over every descriptor. The cycles in which a re-read meets a read or a write of the register, and its value
@@ -222,7 +234,8 @@ Bits       Field      Meaning
 A descriptor completes with INVALID, and makes no access at all, when any of the following holds: opcode 6
 or 7, a reserved bit set, [95:80] nonzero for FILL or CRC32C, a DELTA_ENC or DELTA_DEC whose addr_a[1:0]
 is nonzero or whose length is not a multiple of 4, or a COPY, DELTA_ENC or DELTA_DEC whose ranges
-[A, A + length) and [B, B + length) overlap.
+[A, A + length) and [B, B + length) overlap. An operand range that passes 2^48 is not allowed, and its
+result is undefined.
 
 7 Operations
 ============
@@ -292,16 +305,17 @@ Where the order is free, both outcomes are correct and the testbench accepts eit
 ===================================================== ===========================================================
 Case                                                  Outcome
 ===================================================== ===========================================================
-Coherent write to a line in flight (from its request  The line is re-read into the same staging slots and the
-to its release)                                       older response is discarded, so the result holds the write.
-                                                      A line is re-read at most REPLAY_LIMIT times. A hit on a
-                                                      line that has had REPLAY_LIMIT re-reads or more fails the
-                                                      line, and the descriptor ends with REPLAY_LIMIT. With
-                                                      REPLAY_LIMIT = 0 the first hit fails the line and no
-                                                      re-read is made. With REPLAY_LIMIT = 1 the first hit gives
-                                                      one re-read, a second hit before that re-read is requested
-                                                      adds nothing, and a hit after it is requested fails the
-                                                      line
+Coherent write to a line in flight                    This applies to a write reported from the cycle before the
+                                                      line's request to its release. The line is re-read into the
+                                                      same staging slots and the older response is discarded, so
+                                                      the result holds the write. A line is re-read at most
+                                                      REPLAY_LIMIT times. A hit on a line that has had
+                                                      REPLAY_LIMIT re-reads or more fails the line, and the
+                                                      descriptor ends with REPLAY_LIMIT. With REPLAY_LIMIT = 0
+                                                      the first hit fails the line and no re-read is made. With
+                                                      REPLAY_LIMIT = 1 the first hit gives one re-read, a second
+                                                      hit before that re-read is requested adds nothing, and a
+                                                      hit after it is requested fails the line
 Coherent write reported in the cycle of the line's    Treated as a write to a line in flight (re-read)
 read request
 Coherent write to a line whose re-read waits          No re-read is added and nothing is counted, because the
@@ -327,9 +341,15 @@ Overlapping buffers of two descriptors                Free unless the later one 
 Register write while the engine reads the queue       Cannot collide. Software writes only DESC_LO and DESC_HI,
                                                       and the enqueue writes the free tail slot
 DESC_HI write with 128 descriptors queued             Acknowledge withheld until a descriptor leaves the queue
-TLB invalidate during a walk                          The walk's response is used for the access that asked for
-                                                      it but is not installed. CONTROL is acknowledged once the
-                                                      valid bits are cleared
+TLB invalidate during a walk                          A walk whose ``ptw_req_valid`` rose in or before cycle
+                                                      a - 2 and whose response is at the pins in cycle a - 3 or
+                                                      later, where a is the cycle of the CONTROL write's
+                                                      ``reg_ack``, is used for the access that asked for it but
+                                                      is not installed. CONTROL is acknowledged once the valid
+                                                      bits are cleared
+CONTROL invalidate while descriptors are queued       Descriptors queued before the CONTROL write's ``reg_ack``
+                                                      may use translations looked up before it. Those queued
+                                                      after it use the page tables as they stand then
 Two accesses that miss on one page                    One walk at a time. The second access looks up again after
                                                       the first walk is installed
 Completion port stalled                               Up to 64 records are held. With 64 held, no descriptor
@@ -374,9 +394,10 @@ Rises       0, 1    The engine is still in reset and ignores its inputs
             3       The lanes leave reset and take their first beat credit
 =========== ======= ==================================================================================
 
-The slice returns no credit and sends no report before cycle 2 after the rise, because an input before then
-would meet logic that is still in reset. The queue, the TLB valid bits, the in-flight table and the record
-memory are empty after reset, and REPLAY_LIMIT is 8.
+A pulse of any length, one cycle included, resets the engine, and the rows of both edges apply, each counted
+from its own edge. The slice returns no credit and sends no report before cycle 2 after the rise, because an
+input before then would meet logic that is still in reset. The queue, the TLB valid bits, the in-flight table
+and the record memory are empty after reset, REPLAY_LIMIT is 8, and DESC_LO and DESC_HI are 0.
 
 A reset of the engine alone is always accompanied by a reset of the engine-facing ends of ``srd_``, ``swr_``
 and ``cwr_`` in the slice and of ``ptw_`` in the walker, in the same cycles. The contract at those ends is

@@ -353,7 +353,9 @@ a write fault at the first line that writes a page that is not writable. On thes
 replay-limit failure (6.3) the sequencer issues no further line of the descriptor. When the last issued line
 still needs a line of the second operand that the next step would have read, that read is issued first, so
 that the lines already issued can complete. After a fault the page unit drops the descriptor's remaining page
-requests. A lookup that the translator has already taken still completes, including its walk, and the
+requests only when the sequencer reaches the line that needs the faulting page. Until then it keeps
+requesting up to four translations per operand, so several walks can follow the faulting one. A lookup that
+the translator has already taken when they are dropped still completes, including its walk, and the
 translations that arrive for the descriptor are discarded.
 
 6.5 Findings of the protocol models
@@ -704,7 +706,7 @@ Lane ports                                 Constraint      Value      Derivation
 All inputs                                 input min       0.020 ns
 All outputs                                output min      0.000 ns
 ``rst_n``, ``scan_en``, ``scan_in`` (func) input max       0.300 ns   reset copy beside the lane's pins
-``scan_out`` (func)                        output max      0.640 ns   0.862 - 0.48 - 0.08 - 0.08
+``scan_out`` (func)                        output max      0.640 ns   0.862 - 0.222
 All ports (shift, 10 ns)                   input, output   3.0 ns     as the top
 ========================================== =============== ========== =============================================
 
