@@ -88,7 +88,7 @@ test-3to1: lp-source
 
 test: lock function-check early-check test-1250 test-1250lp test-3to1 check-mix-bad check-scan-bad check-d5 check-d5-bad \
       check-fields check-fields-bad check-lane-ports check-lane-ports-bad check-replay-wrap check-replay-wrap-bad \
-      check-arrival-bad check-flat-bad check-clock-bad
+      check-order-release check-order-release-bad check-arrival-bad check-flat-bad check-clock-bad
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -240,6 +240,46 @@ check-replay-wrap-bad: $(ECO_SRC)/patched
 	  failed assertion replay_wrap.wrap_to_zero)
 
 # ------------------------------------------------------------------------------
+# Failed lines at the line release
+# ------------------------------------------------------------------------------
+
+# Two case files of the patched tree, also part of the replay run, are run on
+# their own because a hang ends a run. The bad input is the patched tree with
+# release 1.1's ordering check, whose four-slot failure table hangs the first
+# and lets a failed line behind an end marker be written.
+ORDER_RELEASE := $(CHECKS)/order_release
+ORDER_FAULTY  := $(ORDER_RELEASE)/faulty
+ORDER_PATCH   := eco/order_release.patch
+ORDER_FILES   := nce_order.sv nce_order_lines.sv nce_top.sv
+ORDER_HANG    := ERROR cycle [0-9]+: (hang: no transfer|watchdog: no end)
+ORDER_STALE   := ERROR cycle [0-9]+: (descriptor [0-9]+ record [0-9a-f]{16}$(comma) expected [0-9a-f]{13}4[0-9a-f]{2}|unexpected write of line)
+
+# $(call order_case,NAME,CASE,WORK,OPTIONS): one case file of the patched tree
+order_case = $(PYTHON) scripts/bench_case.py --name $(1) --design designs/nce_top_eco.json --case $(2) \
+	--cells $(KIT_MODELS) --simulator '$(SIM_RTL)' --work $(3) $(4)
+
+.PHONY: check-order-release check-order-release-bad
+check-order-release: $(ECO_SRC)/patched
+	$(call run_check,order_release_fail,$(call order_case,order_release_fail,release_fail,$(ORDER_RELEASE)/fail))
+	$(call run_check,order_release_marker,$(call order_case,order_release_marker,release_marker,$(ORDER_RELEASE)/marker))
+
+check-order-release-bad: $(ECO_SRC)/patched
+	@rm -rf $(ORDER_FAULTY)
+	@mkdir -p $(ORDER_FAULTY)/release
+	@cp -r $(ECO_TREES) $(ORDER_FAULTY)/release/
+	@cd $(ORDER_FAULTY)/release && for patch in $(filter-out $(ORDER_PATCH),$(ECO_PATCH)); do \
+	  patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; done
+	@cp -r $(addprefix $(ECO_SRC)/,$(ECO_TREES)) $(ORDER_FAULTY)/
+	@for file in $(ORDER_FILES); do \
+	  cp $(ORDER_FAULTY)/release/rtl/top/$$file $(ORDER_FAULTY)/rtl/top/$$file || exit 1; \
+	  if cmp -s $(ECO_SRC)/rtl/top/$$file $(ORDER_FAULTY)/rtl/top/$$file; then \
+	    echo "$$file: release 1.1 has the patched file"; exit 1; fi; done
+	$(call expect_failure,order_release_fail,$(call order_case,order_release_fail,release_fail, \
+	  $(ORDER_FAULTY)/fail,--tree $(ORDER_FAULTY)),$(ORDER_HANG))
+	$(call expect_failure,order_release_marker,$(call order_case,order_release_marker,release_marker, \
+	  $(ORDER_FAULTY)/marker,--tree $(ORDER_FAULTY)),$(ORDER_STALE))
+
+# ------------------------------------------------------------------------------
 # Cell mix, utilization and channels
 # ------------------------------------------------------------------------------
 

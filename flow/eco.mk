@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------------------
-# eco.mk : REPLAY_COUNT ECO on the routed top of release 1.0
+# eco.mk : functional ECO of release 1.1 on the routed top of release 1.0
 # ------------------------------------------------------------------------------
 
 ECO_DIR        := build/eco
 ECO_SRC        := $(ECO_DIR)/src
 ECO_TOP        := $(ECO_DIR)/top
-ECO_PATCH      ?= eco/replay_count.patch
+# REPLAY_COUNT, then the failed-line marks of the line release
+ECO_PATCH      ?= eco/replay_count.patch eco/order_release.patch
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_NETLIST    := $(ECO_SYNTH_DIR)/nce_top/synth.v
 ECO_TREES      := rtl tb tests model
@@ -17,7 +18,8 @@ ECO_TOP_SOURCES ?= $(addprefix $(ECO_SRC)/,$(SYNTH_TOP_SOURCES))
 # Patched copy of the sources
 # ------------------------------------------------------------------------------
 
-# The released sources stay as they are; the patch is applied to a copy.
+# The released sources stay as they are; the patches are applied to a copy,
+# in order.
 $(ECO_DIR)/source.inputs: FORCE
 	$(call stage_inputs,$(ECO_PATCH) $(shell find $(ECO_TREES) -type f | sort),patch)
 $(ECO_SRC)/patched: $(ECO_DIR)/source.inputs
@@ -25,7 +27,8 @@ $(ECO_SRC)/patched: $(ECO_DIR)/source.inputs
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	@cp -r $(ECO_TREES) $(ECO_SRC)/
-	@cd $(ECO_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+	@cd $(ECO_SRC) && for patch in $(ECO_PATCH); do \
+	  patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; done
 	@touch $@
 
 # ------------------------------------------------------------------------------
@@ -53,7 +56,7 @@ ECO_LIBS := $(foreach group,INVBUF_RVT_SS_nldm_220122 SIMPLE_RVT_SS_nldm_211120 
               OA_RVT_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)
 
 # Branches of release 1.1's patch where structure leaves a choice
-ECO_BRANCHES ?= eco/replay_count_branches.txt
+ECO_BRANCHES ?= eco/release_branches.txt
 
 $(ECO_TOP)/edits.inputs: $(ECO_NETLIST) $(TOP_BUILD)/6_final.odb FORCE
 	$(call stage_inputs,$(ECO_NETLIST) $(TOP_BUILD)/6_final.v $(ECO_LEFS) scripts/eco_patch.py $(ECO_BRANCHES),$(ECO_LIBS))
@@ -145,10 +148,13 @@ eco-pictures:
 eco-except: $(ECO_TOP)/edits.tcl
 	$(PYTHON) scripts/eco_except.py --plan $(ECO_TOP)/plan.txt --config signoff/nce_top_eco.toml
 
-# A configuration with the first removed gate taken out of its exceptions
+# A configuration with the first removed gate that it names taken out of its
+# exceptions
 eco-except-bad: $(ECO_TOP)/edits.tcl
 	@mkdir -p $(ECO_DIR)/bad
-	@first=$$(sed -n '/^# gates removed/{n;p;q}' $(ECO_TOP)/plan.txt | cut -d' ' -f1); \
+	@first=$$(sed -n '/^# gates removed/,/^$$/p' $(ECO_TOP)/plan.txt | sed 1d | cut -d' ' -f1 \
+	    | while read -r name; do grep -qF "\"$$name\"" signoff/nce_top_eco.toml && { echo "$$name"; break; }; done); \
+	  test -n "$$first"; \
 	  sed "s/\"$$first\", //; s/\"$$first\",$$//" signoff/nce_top_eco.toml > $(ECO_DIR)/bad/nce_top_eco.toml
 	$(call expect_failure,eco_except,$(PYTHON) scripts/eco_except.py --plan $(ECO_TOP)/plan.txt \
 	  --config $(ECO_DIR)/bad/nce_top_eco.toml,FAIL removed gate .* is not excepted)
