@@ -3,7 +3,7 @@
 # eco_except.py : ECO sign-off exceptions against the plan of the patch
 # ------------------------------------------------------------------------------
 """The frozen table of the ECO's sign-off lists the gates that the patch
-removes by name. This compares that list with the plan of the patch just
+removes, by name or by a register's pattern. This compares that list with the plan of the patch just
 made, and with the registers it adds, so that a changed patch shows here
 rather than after a whole sign-off run."""
 
@@ -40,14 +40,23 @@ def main():
     patterns = [entry for entry in excepted if any(mark in entry for mark in "*?[")]
     names = {entry for entry in excepted if entry not in patterns}
 
+    def matched(name):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
     faults = []
     for name in sorted(removed - names):
-        faults.append("removed gate %s is not excepted" % name)
+        if not matched(name):
+            faults.append("removed gate %s is not excepted" % name)
     for name in sorted(names - removed):
         faults.append("excepted %s is not a removed gate of the plan" % name)
     for name in sorted(registers):
-        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+        if not matched(name):
             faults.append("added register %s matches no pattern" % name)
+    for pattern in patterns:
+        if pattern.startswith("eco_"):
+            continue
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in removed | registers):
+            faults.append("excepted pattern %s matches no removed gate or added register" % pattern)
     for fault in faults:
         print("FAIL " + fault)
     print("eco_except: %d removed gates, %d added registers, %d faults" % (len(removed), len(registers), len(faults)))

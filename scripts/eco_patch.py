@@ -402,6 +402,32 @@ class Design:
         return numbering.intern(("GATE", kind, out_pin, operands))
 
 
+def reaches(design, net, memo, source):
+    """Whether the cone of a net holds a source for which source(net, key) holds"""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        key, children = design.key_of(current)
+        if source(current, key):
+            memo[current] = True
+            stack.pop()
+            continue
+        if key[0] != "GATE" and key[0] != "ALIAS":
+            memo[current] = False
+            stack.pop()
+            continue
+        waiting = [child for child in children if child not in memo]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        stack.pop()
+        memo[current] = any(memo[child] for child in children)
+    return memo[net]
+
+
 # ------------------------------------------------------------------------------
 # Patch
 # ------------------------------------------------------------------------------
@@ -600,30 +626,24 @@ def main():
     depends = {}
 
     def depends_on_added(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in depends:
-                stack.pop()
-                continue
-            if new_memo[current] in added_outputs:
-                depends[current] = True
-                stack.pop()
-                continue
-            key, children = new.key_of(current)
-            if key[0] != "GATE" and key[0] != "ALIAS":
-                depends[current] = False
-                stack.pop()
-                continue
-            waiting = [child for child in children if child not in depends]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            stack.pop()
-            depends[current] = any(depends[child] for child in children)
-        return depends[net]
+        return reaches(new, net, depends, lambda current, key: new_memo[current] in added_outputs)
 
-    # Sinks: register and macro inputs, and output ports
+    # Registers of the routed netlist that the new one lacks, and the routed
+    # nets that read one of them
+    removed_registers = sorted(name for name, inst in routed.insts.items()
+                               if routed.is_boundary(inst) and inst.master not in macros
+                               and name not in new.insts)
+    for name in removed_registers:
+        if not function(routed.insts[name].master).startswith(("DFF", "SDF")):
+            sys.exit("eco_patch: a removed %s (%s) is out of scope" % (routed.insts[name].master, name))
+    removed_set = set(removed_registers)
+    reads_removed = {}
+
+    def depends_on_removed(net):
+        return reaches(routed, net, reads_removed, lambda current, key: key[0] == "Q" and key[1] in removed_set)
+
+    # Sinks: register and macro inputs, and output ports. A sink changes when
+    # its new cone reads an added register or its routed cone a removed one.
     changed = []
     differing = 0
     for name, inst in sorted(new.insts.items()):
@@ -636,7 +656,7 @@ def main():
             same = old_net is not None and routed_memo.get(old_net) == new_memo[net]
             if same:
                 continue
-            if depends_on_added(net):
+            if depends_on_added(net) or (old_net is not None and depends_on_removed(old_net)):
                 changed.append((name, pin, net))
             else:
                 differing += 1
@@ -644,7 +664,8 @@ def main():
         if direction != "output":
             continue
         net = new.alias.get(port, port)
-        if net in new_memo and depends_on_added(net):
+        old_net = routed.alias.get(port, port)
+        if net in new_memo and (depends_on_added(net) or (old_net in routed.driver and depends_on_removed(old_net))):
             changed.append(("<port>", port, net))
     if any(name == "<port>" for name, _, _ in changed):
         sys.exit("eco_patch: a changed output port is out of scope")
@@ -654,6 +675,7 @@ def main():
     inverters = {}
     copies = {}
     copy_order = []
+    copy_outputs = collections.defaultdict(set)
     counter = [0]
 
     def fresh(kind):
@@ -717,8 +739,12 @@ def main():
                 continue
             stack.pop()
             new_nets[current] = ("new", fresh("net"))
-            copies[name] = fresh("cell")
-            copy_order.append(name)
+            # A gate of two outputs (a full adder) is copied once, and drives
+            # only the nets that were copied from it
+            if name not in copies:
+                copies[name] = fresh("cell")
+                copy_order.append(name)
+            copy_outputs[name].add(current)
         return new_nets[net]
 
     for name in added_registers:
@@ -790,6 +816,14 @@ def main():
     removed = []
     dead_nets = []
     work = []
+    for name in removed_registers:
+        inst = routed.insts[name]
+        removed.append(name)
+        dead_nets.extend(n for p, n in inst.pins.items() if directions[inst.master].get(p) == "OUTPUT")
+        for pin, input_net in inst.pins.items():
+            if directions[inst.master].get(pin) != "OUTPUT" and pin not in CLOCK_PINS:
+                load_count[input_net] -= 1
+                work.append(input_net)
     for name, pin, net in changed:
         old_net = routed.insts[name].pins.get(pin)
         if old_net is None:
@@ -815,6 +849,42 @@ def main():
             if directions[inst.master].get(pin) != "OUTPUT":
                 load_count[input_net] -= 1
                 work.append(input_net)
+
+    # Scan chain past the removed registers: what is left on a removed
+    # register's output is the chain's next stage, which takes the net that fed
+    # the register's scan input
+    def chain_source(inst):
+        net = inst.pins.get("SI")
+        if net is None:
+            sys.exit("eco_patch: removed register %s has no scan input" % inst.name)
+        while net in routed.driver and routed.driver[net][0] in removed:
+            driver = routed.insts[routed.driver[net][0]]
+            if driver.name in removed_set:
+                net = driver.pins.get("SI")
+            elif function(driver.master) in BUFFERS or function(driver.master) == "INV":
+                net = driver.pins["A"]
+            else:
+                sys.exit("eco_patch: the scan input of %s comes through removed %s" % (inst.name, driver.name))
+            if net is None:
+                sys.exit("eco_patch: no scan input behind %s" % inst.name)
+        return net
+
+    chain_bypass = []
+    for name in removed_registers:
+        inst = routed.insts[name]
+        for pin, net in sorted(inst.pins.items()):
+            if directions[inst.master].get(pin) != "OUTPUT":
+                continue
+            left = sorted(load for load in routed.loads.get(net, []) if load[0] not in removed)
+            if not left:
+                continue
+            for load_name, load_pin in left:
+                if load_name == "<port>":
+                    sys.exit("eco_patch: removed register %s drives port %s" % (name, load_pin))
+                master = routed.insts[load_name].master
+                if load_pin not in SCAN_PINS and function(master) not in BUFFERS:
+                    sys.exit("eco_patch: removed register %s is still read by %s/%s" % (name, load_name, load_pin))
+            chain_bypass.append((name, net, chain_source(inst), left))
 
     # ------------------------------------------------------------------------------
     # Database edits
@@ -873,6 +943,15 @@ def main():
             lines.append("odb::dbNet_destroy [eco_old_net %s]" % tcl_name(net))
     lines.append("")
 
+    lines.append("# Scan chain past removed registers")
+    for name, net, source, left in chain_bypass:
+        for load_name, load_pin in left:
+            lines.append("set term [[eco_old_inst %s] findITerm %s]" % (tcl_name(load_name), load_pin))
+            lines.append("$term disconnect")
+            lines.append("$term connect %s" % net_ref(("old", source)))
+        lines.append("odb::dbNet_destroy [eco_old_net %s]" % tcl_name(net))
+    lines.append("")
+
     lines.append("# Added registers, which keep their names")
     for name in added_registers:
         inst = new.insts[name]
@@ -891,6 +970,8 @@ def main():
         lines.append("set inst [odb::dbInst_create $eco_block [$eco_db findMaster %s] %s]" % (inst.master, tcl_name(copies[name])))
         lines.append("lappend eco_added_cells $inst")
         for pin, net in sorted(inst.pins.items()):
+            if directions[inst.master].get(pin) == "OUTPUT" and net not in copy_outputs[name]:
+                continue
             lines.append("eco_connect $inst %s %s" % (pin, net_ref(resolve(net))))
     lines.append("")
 
@@ -949,6 +1030,7 @@ def main():
         out.write("inverters_added     %d\n" % len(inverters))
         out.write("cells_added_plan    %d\n" % (len(added_registers) + len(copy_order) + len(inverters)))
         out.write("cells_removed_plan  %d\n" % len(removed))
+        out.write("registers_removed   %d\n" % len(removed_registers))
         out.write("sinks_changed       %d\n" % len(changed))
         out.write("nets_created_plan   %d\n" % len(created))
         out.write("nets_touched_plan   %d\n" % len(live_touched))
@@ -978,6 +1060,9 @@ def main():
         out.write("\n# gates removed\n")
         for name in removed:
             out.write("%s %s\n" % (name, routed.insts[name].master))
+        out.write("\n# scan chain past removed registers: register, its output, the net that takes its loads\n")
+        for name, net, source, left in chain_bypass:
+            out.write("%s %s %s\n" % (name, net, source))
     print(open(args.plan).read().split("\n\n")[0])
 
 
