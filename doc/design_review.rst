@@ -13,7 +13,9 @@ for the 1.25 GHz grade, reviewed before it was built. The low-power revision of 
 section 4) changes the architecture, so it was reviewed before layout: rows H1 to H5 are the findings on its
 request, and rows L1 to L7 the hazards of gated macro clocks worked through for it. The 3 to 1 derivative
 (specification, section 17) changes the floorplan, so it was reviewed before layout as well: rows J1 to J5 are
-the findings on its request, and rows M1 and M2 the hazards met while laying it out. Each
+the findings on its request, and rows M1 and M2 the hazards met while laying it out. Rows N1 and N2 are
+faults of the line release found in the RTL of releases 1.1 to 1.4 after their release, and row N3 the
+hazard met while carrying the mend into the routed top of release 1.1 (specification, section 16). Each
 finding below was shown with a concrete failing case and fixed in the plan, the specification, the RTL patch
 or the settings of the ECO's sign-off. Severity is high where the engine would give a wrong result or miss a
 target, and medium where a stated capacity or figure would not hold. The counterexamples of the protocol
@@ -213,10 +215,10 @@ J3   Two lanes stacked on each side break the lane chain: the      high     The 
      through a channel of 315 tracks
 J4   An outline locked by area alone passes a 541.404 x 181.44 um  medium   Die width and height are goals of the top's limits      Sign-off goals item on the
      or a 727.65 x 135.0 um die, neither of which fits the slice            beside the area                                         derivative's top, run r26
-J5   Release 1.1 signed off with a sorted walk alone gives a third medium   The patch walks sorted names and reads run r19's        ``make eco-repeat`` (hash seeds 1
-     patch, so ``make signoff`` and ``make handoff`` would build a          choices where they differ from                          and 2, same patch) and ``eco-repeat-
-     database that matches neither the delivered views nor the              ``eco/replay_count_branches.txt`` (four branches)       bad``; ECO frozen item, run r26
-     integration notes
+J5   Release 1.1 signed off with a sorted walk alone gives a       medium   The patch walks sorted names, and a list of kept        ``make eco-repeat`` (hash seeds 1
+     third patch, so ``make signoff`` and ``make handoff`` would            branches names every choice that must differ. Run       and 2, same patch) and ``eco-
+     build a database that matches neither the delivered views              r19's four are in ``eco/replay_count_branches.txt``;    repeat-bad``; ECO frozen item, runs
+     nor the integration notes                                              the patch with the failed-line marks keeps none         r26 and r27
 M1   The ordering check's FIFO registers sit behind clock gates    high     A scripted clock stage on the routed top puts one       Top sign-off setup and clock items;
      while its pending registers are ungated. Their branches part           buffer after each of the 32 FIFO clock gates and        flat timing check; runs r25 and r26
      five levels above the registers, so the capture clock is 19            reroutes those nets
@@ -224,4 +226,18 @@ M1   The ordering check's FIFO registers sit behind clock gates    high     A sc
      enough to fail setup on the paths into ``u_order``
 M2   A DRC draw beside ``make -j2 signoff`` cost a top sign-off to medium   Draws run only after the release run, with their own    Run r26, DRC section
      memory in run r23                                                      output folders
+N1   With REPLAY_LIMIT 0, a two-source descriptor whose deferred   high     One mark per lane slot, set by a failed entry and       Run replay (the case, 60 random
+     reference reads let the source reads of lines 0 to 2 and the           cleared by its line's release, so no release waits      sets); check-order-release-bad;
+     reference read of line 0 fail before the read that closes              (specification, section 6.3)                            line_release model, variant
+     line 0 fills the four-slot table of failed lines, and every                                                                    line_table_full
+     release from the in-flight table waits for a slot that only
+     the release of line 0 can free
+N2   An end marker's release clears the slot of lane 0's next      high     An end marker neither reads nor clears a mark           Run replay (12 lane positions, 24
+     line. A COPY whose failed first read passed the COMPARE's                                                                      XLAT_FAULT pairs); check-order-
+     last reference read loses its failure, and the stale line is                                                                   release-bad; variant
+     written with status OK                                                                                                         line_marker_clears
+N3   The netlist patch changed only the sinks whose new cones      high     A sink also changes when its routed cone reads a        ECO sign-off equiv, rtl and frozen
+     read an added register, so the removed table and the release           removed register, removed registers leave their scan    items, run r27; ``make eco-repeat``
+     condition without its hold were left as in release 1.0, and            chains, and a gate of two outputs is copied once
+     a full adder was copied once for each output under one name
 ==== ============================================================= ======== ======================================================= ====================================

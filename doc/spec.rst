@@ -338,11 +338,15 @@ for a re-read. A re-read has priority over a new read for the next read credit a
 staging slots, where it rewrites the halves. The lanes accept rewrites until the slot is released. A hit on
 an entry whose re-read has not been issued yet is ignored, because that re-read is ordered after the report.
 When a hit would make the replay count exceed REPLAY_LIMIT, the entry is marked failed and no re-read is
-made. The entry waits for its outstanding data and is released in its turn, so releases stay in order. The
-first leading line that holds its data is released to its lane with ``lrel_discard``, and so is every later
-line of the descriptor that was already issued, once its reads have returned. Those lines are read and then
-discarded. The sequencer issues no further line of the descriptor, and the descriptor ends with
-REPLAY_LIMIT. Every re-read issued is counted in the REPLAY_COUNT register (interface specification,
+made. The entry waits for its outstanding data and is released in its turn, so releases stay in order. On
+its release it marks the first leading line that holds its data, named by lane and release slot. The line
+release reads the mark of each lane's next line, and a marked line is released to its lane with
+``lrel_discard``, and so is every later line of the descriptor that was already issued, once its reads have
+returned. Those lines are read and then discarded. The sequencer issues no further line of the descriptor,
+and the descriptor ends with REPLAY_LIMIT. A mark is cleared when its line is released. There are 64 marks,
+one for each slot of each lane, and a lane holds at most 16 lines that are not yet released, so a mark names
+one line, several failed entries of a line share it, and no release waits for one. An end marker has no lane
+or slot and neither reads nor clears a mark. Every re-read issued is counted in the REPLAY_COUNT register (interface specification,
 section 5).
 
 6.4 Aborts
@@ -362,12 +366,14 @@ translations that arrive for the descriptor are discarded.
 -----------------------------------
 
 The in-flight, release and replay rules were model-checked in Murphi before the ordering check's RTL was
-written. Two models were checked: one of the slice messages (read request, response, credits, coherent-write
+written, and the line release with its failure marks after release 1.0. Three models are checked: one of the slice messages (read request, response, credits, coherent-write
 report, re-read, release, lane answer, reset), in which a message that a state does not expect is an error,
-and one of the ordering-check pipeline cycle by cycle. They check ownership (an outstanding read always owns
-a live entry, one current read per waiting entry, conserved credits), data freshness (the property in 6.2),
-order (release in allocation order, answers in release order, a record only after its writes are ordered)
-and deadlock (every batch of work completes from every reachable state).
+one of the ordering-check pipeline cycle by cycle, and one of the line release and its failure marks, also
+cycle by cycle. They check ownership (an outstanding read always owns a live entry, one current read per
+waiting entry, conserved credits), data freshness (the property in 6.2), order (release in allocation order,
+answers in release order, a record only after its writes are ordered), failure (a line whose entry failed
+is never released as OK, and a descriptor with a failed line ends with REPLAY_LIMIT) and deadlock (every
+batch of work completes from every reachable state).
 
 The models found the following, and each finding decided a rule of this specification or the interface.
 
@@ -388,9 +394,20 @@ M6   Credits and responses on their way at reset arrive        The slice's engin
      during or after reset                                     engine (interface 10)
 M7   A write whose report the reset drops is still missed by   Rule C3 of the interface
      a read after the release
+M8   A table of four failed entries that holds every release   A failed entry marks the first leading line that
+     from the in-flight table while it is full stops the       holds its data, by lane and slot. One mark serves
+     engine. In a two-source descriptor the deferred           every entry that names the line, and no release
+     reference reads let the source reads of lines 0 to 2      waits for a mark (6.3)
+     and the reference read of line 0 fail and be released
+     before the read that closes line 0
+M9   An end marker's release clears the failure of lane 0's    A mark is cleared only by the release of the line
+     next line. A failed read of the next descriptor that      it names. An end marker neither reads nor clears a
+     passed the previous one's held reference read is lost,    mark
+     and its line is released as OK
 ==== ========================================================= ====================================================
 
-The following also had to be decided: a hit for an entry that is free at the start of the cycle in which the
+M8 and M9 are the line-release model's counterexamples on the failure table of release 1.0, which two of
+its broken variants keep (6.6). The following also had to be decided: a hit for an entry that is free at the start of the cycle in which the
 hit register is read is dropped, so an entry released in the compare cycle and allocated again never takes
 its hit. The models let a returned credit be used from the cycle after its arrival, which is earlier than
 the engine uses it (interface specification, section 3.1).
@@ -400,24 +417,43 @@ the engine uses it (interface specification, section 3.1).
 
 The models are in ``model/murphi``. ``make model`` (or ``make -f model/murphi/model.mk model``) generates
 each verifier with rumur, compiles it with ``cc -std=c11 -O2 -mcx16``, runs it with two threads and a limit of
-five minutes, and fails on any error. It then checks that eight broken variants of the models are each caught
-with the expected error, which shows that the properties can fail. Fields that hold no value are undefined in
-both models, which keeps idle entries from multiplying the states. The results at the checked sizes are
-given in the following table.
+five minutes, and fails on any error. It then checks that eleven broken variants of the models are each
+caught with the expected error, which shows that the properties can fail. The variant with the full table of
+failed entries runs without rumur's deadlock detection, so that the liveness property must catch it. Fields
+that hold no value are undefined in every model, which keeps idle entries from multiplying the states. The
+results at the checked sizes are given in the following table.
 
-============== ======================================================================== ============ ======
-Model          Size                                                                     States       Time
-============== ======================================================================== ============ ======
-order_pipe.m   2 lines, 3 entries, 3 read credits, latency 2 to 4, report bound 4,      368,682      32 s
-               release at 6, replay limit 1, 4 reads and 2 writes per batch
-slice_msgs.m   2 lines, 3 entries, 2 read credits, 1 write credit, one 3-line COPY,     5,343,273    129 s
-               replay limit 1, 2 writes per batch, reset at any point
-============== ======================================================================== ============ ======
+================ ======================================================================== ============ ======
+Model            Size                                                                     States       Time
+================ ======================================================================== ============ ======
+order_pipe.m     2 lines, 3 entries, 3 read credits, latency 2 to 4, report bound 4,      368,682      24 s
+                 release at 6, replay limit 1, 4 reads and 2 writes per batch
+slice_msgs.m     2 lines, 3 entries, 2 read credits, 1 write credit, one 3-line COPY,     5,343,273    111 s
+                 replay limit 1, 2 writes per batch, reset at any point
+line_release.m   2 lanes of 2 slots, 3 entries, a 3-line and a 1-line two-source          123,328      29 s
+                 descriptor per batch, reference stream rotated, replay limit 0, a
+                 translation fault at any step
+================ ======================================================================== ============ ======
+
+The variant with the table of four failed entries reaches 391,784 states in 98 s before its liveness check
+fails (run r27).
 
 The message model was cut down from two descriptors of two lines, which passed 18 million states without
 finishing. It therefore leaves out the order of records across descriptors and write credit counts above 1.
-Neither model contains the lane datapath or the page walker. The read latency is scaled down from 20 to 4
-cycles, while the report bound and the release age keep their full values.
+No model contains the lane datapath or the page walker. In the pipeline model the read latency is scaled down
+from 20 to 4 cycles, while the report bound and the release age keep their full values.
+
+The line-release model takes the in-flight table as the pipeline model checks it. Data returns in request
+order, an entry with data can be released in any later cycle, and a failing hit can come in any cycle before
+the release, which stands for the release age, the report bound and the re-reads. Its descriptors are
+two-source operations with the reference stream rotated, so the deferred reference read, the close read
+after an abort and the end marker between two descriptors are covered, while single-source operations and
+the parked read of COPY are left out. A lane has 2 slots instead of 16, and a slot is free again when its
+line is released rather than when its result returns. The read credits, the lane bus load rule, the limit
+of four released lines per lane awaiting their result and a full token queue appear only as a stall that
+can come in any cycle. The table of failed entries in the broken variant keeps the four slots of the RTL of
+release 1.0. Three slots fill even in plain read order, while four fill only where a source read passes a
+held reference read, and without that pass the model finds no error in the old table.
 
 7 Clocks, reset and modes
 =========================
@@ -851,6 +887,14 @@ Interface specification,       They implied REPLAY_LIMIT + 1 re-reads before a l
 sections 8 and 9, brought into fails, and two re-reads for two reports while a
 line with section 6.3          re-read waits. The counter makes the difference
                                visible (design review E4)
+Failed-line marks of the line  The table of four failed entries stopped the engine    Functional change in the top's
+release (6.3), replacing its   for good when more failed entries were released before ordering check of releases 1.1
+table of failed entries        the read that closes the first failing line than it    to 1.4: with REPLAY_COUNT in
+                               holds, and an end marker's release could clear the     the ECO on the routed top of
+                               failure of the next descriptor's line, which was then  release 1.0 for release 1.1,
+                               written from stale data with status OK (run r27)       laid out afresh in releases
+                                                                                      1.2 to 1.4. The lanes are
+                                                                                      untouched
 ============================== ====================================================== ==============================
 
 The ordering check registers its re-read issue condition into a strobe that is 1 in the cycle in which the
@@ -862,6 +906,15 @@ setup by 75 ps at placement. The RTL and testbench of release 1.0 stay as they a
 and the change to both is kept as a patch (``eco/replay_count.patch``) that is applied to a copy of the tree.
 How the ECO is made on the layout is given in the integration notes, section 10. The register is specified in the
 interface specification, sections 5 and 9.
+
+The failed-line marks replace the four slots of (lane, slot, valid) of ``nce_order_lines`` with 64 marks,
+one per slot of each lane, and the in-flight table no longer waits for a free slot before a release
+(``entry_ready`` is gone). They are kept as a patch of their own (``eco/order_release.patch``), applied after
+``eco/replay_count.patch``, which brings its cases into the replay run of the testbench (the reported
+two-source case, random sets of failing source and reference lines at REPLAY_LIMIT 0 and 1, and a failed
+line behind a descriptor that ends with a marker). ``make check-order-release-bad`` runs those cases on the
+ordering check of release 1.0 and sees them hang and write the stale line. The RTL of release 1.0 keeps the
+table, and release 1.0 has both faults.
 
 The macro clock gates are kept as a patch of their own (``eco/macro_clock_gate.patch``) on the sources of
 release 1.1, which ``make lp-source`` applies to a copy. They change no port, register or cycle of the engine. A
