@@ -30,7 +30,7 @@ include model/murphi/model.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: test lock function-check early-check function-check-1.0 early-check-grade early-check-synth test-1250 \
+.PHONY: test lock function-check function-checks early-check function-check-1.0 early-check-grade early-check-synth test-1250 \
         function-check-1250lp test-1250lp test-3to1
 
 lock:
@@ -38,8 +38,22 @@ lock:
 
 # Testbench, coverage and mutants run on the top, where the lanes stand. The
 # product is the patched RTL, whose testbench holds every run of release 1.0.
+FUNCTION_ECO = signoff run signoff/nce_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+  --out $(BUILD)/ci/top-function
+
 function-check: eco-source
-	signoff run signoff/nce_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/top-function
+	$(FUNCTION_ECO)
+	signoff run signoff/nce_lane.toml --only lock,design -j $(THREADS) --out $(BUILD)/ci/lane-function
+
+# CI runs the two function checks side by side, each on its own threads, with
+# their output kept apart until both have ended
+FUNCTION_LOGS := $(BUILD)/ci/function-logs
+function-checks: eco-source lp-source
+	@mkdir -p $(FUNCTION_LOGS)
+	@( $(FUNCTION_ECO) > $(FUNCTION_LOGS)/eco.log 2>&1; echo $$? > $(FUNCTION_LOGS)/eco.rc ) & \
+	 ( $(FUNCTION_LP) > $(FUNCTION_LOGS)/lp.log 2>&1; echo $$? > $(FUNCTION_LOGS)/lp.rc ) & \
+	 wait; cat $(FUNCTION_LOGS)/eco.log $(FUNCTION_LOGS)/lp.log; \
+	 test "$$(cat $(FUNCTION_LOGS)/eco.rc)" = 0 && test "$$(cat $(FUNCTION_LOGS)/lp.rc)" = 0
 	signoff run signoff/nce_lane.toml --only lock,design -j $(THREADS) --out $(BUILD)/ci/lane-function
 
 # The released RTL and its own testbench, for the 1.0 target
@@ -67,16 +81,19 @@ early-check-synth: $(SYNTH_LANE_NETLIST) $(SYNTH_TOP_NETLIST)
 test-1250: eco-source
 	$(GRADE_MAKE) early-check-synth
 
-# The low-power revision's RTL gets the testbench, coverage and mutants, its
-# lane is placed and proved, both its levels get their early checks, and the
-# gating check runs on its RTL with its failing inputs
+# The low-power revision's RTL gets the testbench, coverage and mutants
+# (function-check-1250lp, in CI beside release 1.1's), both its levels get
+# their early checks, and the gating check runs on its RTL with its failing
+# inputs
 LP_MAKE := $(MAKE) --no-print-directory GRADE=1250lp
 
-function-check-1250lp: lp-source
-	signoff run signoff/nce_top_1250lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out $(BUILD)/ci/top-function-1250lp
+FUNCTION_LP = signoff run signoff/nce_top_1250lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+  --out $(BUILD)/ci/top-function-1250lp
 
-test-1250lp: lp-source function-check-1250lp
+function-check-1250lp: lp-source
+	$(FUNCTION_LP)
+
+test-1250lp: lp-source
 	$(LP_MAKE) early-check-synth check-gates-rtl check-gates-bad check-gate-equiv check-gate-equiv-bad
 
 # The derivative shares the revision's RTL, so its lane is the one placed and
@@ -86,7 +103,7 @@ DERIVATIVE_MAKE := $(MAKE) --no-print-directory GRADE=3to1
 test-3to1: lp-source
 	$(DERIVATIVE_MAKE) spares-lane equiv-lane floorplan-check early-check-grade
 
-test: lock function-check early-check test-1250 test-1250lp test-3to1 check-mix-bad check-scan-bad check-d5 check-d5-bad \
+test: lock function-checks early-check test-1250 test-1250lp test-3to1 check-mix-bad check-scan-bad check-d5 check-d5-bad \
       check-fields check-fields-bad check-lane-ports check-lane-ports-bad check-replay-wrap check-replay-wrap-bad \
       check-order-release check-order-release-bad check-arrival-bad check-flat-bad check-clock-bad
 
