@@ -11,8 +11,11 @@
 # Runs are made one at a time (GATES_JOBS), because the simulator takes about
 # three cores to compile a run even on one thread.
 GATES_DESIGN       ?= designs/nce_top_1250lp.json
-GATES_TOP_NETLIST  ?= $(LP_DIR)/top/6_final.v
-GATES_LANE_NETLIST ?= $(LP_DIR)/lane/6_final.v
+# The routed netlists of the level being checked: the derivative's own, or the
+# revision's where no gated grade is named
+GATES_BUILD        := $(if $(filter 3to1,$(GRADE)),$(GRADE_BUILD),$(LP_DIR))
+GATES_TOP_NETLIST  ?= $(GATES_BUILD)/top/6_final.v
+GATES_LANE_NETLIST ?= $(GATES_BUILD)/lane/6_final.v
 GATES_JOBS         ?= 1
 GATES              := $(CHECKS)/macro_gates
 GATES_MUTANTS      := $(CHECKS)/bad/macro_gates
