@@ -21,11 +21,12 @@ proc scan_cell_area {block} {
 # ------------------------------------------------------------------------------
 
 # The chip clocks the slice, mesh stop and walker by the engine's port-register
-# arrivals of release 1.1. The tree as built reads 19 to 34 ps early at SS and
-# 14 to 26 ps early at FF against those. On the routed top its root buffer
-# becomes RVT (about +10 ps at SS, +3 ps at FF), a BUFx4 ahead of it adds
-# about 25 and 15 ps, and the leaf buffers of the coherence registers, which
-# come earliest, become RVT too.
-set clock_root_final     BUFx12_ASAP7_75t_R
+# arrivals of release 1.1, and the grade keeps each interface's mean within
+# 10 ps of those. On the routed top a BUFx4 ahead of the root buffer adds about
+# 25 ps at SS and 15 ps at FF, and the leaf buffers of the coherence registers,
+# which come earliest, become RVT. The root buffer keeps the LVT flavour that
+# the tree builder gave it: made RVT (about +10 ps at SS, +3 ps at FF) it put
+# the means 10.5 to 19.4 ps late at SS on the top with the failed-line marks.
+set clock_root_final     BUFx12_ASAP7_75t_L
 set clock_delay_cell     BUFx4_ASAP7_75t_L
 set clock_late_ports     {cwr_*}
