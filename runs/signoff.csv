@@ -77,60 +77,60 @@ nce_top,wire_length_um,739886
 nce_top_1250,bench_dual_lines_per_kcycle,500
 nce_top_1250,bench_single_lines_per_kcycle,1000
 nce_top_1250,bench_unaligned_lines_per_kcycle,1000
-nce_top_1250,cell_area_um2,10131.8
+nce_top_1250,cell_area_um2,10176.7
 nce_top_1250,core_area_um2,98218
 nce_top_1250,die_area_um2,98218
 nce_top_1250,excepted_endpoints,0
 nce_top_1250,exceptions,1
-nce_top_1250,hold_slack_ns,0.006797
+nce_top_1250,hold_slack_ns,0.007198
 nce_top_1250,period_ns,0.8
-nce_top_1250,power_mw,207.485
-nce_top_1250,setup_slack_ns,0.009964
-nce_top_1250,synth_cells,44223
-nce_top_1250,timed_endpoints,69766
-nce_top_1250,wire_length_um,773134
+nce_top_1250,power_mw,207.208
+nce_top_1250,setup_slack_ns,0.001154
+nce_top_1250,synth_cells,45023
+nce_top_1250,timed_endpoints,69910
+nce_top_1250,wire_length_um,776115
 nce_top_1250lp,bench_dual_lines_per_kcycle,500
 nce_top_1250lp,bench_single_lines_per_kcycle,1000
 nce_top_1250lp,bench_unaligned_lines_per_kcycle,1000
-nce_top_1250lp,cell_area_um2,10224.8
+nce_top_1250lp,cell_area_um2,10125.9
 nce_top_1250lp,core_area_um2,98218
 nce_top_1250lp,die_area_um2,98218
 nce_top_1250lp,excepted_endpoints,0
 nce_top_1250lp,exceptions,1
-nce_top_1250lp,hold_slack_ns,0.005866
+nce_top_1250lp,hold_slack_ns,0.007209
 nce_top_1250lp,period_ns,0.8
-nce_top_1250lp,power_mw,158.781
-nce_top_1250lp,setup_slack_ns,0.003119
-nce_top_1250lp,synth_cells,44790
-nce_top_1250lp,timed_endpoints,69780
-nce_top_1250lp,wire_length_um,772676
+nce_top_1250lp,power_mw,157.95
+nce_top_1250lp,setup_slack_ns,0.006579
+nce_top_1250lp,synth_cells,44946
+nce_top_1250lp,timed_endpoints,69924
+nce_top_1250lp,wire_length_um,771767
 nce_top_3to1,bench_dual_lines_per_kcycle,500
 nce_top_3to1,bench_single_lines_per_kcycle,1000
 nce_top_3to1,bench_unaligned_lines_per_kcycle,1000
-nce_top_3to1,cell_area_um2,10299.9
+nce_top_3to1,cell_area_um2,10350.1
 nce_top_3to1,core_area_um2,98233
 nce_top_3to1,die_area_um2,98233
 nce_top_3to1,excepted_endpoints,0
 nce_top_3to1,exceptions,1
-nce_top_3to1,hold_slack_ns,0.007198
+nce_top_3to1,hold_slack_ns,0.006765
 nce_top_3to1,period_ns,0.8
-nce_top_3to1,power_mw,158.082
-nce_top_3to1,setup_slack_ns,0.001027
-nce_top_3to1,synth_cells,44790
-nce_top_3to1,timed_endpoints,69780
-nce_top_3to1,wire_length_um,865611
+nce_top_3to1,power_mw,157.294
+nce_top_3to1,setup_slack_ns,0.004399
+nce_top_3to1,synth_cells,44946
+nce_top_3to1,timed_endpoints,69924
+nce_top_3to1,wire_length_um,844194
 nce_top_eco,bench_dual_lines_per_kcycle,500
 nce_top_eco,bench_single_lines_per_kcycle,1000
 nce_top_eco,bench_unaligned_lines_per_kcycle,1000
-nce_top_eco,cell_area_um2,10336.5
+nce_top_eco,cell_area_um2,10403.3
 nce_top_eco,core_area_um2,98218
 nce_top_eco,die_area_um2,98218
 nce_top_eco,excepted_endpoints,0
 nce_top_eco,exceptions,1
-nce_top_eco,hold_slack_ns,0.007067
+nce_top_eco,hold_slack_ns,0.008077
 nce_top_eco,period_ns,0.889
-nce_top_eco,power_mw,187.525
-nce_top_eco,setup_slack_ns,0.025162
-nce_top_eco,synth_cells,44377
-nce_top_eco,timed_endpoints,69766
-nce_top_eco,wire_length_um,741669
+nce_top_eco,power_mw,187.764
+nce_top_eco,setup_slack_ns,0.029362
+nce_top_eco,synth_cells,44893
+nce_top_eco,timed_endpoints,69910
+nce_top_eco,wire_length_um,750925
