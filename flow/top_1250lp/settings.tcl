@@ -20,11 +20,16 @@ set macro_gate_cell  ICGx5_ASAP7_75t_L
 # ------------------------------------------------------------------------------
 
 # Port lists and the flavour that their registers' leaf buffers take on the
-# routed top
+# routed top. With the failed-line marks the tree as built put the mean
+# arrivals of the slice registers on release 1.1's, and those of the
+# coherence and mesh registers 6 to 14 ps late at SS; the slice leaves keep
+# the LVT of the tree builder, the others become SLVT (about -6 ps at SS).
 set clock_leaf_flavours {
-  {srd_credit srd_rsp_* swr_credit}                  R
-  {srd_req_* swr_valid swr_addr* swr_data* swr_be*}  R
-  {cwr_*}                                            R
+  {cwr_*}                                                         SL
+  {reg_req reg_we reg_addr* reg_wdata* ptw_req_ready ptw_rsp_valid
+   ptw_rsp_ppn* ptw_rsp_writable ptw_rsp_fault cpl_ready}         SL
+  {reg_ack reg_rdata* ptw_req_valid ptw_req_vpn* ptw_req_write
+   ptw_rsp_ready cpl_valid cpl_record*}                           SL
 }
 
 # ------------------------------------------------------------------------------
