@@ -136,7 +136,7 @@ endif
 eco-pictures:
 	@if [ -f $(ECO_TOP)/6_final.def ] && [ -f $(TOP_BUILD)/6_final.def ]; then \
 	  $(PYTHON) scripts/floorplan_picture.py --def $(ECO_TOP)/6_final.def --new-since $(TOP_BUILD)/6_final.def \
-	    --new-label "cells added by the REPLAY_COUNT ECO" $(addprefix --lef ,$(TOP_LEFS)) \
+	    --new-label "cells added by the ECO (REPLAY_COUNT, failed-line marks)" $(addprefix --lef ,$(TOP_LEFS)) \
 	    --width 1600 --out $(ECO_TOP)/top_floorplan.png; \
 	else echo "no $(ECO_TOP)/6_final.def, so no picture of the changed top"; fi
 
