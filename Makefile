@@ -202,7 +202,8 @@ HANDOFF_TOP     := $(HANDOFF)/nce_top
 SIGNOFF_LANE    := $(BUILD)/signoff-lane
 SIGNOFF_TOP     ?= $(BUILD)/signoff-eco
 HANDOFF_BUILD   ?= $(ECO_TOP)
-HANDOFF_VIEWS   ?= release 1.1, the routed top of release 1.0 with the REPLAY_COUNT ECO (signoff/nce_top_eco.toml)
+HANDOFF_VIEWS   ?= release 1.1, the routed top of release 1.0 with the ECO of REPLAY_COUNT and the failed-line marks \
+                   (signoff/nce_top_eco.toml)
 LANE_COPIES     := u_lane0 u_lane1 u_lane2 u_lane3
 HANDOFF_CORNERS := ss ff
 VIEW_LIBS        = $(foreach corner,ss tt ff,$(1)_$(corner).lib)
