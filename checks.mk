@@ -386,6 +386,16 @@ check-arrival-bad:
 	  $(ARRIVAL_BAD_SOURCE)
 	$(call expect_failure,clock_arrival,$(call clock_arrival,$(ARRIVAL_BAD)),FAIL slow spine_outputs)
 
+# Mean port-register arrivals with the leaf buffers of the interfaces swapped
+# in flavour step by step, at SS: a report for choosing the clock stage's
+# leaf flavours, which judges nothing
+.PHONY: leaf-trial
+leaf-trial: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS)/leaf_trial
+	$(call flat_session,leaf_trial,slow,func,$(CHECK_LAYOUT),$(CHECK_SDC),$(CHECKS)/leaf_trial) \
+	  > $(CHECKS)/leaf_trial/slow.log 2>&1 || { grep -v '^Warning' $(CHECKS)/leaf_trial/slow.log | tail -n 20; exit 1; }
+	@grep -E '^(GROUPS|MEANS)' $(CHECKS)/leaf_trial/slow.log | awk '!seen[$$0]++'
+
 # ------------------------------------------------------------------------------
 # Lane port rules
 # ------------------------------------------------------------------------------
