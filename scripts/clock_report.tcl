@@ -145,12 +145,7 @@ foreach group $interfaces {
     set failed 1
     continue
   }
-  set ports [set ::$group]
-  if {[string match *_inputs $group]} {
-    set cells [get_fanout -from $ports -endpoints_only -only_cells -flat]
-  } else {
-    set cells [get_fanin -to $ports -startpoints_only -only_cells -flat]
-  }
+  set cells [port_registers $group]
   set times {}
   foreach cell $cells {
     set name [get_full_name $cell]

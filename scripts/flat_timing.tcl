@@ -97,6 +97,16 @@ if {$mode eq "shift"} {
   }
 }
 
+# The registers of one interface group that the constraints name: those its
+# inputs reach, or those its outputs are driven from, across the flat design
+proc port_registers {group} {
+  set ports [set ::$group]
+  if {[string match *_inputs $group]} {
+    return [get_fanout -from $ports -endpoints_only -only_cells -flat]
+  }
+  return [get_fanin -to $ports -startpoints_only -only_cells -flat]
+}
+
 if {[info exists flat_design_only]} {
   return
 }

@@ -19,12 +19,7 @@ proc latency {pin} {
 set regs [dict create]
 set leaves [dict create]
 foreach group $interfaces {
-  set ports [set ::$group]
-  if {[string match *_inputs $group]} {
-    set cells [get_fanout -from $ports -endpoints_only -only_cells -flat]
-  } else {
-    set cells [get_fanin -to $ports -startpoints_only -only_cells -flat]
-  }
+  set cells [port_registers $group]
   set pins {}
   set lv {}
   foreach cell $cells {
