@@ -274,42 +274,50 @@ lane's latency: in this engine every copy meets 189.6 ps at SS and 109.4 ps at F
 Release 1.1 adds the register REPLAY_COUNT at offset 0x28 (interface specification, sections 5 and 9;
 specification, section 16). It was made as a functional ECO on the routed top of release 1.0, and the views
 of the engine that ``make handoff`` writes are those of the ECO'd top (``build/eco/top``), which the
-manifest names. The lane's views are those of release 1.0.
+manifest names. The lane's views are those of release 1.0. The same ECO carries the failed-line marks of the line release
+(specification, sections 6.3 and 16) into release 1.1, as one netlist patch with REPLAY_COUNT, and the
+figures below are those of that top (run r28), with run r19's, without the marks, beside them where they
+differ.
 
 What the chip sees is unchanged but for the new register: the outline, the pins and their order, the ports,
 the placement of every cell of release 1.0, the clock tree and the M8 and M9 supply mesh are those of release
 1.0, as sign-off's frozen item holds them against the routed 1.0 top. The port budgets, the constraints and
 the lane's placements are the same. The insertion delay, skew, lane latency and arrivals at the port
-registers of section 2 are those of the ECO'd top and equal release 1.0's. The timing views and the netlist
+registers of section 2 are those of the ECO'd top: with the marks, each interface's mean port-register
+arrival lies within 0.9 ps of run r19's at SS and 0.5 ps at FF (run r28). The timing views and the netlist
 are new, and a chip that integrated release 1.0 takes them in place of the old ones.
 
 The ECO copied the fan-in cones of the changed registers from the synthesis of the patched RTL into the routed
 database, placed only the new cells, between the descriptor register files next to the register logic and
 the ordering check, and routed the changed nets incrementally. Its size, planned before the layout and
-measured by sign-off in run r19, is given in the following table.
+measured by sign-off in run r28, is given in the following table.
 
-============================== ======== ==========================================================
-Figure                         Plan     Result
-============================== ======== ==========================================================
-Cells added                    222      227: 33 scan flip-flops, 189 gates, 3 clock-buffer copies,
-                                        1 scan-enable buffer copy and 1 repair buffer
-Cells removed                  54       54 gates of the old read-data multiplexer
-Cells of release 1.0 moved     0        0
-Cells of release 1.0 resized   0        0
-Nets rerouted                  354      506, with the router's moves of neighbouring wires
-============================== ======== ==========================================================
+============================== ======== ========================================================== ==========
+Figure                         Plan     Result, run r28                                            Run r19
+============================== ======== ========================================================== ==========
+Cells added                    947      1,142: 97 scan flip-flops, 850 gates and inverters,        227
+                                        8 clock-buffer copies and the placed and routed repairs
+Cells removed                  381      381: the old read-data multiplexer and the failure table   54
+                                        of the line release, 28 of them registers
+Cells of release 1.0 moved     0        0                                                          0
+Nets rerouted                  1,424    3,108, with the router's moves of neighbouring wires       506
+============================== ======== ========================================================== ==========
 
-The 33 new flip-flops (``u_dq.u_regs.replay_count[31:0]`` and the strobe ``u_order.reread``) are ungated scan
-flip-flops. They take the clock through three copies of the nearest leaf drivers, each driven from the input
-of the driver that it copies, so that no leaf of release 1.0 gains a clock pin. They are stitched into top
-chain 3 after ``u_dq.u_regs.desc_hi[3]``, which grew from 1,994 to 2,027 flip-flops, and the scan ports and
-chain count are unchanged. A tester's pattern set for release 1.0 must be regenerated for chain 3. After
+The 97 new flip-flops (``u_dq.u_regs.replay_count[31:0]``, the strobe ``u_order.reread`` and the 64 marks
+``u_lines.fail_mark``) are ungated scan flip-flops. They take the clock through eight copies of the nearest
+leaf drivers, each driven from the input of the driver that it copies, so that no leaf of release 1.0 gains
+a clock pin. They are stitched into top chain 4 after ``u_slice.u_collect.write_count[1]``, which, with the
+failure table's 28 flip-flops taken out, grew from 1,994 to 2,063 flip-flops, and the scan ports and chain
+count are unchanged. A tester's pattern set for release 1.0 must be regenerated for chain 4 (for chain 3
+only, without the marks). After
 scan shift REPLAY_COUNT, like every register, is undefined until the engine is reset.
 
-The worst setup path of the ECO'd top is the counter's increment, from the strobe to
-``replay_count[30]``: +25.2 ps in sign-off at SS, against +35.1 ps for release 1.0's worst path, and +9.0 ps
-flat with the flow's extraction. Hold at FF is +7.1 ps in sign-off. The static drop (0.93% on VDD, 1.02% on
-VSS) and the power (187.5 mW) are those of release 1.0 to within 0.1 mW (estimates).
+The worst setup path of the ECO'd top runs in the ordering check, from ``u_order.delay_entry[20]`` to
+``u_lines.closable[6]``: +29.4 ps in sign-off at SS (+25.2 ps without the marks, on REPLAY_COUNT's
+increment), against +35.1 ps for release 1.0's worst path, and +20.4 ps flat with the flow's extraction.
+Hold at FF is +8.1 ps in sign-off. The static drop (1.02%) and the power (187.8 mW) are within 0.3 mW of
+release 1.0's (estimates). The clock is inserted at 375.6 to 420.6 ps at SS and 220.9 to 249.3 ps at FF,
+with a skew of 45.0 and 28.4 ps and a lane latency of 189.6 and 109.4 ps (run r28).
 
 11 Release 1.2: the 1.25 GHz grade
 ===================================
@@ -341,29 +349,31 @@ scan ports count from the lanes' chain-end registers themselves, and flat timing
 
 The chip clocks the slice, mesh stop and walker by the engine's mean port-register arrival of each
 interface. The grade keeps these within 10 ps of release 1.1's at SS and FF, as the following table of run
-r21 gives, so the chip's tree of release 1.1 serves both grades.
+r28 gives for the top with the failed-line marks, so the chip's tree of release 1.1 serves both grades.
 
 ================ ========= ====================== ============= ====================== =============
 Interface        Registers SS, ps (mean)          SS, from 1.1  FF, ps (mean)          FF, from 1.1
 ================ ========= ====================== ============= ====================== =============
-Slice inputs     515       392.6 to 401.6 (397.9) -9.9          228.2 to 234.5 (231.9) -9.5
-Slice outputs    658       389.4 to 401.7 (391.9) -6.9          226.4 to 234.5 (229.9) -8.5
-Coherence inputs 41        400.7 to 403.4 (402.5) -0.1          226.4 to 229.9 (228.7) -8.2
-Mesh inputs      119       389.8 to 403.1 (392.5) -0.4          223.4 to 232.3 (226.3) -8.7
-Mesh outputs     169       390.1 to 403.6 (395.9) +5.2          223.7 to 232.5 (228.3) -5.9
-Spine inputs     41        382.1 to 399.1 (391.1) +1.8          223.1 to 243.5 (231.8) -0.5
-Spine outputs    40        380.5 to 402.5 (391.5) +2.5          222.9 to 245.6 (232.3) +0.1
+Slice inputs     515       404.6 to 421.8 (415.7) +7.9          234.4 to 242.1 (239.3) -2.1
+Slice outputs    658       392.6 to 421.5 (397.8) -1.0          234.8 to 242.2 (240.6) +2.2
+Coherence inputs 41        396.5 to 421.0 (405.2) +2.6          233.6 to 241.6 (236.8) -0.1
+Mesh inputs      119       391.3 to 403.5 (397.1) +4.2          231.7 to 240.2 (236.4) +1.4
+Mesh outputs     169       390.6 to 408.8 (397.3) +6.6          231.0 to 243.9 (236.6) +2.4
+Spine inputs     41        382.7 to 417.9 (392.1) +2.8          230.2 to 246.7 (236.2) +3.9
+Spine outputs    40        381.1 to 400.7 (390.9) +1.9          229.0 to 245.9 (236.2) +4.0
 ================ ========= ====================== ============= ====================== =============
 
-The grade's flat clock figures are an insertion delay of 375.2 to 413.0 ps at SS and 215.2 to 248.9 ps at FF, a
-skew of 37.8 ps and 33.7 ps, and one lane latency of 178.5 ps at SS and 108.2 ps at FF met by all four
-copies. The lane's tree has an SLVT root buffer. On the routed top the root buffer is RVT, a BUFx4 stands
-ahead of it and the coherence registers' leaf buffers are RVT, which set these arrivals (run r20).
+The grade's flat clock figures are an insertion delay of 375.8 to 424.0 ps at SS and 223.5 to 250.1 ps at
+FF, a skew of 48.2 ps and 26.6 ps, and one lane latency of 178.2 ps at SS and 107.5 ps at FF met by all four
+copies (run r28). The lane's tree has an SLVT root buffer. On the routed top a BUFx4 stands ahead of the
+root buffer, which keeps the builder's LVT, and the coherence registers' leaf buffers are RVT, which set
+these arrivals. Without the marks (run r21) the root was made RVT, and the means lay -9.9 to +5.2 ps from
+release 1.1's at SS; with the marks that root put them 10.5 to 19.4 ps late (run r27).
 
-The grade draws 207.5 mW at the workload at 1.25 GHz, against 187.5 mW for release 1.1, and its static drop
-is 1.03% on VDD and 1.14% on VSS at the completion register file (estimates, run r21). Its worst setup slack
-in sign-off is +10.0 ps at SS and its worst hold slack +6.8 ps at FF, and the stand-alone constraints of its
-hand-off read back within 1.9 ps of these. A chip that takes the grade takes its timing views, netlist,
+The grade draws 207.2 mW at the workload at 1.25 GHz, against 187.8 mW for release 1.1, and its static drop
+is 1.14% (estimates, run r28; 207.5 mW and 1.03% on VDD and 1.14% on VSS at the completion register file in
+run r21, without the marks). Its worst setup slack in sign-off is +2.4 ps at SS and its worst hold slack
++7.2 ps at FF, and the stand-alone constraints of its hand-off read back within 1.5 ps of these (run r28). A chip that takes the grade takes its timing views, netlist,
 parasitics and GDS in place of release 1.1's; the LEF, the supply straps and the scan chains' ports are
 those of release 1.1.
 
@@ -379,29 +389,32 @@ the constraints are those of section 11, and ``make handoff-1250lp`` writes its 
 shift clocks a macro only where its enable is asserted, and the macros stay outside the chains.
 
 The chip's tree of release 1.1 serves the revision too. Each interface's mean port-register arrival stays
-within 10 ps of release 1.1's at SS and FF, as the following table of run r22 gives. The leaf buffers of the
-slice and coherence port registers are RVT, which sets these arrivals.
+within 10 ps of release 1.1's at SS and FF, as the following table of run r28 gives for the top with the
+failed-line marks. The slice registers' leaf buffers keep the LVT that the tree builder gives them, and those
+of the coherence and mesh registers are SLVT, which sets these arrivals (RVT slice and coherence leaves set
+those of run r22, without the marks).
 
 ================ ========= ====================== ============= ====================== =============
 Interface        Registers SS, ps (mean)          SS, from 1.1  FF, ps (mean)          FF, from 1.1
 ================ ========= ====================== ============= ====================== =============
-Slice inputs     515       404.4 to 415.0 (407.1) -0.7          233.9 to 239.1 (236.0) -5.4
-Slice outputs    658       398.2 to 414.8 (402.9) +4.1          231.8 to 238.9 (235.2) -3.2
-Coherence inputs 41        401.4 to 413.6 (405.0) +2.4          232.9 to 238.0 (235.1) -1.8
-Mesh inputs      119       390.1 to 404.7 (392.1) -0.8          230.6 to 236.3 (231.9) -3.1
-Mesh outputs     169       368.3 to 405.0 (391.7) +1.0          217.1 to 237.0 (231.1) -3.1
-Spine inputs     41        372.9 to 396.5 (387.1) -2.2          223.6 to 244.2 (234.4) +2.1
-Spine outputs    40        377.8 to 400.0 (389.0) 0.0           226.2 to 244.0 (235.3) +3.1
+Slice inputs     515       398.3 to 413.3 (407.9) +0.1          233.4 to 242.5 (240.0) -1.4
+Slice outputs    658       393.9 to 410.9 (399.2) +0.4          231.2 to 241.9 (235.5) -2.9
+Coherence inputs 41        397.6 to 408.4 (402.1) -0.5          237.0 to 244.0 (239.9) +3.0
+Mesh inputs      119       395.8 to 404.0 (400.8) +7.9          237.4 to 242.7 (239.1) +4.1
+Mesh outputs     169       395.1 to 403.7 (399.5) +8.8          236.9 to 242.2 (239.2) +5.0
+Spine inputs     41        372.9 to 414.5 (386.6) -2.7          225.9 to 243.7 (235.1) +2.8
+Spine outputs    40        377.8 to 406.1 (387.6) -1.4          229.6 to 241.3 (235.3) +3.1
 ================ ========= ====================== ============= ====================== =============
 
-The revision draws 158.8 mW at the workload at 1.25 GHz, against 207.5 mW for release 1.2 and 187.5 mW for
-release 1.1, and its static drop is 0.81% on VDD and 0.79% on VSS (estimates, run r22). Its worst setup slack
-in sign-off is +3.1 ps at SS and its worst hold slack +5.9 ps at FF. Its flat clock figures are an insertion
-delay of 357.9 to 419.2 ps at SS, a skew of 61.4 ps at SS and 36.7 ps at FF, and one lane latency of
-182.4 ps at SS and 107.4 ps at FF. A chip that takes the revision takes its timing views, netlist,
+The revision draws 158.0 mW at the workload at 1.25 GHz, against 207.2 mW for release 1.2 and 187.8 mW for
+release 1.1, and its static drop is 0.92% (estimates, run r28; 158.8 mW and 0.81% on VDD in run r22, without
+the marks). Its worst setup slack in sign-off is +4.9 ps at SS and its worst hold slack +7.2 ps at FF. Its
+flat clock figures are an insertion delay of 368.6 to 429.2 ps at SS and 214.1 to 251.8 ps at FF, a skew of
+60.5 ps at SS and 37.7 ps at FF, and one lane latency of 182.6 ps at SS and 107.6 ps at FF (run r28). A chip that takes the revision takes its timing views, netlist,
 parasitics and GDS in place of the grade's; the LEF, the supply straps and the scan chains' ports are
 unchanged, and the top's LEF is identical to release 1.1's. The release run r23 rebuilt the revision to the
-same layouts, and the stand-alone constraints of its hand-off read back within 1.7 ps of sign-off.
+same layouts, and the stand-alone constraints of its hand-off read back within 1.7 ps of sign-off; those of
+the top with the marks read back within 1.5 ps (run r28).
 
 13 Release 1.4: the 3 to 1 derivative
 =====================================
@@ -415,7 +428,8 @@ loads of sections 6 and 11. Both levels were floorplanned afresh. The outline, p
 the derivative's own, and no frozen item ties them to an earlier release. ``make GRADE=3to1`` builds both
 levels into ``build/3to1``, and ``make handoff-3to1`` writes their views, still named ``nce_top`` and
 ``nce_lane``, into ``build/3to1/handoff`` with the file names of section 1. Figures of run r25 come
-from a development run, the others from the release run r26.
+from a development run, those of run r26 from the release run without the failed-line marks, and those of
+runs r27 and r28 from the top with the marks.
 
 The top's core is its die. The south spine is 8.64 um high, and the lanes fill the height above it. The lane
 is 97.254 x 172.26 um, with a core of 92.934 x 167.94 um inside a 2.16 um margin and its three 64x256 SRAMs
@@ -477,24 +491,32 @@ of the specification, section 9. After routing, a skew ECO delays the register c
 whose registers end a path with less than 4 ps of setup slack. It puts LVT BUFx2 cells (about 15 ps at SS and
 8 ps at FF each) at the gates' clock inputs until that slack reaches 4 ps, as far as the setup of the paths
 those registers start and a hold margin of 5 ps at FF allow. In run r25 it added one buffer at each of the
-32 clock gates of the ordering check's FIFO.
+32 clock gates of the ordering check's FIFO; on the top with the marks (run r27) it added none.
 
 The window of 10 ps against release 1.1 (sections 11 and 12) does not apply, because the derivative sits in
 another slice. The chip's tree must instead give the registers on the other side of each interface the
-engine's mean port-register arrival of that interface, which the following table gives from the clock check
-of run r26. The interfaces and their ports are those of section 2.
+engine's mean port-register arrival of that interface, which the following table gives for the top with the
+failed-line marks from the clock reports of its hand-off (``nce_top/clock``, run r28, on the layout of run
+r27, with sign-off's extraction). The project's clock check, with the flow's extraction, reads the same
+layout up to 3.7 ps later at SS and 1.2 ps at FF on the slice, coherence and mesh interfaces. The interfaces
+and their ports are those of section 2.
 
 ================ ============= =============
 Interface        SS, mean (ps) FF, mean (ps)
 ================ ============= =============
-Slice inputs     370.5         216.3
-Slice outputs    366.8         214.6
-Coherence inputs 366.8         216.4
-Mesh inputs      361.7         213.7
-Mesh outputs     361.9         215.4
-Spine inputs     347.5         212.2
-Spine outputs    347.4         212.1
+Slice inputs     462.1         265.9
+Slice outputs    457.1         263.6
+Coherence inputs 460.8         263.3
+Mesh inputs      461.5         263.5
+Mesh outputs     455.3         261.9
+Spine inputs     435.1         260.6
+Spine outputs    434.5         260.7
 ================ ============= =============
+
+These lie about 90 ps later at SS and 50 ps at FF than the means of run r26 without the marks (370.5 ps for the slice
+inputs), because the tree builder built the upper tree two levels deeper on the netlist with the marks
+(run r28's record, section 5). A chip that integrated the derivative of run r26 must move its tree's
+taps for these interfaces by that much.
 
 The top's supply grid has the settings of release 1.1, given in the following table with offsets from the
 die's south-west corner. The chip connects to the M9 straps from above or at the north and south edges.
@@ -522,13 +544,13 @@ the level's most frequent scan type. The AO22 with the cluster's inverter on one
 a two-input multiplexer, which the library lacks. Clusters are added until they make up 1.1% of the placed
 cells and each sampled row site lies within 24 um of one. The floorplan check requires at least 0.9%, no row
 site farther than 25 um from a cluster and no cluster spread over more than 12 um. The floorplan check gave the
-following clusters on the routed layouts of run r26.
+following clusters on the routed lane of run r26 and the routed top of run r27.
 
 ===== ======== ===== ========== ========================= =================
 Level Clusters Cells Area (um2) Share of the placed cells Farthest row site
 ===== ======== ===== ========== ========================= =================
 Lane  21       231   32.8       1.13% of 20,459           20.0 um
-Top   60       660   93.6       1.23% of 53,683           24.6 um
+Top   60       660   93.6       1.23% of 53,585           24.6 um
 ===== ======== ===== ========== ========================= =================
 
 Each spare input but a flip-flop's clock is tied low through the cluster's tie, and the outputs are open. The
@@ -548,8 +570,9 @@ incremental route on the routed database. Only metal and via layers change. The 
 changed in that ECO's frozen item. A spare flip-flop taken into use stays out of the chains unless the change
 stitches it in.
 
-The top's sign-off holds the power at the workload to at most 180 mW (257 mA at 0.7 V). The release run gives
-158.1 mW (estimate, SRAMs on their abstract, typical-only models). Development run r25 gave the same figure.
+The top's sign-off holds the power at the workload to at most 180 mW (257 mA at 0.7 V). The top with the
+failed-line marks gives 157.3 mW (run r27; 158.1 mW without the marks in runs r25 and r26; estimates, SRAMs
+on their abstract, typical-only models).
 
 The sign-off DRC checks a random fifth of the 10 um windows in each draw, as for the earlier releases
 (section 14). The derivative's top has 1,045 windows (55 by 19) and its lane 180 (10 by 18). In run r26, 34 draws of the lane

@@ -84,26 +84,26 @@ nce_top_1250,excepted_endpoints,0
 nce_top_1250,exceptions,1
 nce_top_1250,hold_slack_ns,0.007198
 nce_top_1250,period_ns,0.8
-nce_top_1250,power_mw,207.208
-nce_top_1250,setup_slack_ns,0.001154
+nce_top_1250,power_mw,207.209
+nce_top_1250,setup_slack_ns,0.002437
 nce_top_1250,synth_cells,45023
 nce_top_1250,timed_endpoints,69910
 nce_top_1250,wire_length_um,776115
 nce_top_1250lp,bench_dual_lines_per_kcycle,500
 nce_top_1250lp,bench_single_lines_per_kcycle,1000
 nce_top_1250lp,bench_unaligned_lines_per_kcycle,1000
-nce_top_1250lp,cell_area_um2,10125.9
+nce_top_1250lp,cell_area_um2,10123.5
 nce_top_1250lp,core_area_um2,98218
 nce_top_1250lp,die_area_um2,98218
 nce_top_1250lp,excepted_endpoints,0
 nce_top_1250lp,exceptions,1
 nce_top_1250lp,hold_slack_ns,0.007209
 nce_top_1250lp,period_ns,0.8
-nce_top_1250lp,power_mw,157.95
-nce_top_1250lp,setup_slack_ns,0.006579
+nce_top_1250lp,power_mw,158.015
+nce_top_1250lp,setup_slack_ns,0.004891
 nce_top_1250lp,synth_cells,44946
 nce_top_1250lp,timed_endpoints,69924
-nce_top_1250lp,wire_length_um,771767
+nce_top_1250lp,wire_length_um,771695
 nce_top_3to1,bench_dual_lines_per_kcycle,500
 nce_top_3to1,bench_single_lines_per_kcycle,1000
 nce_top_3to1,bench_unaligned_lines_per_kcycle,1000
