@@ -606,6 +606,9 @@ The following are known and not closed:
   of its top, and the revision's lane beyond sign-off's own draw, were not checked; the lane's layout
   differs from the grade's, whose 180 windows were all checked. No further draws were made on the tops of
   releases 1.1 and 1.2.
+- The tops with the failed-line marks are new layouts (release 1.1's ECO'd top and those of releases 1.2
+  and 1.3 in run r28, release 1.4's in run r27). The draws above apply to the tops without the marks; each
+  top with the marks was checked only by sign-off's own draw, a fifth of its windows, which passed.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no
   device.
 - The kit has no antenna rules, so no antenna check was made.
