@@ -187,7 +187,8 @@ at SS read back 24.1 ps against sign-off's 25.3 ps, so sign-off is not the lower
 was written again after commit f0ea5cb, which only names the marks in its manifest.
 
 CI (``.ci/run``) passed on a fresh clone of commit 17830ea with an empty home in 44 min 45 s, beside release
-1.3's sign-off and the hand-offs.
+1.3's sign-off and the hand-offs, and on a fresh clone of commit 1b9056d, this record's, in 37 min 37 s with
+nothing else running.
 
 7 Not run
 =========
