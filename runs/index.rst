@@ -37,6 +37,7 @@ r25     3 to 1 derivative           SIGNOFF PASS      +1.0     0         +7.2   
 r26     Release 1.4, all releases   SIGNOFF PASS      +1.0     0         +7.2    0          0      98,233 die
 r27     Failed-line marks, 1.1-1.4  SIGNOFF PASS (3)  +4.4     0         +6.8    0          0      98,233 die
 r28     Marks: 1.1 ECO, arrivals    SIGNOFF PASS (3)  +29.4    0         +8.1    -          0      98,218 die
+r29     Release run, 1.1-1.4        SIGNOFF PASS (8)  +29.4    0         +8.1    -          0      98,218 die
 ======  ==========================  ================  =======  ========  ======  =========  =====  ==========
 
 Each run has a short record: ``r01_trial_synthesis.rst``, ``r04_first_placement.rst``, ``r05_lane_routability.rst``,
@@ -45,17 +46,18 @@ Each run has a short record: ``r01_trial_synthesis.rst``, ``r04_first_placement.
 ``r14_top_rework.rst``, ``r15_verification.rst``, ``r16_clean_checkout.rst``, ``r17_release.rst``,
 ``r18_eco_trials.rst``, ``r19_release.rst``, ``r20_grade_closure.rst``, ``r21_release.rst``,
 ``r22_lowpower.rst``, ``r23_release.rst``, ``r25_derivative.rst``, ``r26_release.rst`` and
-``r27_order_release.rst`` and ``r28_marks_closure.rst``. Run r24, a
+``r27_order_release.rst``, ``r28_marks_closure.rst`` and ``r29_release.rst``. Run r24, a
 development build of the derivative, is described in ``r25_derivative.rst``. Runs r02
 and r03 are described in
 ``r01_trial_synthesis.rst``. The overflow column counts edges over the real track capacity at global route, and
 DRC counts the router's violations. From r16 on, slack and area are the top's, and the lane repeats run r13. The slack of r18 is the flow's own
 at the last trial, and the ECO routes incrementally, so its runs have no overflow figure. Short excerpts of the
 sign-off reports and of the project's checks are in ``excerpts/``, those of runs r19 to r21 in ``excerpts/r19/``,
-``excerpts/r20/``, ``excerpts/r21/``, ``excerpts/r22/``, ``excerpts/r23/``, ``excerpts/r26/``, ``excerpts/r27/``
-and ``excerpts/r28/``. The row of r20 gives the grade's lane at
+``excerpts/r20/``, ``excerpts/r21/``, ``excerpts/r22/``, ``excerpts/r23/``, ``excerpts/r26/``, ``excerpts/r27/``,
+``excerpts/r28/`` and ``excerpts/r29/``. The row of r20 gives the grade's lane at
 0.800 ns, those of r21 and r22 the top of the grade and of its low-power revision, that of r23 the
 revision's top in the release run, those of r25 and r26 the derivative's top, and that of r27 the derivative's top with the marks (three
 tops signed off; release 1.1's had in fact ended too, with PASS, after the record was written), and that of
-r28 release 1.1's ECO'd top with the marks (three tops signed off: 1.1, 1.2 and 1.3); the other levels are in
-their records.
+r28 release 1.1's ECO'd top with the marks (three tops signed off: 1.1, 1.2 and 1.3), and that of r29
+release 1.1's ECO'd top in the release run of releases 1.1 to 1.4 (eight levels signed off); the other
+levels are in their records.
