@@ -124,7 +124,8 @@ the centre.
 ====
 
 ``.ci/run`` passed on a fresh clone of commit 4217ee0 with an empty home in 31 min 57 s, beside the first
-chain's lane sign-offs and layouts.
+chain's lane sign-offs and layouts, and on a fresh clone of commit 48ece4c, which adds this record, in
+21 min 45 s with nothing else running.
 
 7 Not run
 =========
