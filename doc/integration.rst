@@ -6,8 +6,9 @@ Ascona-NCE is delivered as one hard macro, ``nce_top``, that contains four place
 ``nce_lane``. It sits between the slice's data arrays (north) and its tag pipeline and mesh stop (south). Its
 outline is 767.448 x 127.98 um (98,218 um2, 6.0 to 1), fixed at RTL freeze (specification, sections 8.1 and 15).
 Port functions and handshakes are given in the interface specification. These notes give what the chip must
-provide and what it may rely on. Every figure comes from release run r19 of release 1.1 (``runs/``), except
-those of section 11 and the scan-enable margins of section 6, which come from the layouts of release run r21.
+provide and what it may rely on. Sections 1 to 9 give the figures of release run r19, of release 1.1's top
+without the failed-line marks, where they name no other run; section 10 gives what the marks change, and
+sections 11 to 14 name the run of each figure (``runs/``).
 Every figure that includes the SRAMs rests on their abstract, typical-only models and is an estimate.
 
 1 Views
@@ -583,6 +584,7 @@ channels and the lanes' edges) checked 344 of its windows and passed. Every wind
 of the macro clock gates is among them, 45 of the 77 with spare cells, and 37 of the 38 channel or margin
 windows. No top signal wire crosses a lane, and of the 701 unchecked windows of the top 557 hold only a
 lane's layout and the top's supply straps, 123 lie on a lane's edge, 20 in the centre and 1 in a channel.
+These draws were of the top without the marks; section 14 gives those of the top with the marks.
 
 14 Weaknesses and estimates
 ===========================
@@ -592,9 +594,9 @@ The following are known and not closed:
 - Every power, IR-drop and SRAM timing figure rests on the kit's abstract, typical-only SRAM models and is an
   estimate. The SRAM timing arcs are derated by 10% either way in the constraints.
 - The sign-off DRC runs the kit's deck on a random fifth of the windows of 10 um in each draw, and every draw
-  that ran to its end passed. The draws of release 1.1 checked all 180 windows of the lane and 465 of the
-  top's 1,001, among them the 17 that hold cells the ECO added or moved (run r19). The other 536 windows of
-  its top were not checked.
+  that ran to its end passed. This bullet and the next two give the draws of the tops without the marks.
+  The draws of release 1.1 checked all 180 windows of the lane and 465 of the top's 1,001, among them the
+  17 that hold cells the ECO added or moved (run r19). The other 536 windows of its top were not checked.
 - The draws of the 1.25 GHz grade (release 1.2) checked all 180 windows of its lane, in sign-off's own draw
   and 31 seeds, and 364 of its top's 1,001, in sign-off's own draw and seeds 1, 7 and 2 (run r21). Among
   them are 118 of the 141 windows that hold the ordering check's cells or lie in the lanes' bus channels.
@@ -607,8 +609,10 @@ The following are known and not closed:
   differs from the grade's, whose 180 windows were all checked. No further draws were made on the tops of
   releases 1.1 and 1.2.
 - The tops with the failed-line marks are new layouts (release 1.1's ECO'd top and those of releases 1.2
-  and 1.3 in run r28, release 1.4's in run r27). The draws above apply to the tops without the marks; each
-  top with the marks was checked only by sign-off's own draw, a fifth of its windows, which passed.
+  and 1.3 in run r28, release 1.4's in run r27). Sign-off's own draw and seeds 1 and 2, all passed, checked
+  327 of the 1,001 windows of release 1.1's ECO'd top, among them all 56 that hold a cell new or moved
+  against the 1.0 top, 324 of 1,001 on release 1.2's top, 328 of 1,001 on release 1.3's and 341 of 1,045
+  on release 1.4's (run r29). The other windows of these tops were not checked.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no
   device.
 - The kit has no antenna rules, so no antenna check was made.
